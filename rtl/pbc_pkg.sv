@@ -47,10 +47,10 @@ package pbc_pkg;
   localparam int WR_CREDITS      = 6;
   localparam int RD_CREDITS      = 6;
   localparam int DSC_CREDITS     = 12;
-  localparam int RSP_LINE_CREDITS = 4;
+  localparam int RSP_LINE_CREDITS = 2;
   localparam int RSP_DSC_CREDITS = 8;
   localparam int MISS_RD_CREDITS = 2;
-  localparam int MISS_WB_CREDITS = 4;    // beats
+  localparam int MISS_WB_CREDITS = 2;    // beats, one line
   localparam int FILL_CREDITS    = 1;    // lines
 
   // AXI4 MISS PORT
