@@ -1,0 +1,988 @@
+Khatanga-PBC plan
+=================
+
+Khatanga-PBC is the packet buffer cache of a 400G SmartNIC, built on ASAP7 for 1.35 GHz at
+the SS corner (0.63 V, 100 C). The queue manager writes and reads 64-byte lines and updates
+64-bit descriptor words on the west edge. Responses leave on the east edge toward the
+transmit pipeline, misses go north to the DRAM controller over a 512-bit AXI4 port, and
+software reaches the registers from the south over AXI4-Lite. The chip carries two copies
+of the block, one for each traffic direction.
+
+The block is eight identical hardened slices under one top. Each slice is a 32 KiB, 8-way
+cache of 64 sets with 17 SRAM macros. The top holds the hash, the request and response
+spine, the lock-range table, the miss port and the registers. The ports, registers and
+the outcome of every request that can be seen at them are specified in the interface
+specification (``doc/interface.rst``). This plan gives the structure behind them, the
+budgets and the floorplan.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``pbc``
+     - west and east port registers, ingress and hash, lock-range table, request and
+       response spine, miss banks and AXI4 master, AXI4-Lite slave and registers, reset
+       synchronizers
+   * - partition
+     - ``pbc_slice``
+     - one cache slice with its 17 macros, placed ``NUM_SLICES`` times
+
+``NUM_SLICES`` is the sizing parameter. The hash serves any count from 5 to 8, and we build
+8, because only 8 gives the 136 macros and the two rows of four. If the first synthesis
+counts differ from the plan, the plan is corrected and nothing is padded or cut.
+
+Departures from the architecture description
+--------------------------------------------
+
+The block follows the architecture description (Khatanga-PBC architecture) with these
+changes, most of them from the reviews recorded in ``doc/design_review.rst``:
+
+- A request at ingress waits while any older request to its slice is still anywhere in
+  ingress on another bus, not only in a route register.
+- Read requests and write-backs have separate buffers and flow control in every miss bank
+  and at the AXI4 arbiter.
+- Fills and victim reads are not fitted into macro slots that the traffic leaves free. A
+  fill passes through the pipeline as an access of its own and is issued ahead of waiting
+  requests, and a dirty victim is read by the access that evicts it. An atomic that takes
+  its word from the update register or a pending write skips its macro read.
+- Each reset synchronizer has two plain flops after its pair, and the minimum reset
+  lengths count them.
+- A miss to a line with a write-back outstanding waits for the B response instead of
+  taking the line from the write-back buffer. The interface leaves either open.
+- A line allocated in a lock range of a set that is at its locked-way limit is allocated
+  unlocked and counted. There is no uncached path.
+- Input queues are 6 entries for writes and reads and 12 for descriptors, because credits
+  return when a request commits at stage 3.
+- The response carries a 2-bit status, and maintenance operations travel on the
+  descriptor bus.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 48
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``clk``
+     - ``clk``
+     - 740.7 ps (1.35 GHz)
+     - everything but the AXI4-Lite slave
+   * - ``lite_clk``
+     - ``lite_clk``
+     - 1481.5 ps (675 MHz)
+     - AXI4-Lite slave
+   * - shift
+     - both
+     - 4.0 ns (250 MHz)
+     - scan shift, ``scan_en`` high
+
+``lite_clk`` is ``clk`` divided by two in the chip's clock controller, with each rising edge
+on every second rising edge of ``clk``. The two clocks are timed together as synchronous
+clocks, and a path between them is an ordinary timed path with no synchronizer. A request
+that crosses from ``lite_clk`` to ``clk`` stays for a whole ``lite_clk`` cycle, so it is
+seen on two ``clk`` edges, and the ``clk`` side acts on its rising edge only, so that it
+acts once. The register file lives in the ``clk`` domain, and only the AXI4-Lite slave runs on
+``lite_clk``.
+
+Reset path
+~~~~~~~~~~
+
+``rst_n`` resets the ``clk`` domain, the AXI4 miss port included, and ``lite_rst_n`` the
+AXI4-Lite slave. Each is asserted asynchronously at its pin and enters a synchronizer
+wrapper (``pbc_reset_sync``) of its own domain. The wrapper has a pair of flops with an
+asynchronous clear and then two plain flops. The plain flops keep the asynchronous edge of
+the pair away from synchronous logic, so every register sees the reset rise and fall at a
+clock edge. Past the wrapper the resets are synchronous and high active (``rst`` and
+``lite_rst``). The core reset then passes one pipeline register in the top for each slice
+and each top unit, all at the same depth, and one more inside the slice. ASAP7 has no scan flop with an asynchronous reset, so no other
+register has one. In test mode the wrapper's output follows the pin, so that the reset is
+controllable from scan.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low until the reset has reached every register of its domain while the
+pin is still low, so that no part leaves reset before every part has entered it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - ``rst_n`` (clk)
+     - ``lite_rst_n`` (lite_clk)
+   * - synchronizer pair
+     - 2
+     - 2
+   * - plain synchronizer flops
+     - 2
+     - 2
+   * - top pipeline register
+     - 1
+     -
+   * - slice pipeline register
+     - 1
+     -
+   * - one ``lite_clk`` cycle, so that the AXI4-Lite slave sees the core reset
+     - 2
+     -
+   * - minimum low time
+     - 8 cycles
+     - 4 cycles
+
+Both clocks must run during their resets. The testbench applies every reset at exactly
+its minimum length, alone and together, from a random start state.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+- **Core reset.** Every ``clk`` register with a reset is cleared, and every request,
+  response and AXI4 transaction in flight is dropped. The registers return to their reset values. Every
+  cache line is lost, dirty lines included, up to 512 lines a slice (4,096 for the block).
+  The DRAM controller's port for this block must be reset with ``rst_n``, since AXI4 resets
+  both ends of an interface together. The AXI4-Lite slave answers a transfer caught by the
+  core reset with SLVERR, so the CPU never waits on a register that is in reset.
+- **AXI4-Lite reset alone.** Only the transfer in progress is abandoned. The configuration,
+  the lock ranges and the counters are in the ``clk`` domain and keep their values, and
+  the traffic goes on.
+
+Tag sweep and time to ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros power up with any contents. After every core reset each slice writes its 64 tag
+words with every way invalid and clears its pseudo-LRU state. The west ready outputs stay
+low, and no credit is given, until every slice has finished. Counted from the first rising
+edge of ``clk`` with ``rst_n`` high as edge 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - cycles
+     - edge reached
+   * - synchronizer pair and plain flops
+     - 4
+     - 4
+   * - top pipeline register and slice pipeline register
+     - 2
+     - 6
+   * - tag sweep, one set a cycle, ending in the slice's ready register
+     - 64
+     - 70
+   * - ready flags through request banks 3 to 1, one register each
+     - 3
+     - 73
+   * - the top's all-slices-ready register (read as ``STATUS.ready``)
+     - 1
+     - 74
+   * - the west ready registers
+     - 1
+     - 75
+
+The west ready outputs rise after edge 75, and the first west transfer can be at edge 76.
+The ready flag of a column 3 slice passes three request banks on its way west, which sets
+the count.
+
+
+Top units
+---------
+
+Ingress
+~~~~~~~
+
+Each of the three west buses (write, read, descriptor) has a port register next to its
+pins and a one-entry skid, so that its ready output is a register output. From the port
+register a request goes through the hash and the first half of the lock-range compare into
+its bus's route register, which is column 0's request bank.
+
+- **Hash.** ``h = line[15:0] ^ line[31:16] ^ line[33:32]``, then ``(h * NUM_SLICES) >> 16``,
+  a fold and a multiply by a constant of at most three bits.
+- **Credits.** The ingress holds a credit counter for each slice and bus. A request leaves
+  its route register only with a credit for its slice and bus.
+- **Order stamp.** Every request gets an 8-bit acceptance stamp at its port register, and
+  requests taken at one edge share a stamp and are ordered write, descriptor, read. The
+  stamp counts only cycles that take a request. Acceptance pauses while a route register
+  holds a request 96 stamps old, so that comparisons of stamps never wrap.
+- **Hold rule.** A request in a route register also waits while any older request to the
+  same slice is in the port register, skid entry or route register of another bus. The
+  hold is lifted in the cycle in which the older request leaves, when the slice's order
+  for requests that arrive together (write, descriptor, read) puts the older one first.
+  Without that exception a queue model of saturated uniform traffic gives 0.90 reads a
+  cycle, no margin over the requirement, and with it both buses reach about 0.99.
+
+The hold rule is what keeps a read from overtaking an older write to its line. A write
+without credit for its slice, and a later write to line A behind it in the same bus, would
+otherwise let a read of line A go ahead on the free read bus.
+
+Lock-range table
+~~~~~~~~~~~~~~~~
+
+Sixteen entries of base, limit and enable sit next to the ingress. Each bus's port register
+is compared with every entry on its way into the route register, which keeps the 16
+results, and their OR is the lock attribute that travels with the request. The entries
+are written over a narrow register bus from the register file at the centre. The register
+file gives the B response only after the table has acknowledged the write, so a request
+taken 4 cycles after B always sees the new entry.
+
+Request spine
+~~~~~~~~~~~~~
+
+Three buses, write (615 bits with valid, slice and lock), read (55) and descriptor (189),
+flow east through one request bank per column. Bank k drives the two slices of column k
+and bank k+1, one column (about 214 um) further east. The banks need no flow control,
+because a request leaves ingress only with a credit for its slice. Credit pulses return
+west through one register a column.
+
+Response spine
+~~~~~~~~~~~~~~
+
+One response bank per column, also flowing east. Bank k holds, for each of its two
+slices, a line FIFO of 2 entries and a descriptor FIFO of 8, matching the slices' response
+credits, and a skid for the stream from bank k-1. It sends one response a cycle, taking
+its sources in round-robin order. An empty FIFO is bypassed, so a response that meets no
+contention passes a bank in one cycle. Bank 3 is the east port register and drives
+``rsp_*``, with a hold entry behind it because its ready comes from a pin. A descriptor response carries the old word in
+``rsp_data[63:0]`` and zero above.
+
+Both spine streams flow east, so every cut of the spine carries one copy of each bus.
+
+Miss port
+~~~~~~~~~
+
+The slices' miss streams flow toward the centre through one miss bank per column, and
+fills and B responses flow outward. Each miss bank keeps read requests and write-back
+beats in separate buffers with their own credits (2 read requests and 2 write-back beats
+per slice), and the arbiter at the centre serves the AR and AW/W channels separately. A
+DRAM controller that holds ``m_axi_arready`` low until R drains therefore never stops a
+write-back, and the reverse.
+
+The AXI4 master uses read ID {slice, tracker} and write ID {slice, 0}. A slice's miss path
+is 256 bits wide, two beats a line. The top packs two write-back beats into one W beat,
+queued together with its AW, and splits each R beat into two fill beats. An R beat is
+taken into a capture register and waits in a head register until its slice has a fill
+credit (one per slice, for its fill staging register). ``m_axi_rready`` is registered and
+falls when both registers are full. ``m_axi_bready`` is always high out of reset, and
+each B becomes a pulse to its slice.
+
+AXI4-Lite slave and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave runs on ``lite_clk`` at the south side of the centre and passes each transfer to
+the register file in the ``clk`` domain. The register file holds identification, the
+configuration (locked-way limit), status, error flags, the maintenance address and
+command, the eight event counters (each slice's event pulses are summed into them) and the
+lock-range table's shadow. A maintenance command travels over the register bus to the
+west end and is inserted on the descriptor bus when that bus's port and route registers
+are empty, so a steady descriptor stream delays it. ``STATUS.busy`` falls when the slice
+that holds the line reports it done, which for a dirty line is at the B response of its
+write-back.
+
+
+Slice
+-----
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 10 22 8 60
+
+   * - memory
+     - macro
+     - count
+     - organization
+   * - tag
+     - ``fakeram7_64x256``
+     - 1
+     - one word a set, 32 bits a way (tag 28, valid, dirty, lock, parity)
+   * - data
+     - ``fakeram_256x64``
+     - 16
+     - group way[2], word {set, way[1:0]}, macro k of a group holds bytes 8k to 8k+7
+
+The set is ``addr[11:6]``, and the stored tag is the whole of ``addr[39:12]``, so any hash
+works. The withdrawn ``fakeram_256x128`` is not used, and its absence is checked (see
+``doc/rebank.rst``).
+
+Pipeline
+~~~~~~~~
+
+Every slice input is captured in a register (``S0``) before any logic, except the credit
+pulses, which go straight into their counters. The stages after ``S0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - edge
+     - stage
+     - work
+   * - 1
+     - tag read
+     - issue of a waiting fill, else of the oldest request (the input queues are bypassed
+       when empty), and the tag macro captures the set
+   * - 2
+     - tag register
+     - the 256 tag bits are registered next to the tag macro
+   * - 3
+     - hit
+     - compare of 8 ways, hit way, victim and hazards, and the request commits or replays
+   * - 4
+     - data access
+     - the group's 8 data macros capture address, chip enable and write enable
+   * - 5
+     - data register
+     - group select, 512 bits registered at the macro columns
+   * - 6
+     - forward and update
+     - merge of pending writes and descriptor results, descriptor update register
+   * - 7
+     - output
+     - slice output register at the spine edge
+
+Issue is in order. An order queue records the bus of every request taken, and the head is
+issued. A request stays in its input queue until it commits at stage 3, and its credit
+returns then. A hazard at stage 3 replays that request and the younger ones in stages 1
+and 2 from the queues. The hazards are a pending fill of the line, an outstanding
+write-back of the line (until its B), no free tracker, staging register or write-back
+buffer, no victim, a full tag-update buffer, no pending-write space for the macro column,
+and a missing response credit. After a replay that waits on another unit, issue sends only
+the replayed request until it has been checked again, which leaves the tag macro free for
+the updates that it waits for.
+
+Descriptor update
+~~~~~~~~~~~~~~~~~
+
+Stage 6 holds the update register. When the next operation is on the same word, it takes
+the update register's value instead of its stale macro read, so the loop from the update
+register through the adder or comparator and back is one cycle. The second bypass source
+is a pending write of the word. An operation that takes its word from either skips its
+macro read, which leaves the column free for pending writes. The new word is written in a free
+cycle of its macro, and reads of the line merge it at stage 6 until then. The update unit
+is placed as one cluster next to the stage 5 registers. The loop takes about 640 of the
+719 ps available (estimate, on the typical-only SRAM view and before layout).
+
+Single-port macros and their slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag macro is read by every access. Tag updates (dirty, fill, lock, invalidate) wait in
+a four-entry tag-update buffer with one entry a set, which lookups forward from, and are
+written in cycles with no lookup. Issue idles when the buffer would overflow. A slice therefore takes one access a
+cycle for reads, hits and descriptor hits, but a stream of allocating writes, or of first
+writes to clean lines, to one slice runs at one every two cycles.
+
+Each data macro takes one read or one write a cycle. The access at stage 4 owns the columns
+of its group that it uses, and every other column of either group can drain one pending
+write in the same cycle.
+
+- **Fills.** A line from DRAM waits in the fill staging register and passes through the
+  pipeline as an access of its own. Issue takes it ahead of waiting requests, stage 3
+  installs the tag, stage 4 writes all 8 columns of its group, and a read miss is answered
+  from this pass. No stream of requests can starve a fill, because the fill wins issue.
+- **Victim reads.** The access that evicts a dirty line reads it at its own stage 4, and
+  the data register loads the write-back buffer. A full-line write miss with a dirty
+  victim reads the victim and leaves its own data in the pending writes until the columns
+  are free.
+- **Partial writes.** A write of part of a word is a read, a merge at stage 6 and a pending
+  write of that column. Whole words are written at stage 4.
+- **Atomics.** An atomic that takes its word from the update register or from a pending
+  write skips its macro read, so a one-a-cycle atomic stream to one word leaves its column
+  free for pending writes.
+
+Pending writes
+~~~~~~~~~~~~~~
+
+Each macro column has a two-entry buffer of {group, set, way, 64-bit data} for descriptor
+results and partial-write merges that wait for a slot, with at most one entry for a way.
+An entry is the newest copy of its word. A read merges it at stage 6, and a later write to
+the line, a victim read, a clean or an eviction waits until it has been written.
+
+Victim choice and parity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each set has a 7-bit tree pseudo-LRU in registers, updated on every hit and allocation and
+cleared by the sweep. The victim is the first way that is neither valid nor waiting for a
+fill, or else the pseudo-LRU way among the ways that are neither locked nor waiting. The
+parity bit of a way makes its 32 bits even. A way with a parity error is treated as
+invalid, so it is the first to be replaced, and each lookup that finds it is counted.
+
+
+Latency
+-------
+
+Edge 0 is the edge at which the west port register takes the request. The request reaches
+its column through the route register and the request banks, spends 7 cycles in the slice
+and leaves through the response banks east of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - route register
+     - request banks 1 to 3
+     - ``S0``
+     - slice output
+     - response banks
+     - east port register
+   * - 0
+     - 1
+     -
+     - 2
+     - 9
+     - 10, 11, 12, 13
+     - 13
+   * - 1
+     - 1
+     - 2
+     - 3
+     - 10
+     - 11, 12, 13
+     - 13
+   * - 2
+     - 1
+     - 2, 3
+     - 4
+     - 11
+     - 12, 13
+     - 13
+   * - 3
+     - 1
+     - 2, 3, 4
+     - 5
+     - 12
+     - 13
+     - 13
+
+A slice in column k is reached at edge k + 2 and its output register loads at edge k + 9.
+The response then passes 4 - k banks, the last being the east port register, so every read
+hit and every descriptor response takes 13 cycles. Each spine hop is one column of about
+214 um.
+
+
+Queues and credits
+------------------
+
+Each queue is as deep as the round trip of its credit needs for the rate asked of it.
+
+- **Input queues.** For a column 3 slice a credit is taken at edge 1 and the request
+  reaches ``S0`` at edge 5. It commits at edge 8, the pulse leaves the slice output
+  register at edge 9, passes one register a column on its way back and is counted at
+  edge 13, a round trip of 12 cycles (6 for column 0). Back-to-back descriptor operations
+  to one word go to one slice at one a cycle, so the descriptor queue has 12 entries.
+  Writes and reads are spread over eight slices. At 0.9 a cycle a slice receives 0.11 a
+  cycle on each bus, 1.35 requests in a round trip on average, and the chance of more than
+  six is about 2 in 10,000. Six entries each therefore hold the block rate, and a single
+  stream on one bus to one column 3 slice runs at 6 / 12 = 0.5 a cycle.
+- **Response credits.** The slice takes a response credit when a request commits at
+  stage 3. The response leaves the output register four cycles later, is sent by its bank
+  the next cycle (an empty FIFO is bypassed), and the bank's credit pulse is counted one
+  cycle after that, a round trip of 7 cycles. Eight descriptor credits keep an atomic
+  stream at one a cycle. Line responses have 2 credits, so one slice can send 2 in 7
+  cycles (0.29 a cycle) against the 0.11 a cycle that it carries at the block rate. The
+  line credits were cut from 4 to 2 after the first synthesis of the top, because each
+  line entry costs 531 flops in every bank (see planned cell counts). Under contention at
+  the east port the round trip grows, and the ``workload`` run measures what is left.
+- **Miss credits.** Each slice holds 2 read-request credits and 2 write-back beat credits
+  (one line) in its miss bank, and the top holds one fill credit per slice for its fill
+  staging register. The write-back credits were cut from 4 to 2 beats for the same
+  reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - entries
+     - round trip (cycles)
+   * - write input queue
+     - 6
+     - 6 to 12
+   * - read input queue
+     - 6
+     - 6 to 12
+   * - descriptor input queue
+     - 12
+     - 6 to 12
+   * - line response FIFO (per slice)
+     - 2
+     - 7
+   * - descriptor response FIFO (per slice)
+     - 8
+     - 7
+   * - miss read requests (per slice)
+     - 2
+     -
+   * - miss write-back beats (per slice)
+     - 2
+     -
+   * - fill staging (per slice)
+     - 1 line
+     -
+
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - rate
+   * - mixed accesses to one slice, pipeline issue
+     - one access a cycle
+   * - allocating writes, or first writes to clean lines, to one slice
+     - one every two cycles
+   * - atomics to one word (column 3 slice, the worst)
+     - one a cycle
+   * - a stream on one bus to one slice in column k
+     - at most 6 / (6 + 2k) a cycle (input credits)
+   * - read hits to one slice
+     - at most 2 in 7 cycles (line response credits)
+   * - uniform writes and reads to all eight slices, working set resident
+     - at least 0.9 writes and 0.9 reads a cycle
+   * - misses, uniform, with a 100-cycle DRAM
+     - at least 0.2 lines a cycle
+
+The slice pipeline issues one access a cycle, so a slice reaches that rate when its load
+comes on several buses, as it does in uniform traffic. A single stream to one slice is
+held below it by the credits that the queues were sized for, which cover the block rate
+and the atomic rate.
+
+The block rate rests on the spine. One write and one read enter each cycle on their own
+buses, and the east port sends one response a cycle, so 0.9 reads a cycle leave a tenth of
+the response port for descriptor responses. A slice sees about 0.23 accesses a cycle at
+that load, well below its own limit. The 0.9 + 0.9 figure is measured on a working set
+that is resident in the cache after warm-up, because misses are bound by the trackers (see
+below).
+
+
+Miss handling
+-------------
+
+.. code-block:: text
+
+   slice                       top (miss banks, AXI4 master)       DRAM controller
+   stage 3: miss, tracker  ---> read request buffer  ---> AR     --->
+   stage 4: dirty victim   ---> write-back beats     ---> AW + W --->
+                                capture, head         <--- R
+   fill staging  <--- 2 fill beats (with a fill credit)
+   fill pass: issue, tag install, group write, read response
+   write-back tracker freed  <--- B pulse (in order per slice)
+
+- Each slice has 4 miss trackers, one fill staging register, 2 write-back data buffers
+  (freed at the W handshake) and 8 write-back address trackers (held until B).
+- A read miss does not block. Its tracker keeps the read's tag, and the response leaves
+  with the fill's pass through the pipeline. A full-line write miss allocates without a
+  DRAM read, and its data becomes the line. A partial write miss and a descriptor miss
+  allocate a fill and then replay as hits.
+- A request to a line with a pending fill waits and replays. A miss to a line with a
+  write-back outstanding waits for its B, because AXI4 does not order a read after a write.
+  The message model also checks the variant in which such a miss takes the line from the
+  newest write-back buffer while it holds the data, so the interface leaves both open.
+- A fill is written into its way only after that way's dirty victim has been read into its
+  write-back buffer.
+- Write-backs leave on AW and W in the order of their allocation under the slice's one
+  write ID, and each B retires the oldest, so two write-backs of one line complete in
+  order.
+- A line whose R beat had an error response is not installed, and its way becomes
+  invalid. The read whose miss fetched it returns the data as it came with status bit 0.
+  A descriptor operation or partial write that allocated the fill completes without
+  effect (the descriptor is answered with status bit 0). ``ERROR[0]`` is set. A failing
+  address therefore never holds the in-order issue, and a later request retries DRAM.
+
+The miss rate is bound by the 32 trackers of the block. A tracker is held for the DRAM
+latency plus about 20 cycles of the path through the miss banks, the AXI4 port registers,
+the fill banks and the staging register, so with a 100-cycle DRAM 32 / 120 = 0.27 lines a
+cycle can be outstanding. When a slice's trackers are full its misses replay, fill its read
+queue and stop the read bus at ingress, and a queue model of that gives about 0.22. The
+specification's figure is at least 0.2 lines a cycle (bench figure
+``miss_lines_per_cycle``), with a DRAM model that answers every read 100 cycles after its
+AR and limits nothing else.
+
+
+Locking
+-------
+
+A line allocated inside an enabled lock range gets its lock bit, unless its set already
+holds ``CONFIG.lock_limit`` locked ways (at most 7). It is then allocated unlocked, and
+``LOCK_OVERFLOW`` counts it. The victim choice never takes a locked way, so with the limit
+at 7 every set keeps one replaceable way. A set whose replaceable ways all wait for fills
+has no victim, and the request replays until one is free. Unlock and invalidate clear the
+lock bit, and a core reset clears them all.
+
+
+Protocol rules
+--------------
+
+The ordering and replay rules were checked in two Murphi models before the slice RTL was
+written (``make model``), at one set of two ways and the fewest lines at which requests
+collide. One model covers the messages between a slice and DRAM, the other the ingress
+route stage and the slice pipeline cycle by cycle. Both pass without being cut down, and
+``doc/models.rst`` lists what each leaves out. The rules below are those the models forced,
+and each counterexample is a testbench case.
+
+- **Ingress.** A route register sends only with a credit and when no older request to its
+  slice is left in ingress on another bus. An older request leaving in the same cycle from
+  an earlier bus in write, descriptor, read order does not hold it.
+- **Tag-update buffer.** The buffer keeps one entry a set, and a later update of the set
+  merges into it. A fill takes its tag word from that entry, else from the macro. When an
+  entry is written to the macro, the stage 2 tag register takes the written word if it
+  holds a lookup of the same set. Without that the lookup reaches stage 3 with the old
+  word after the entry has left the buffer.
+- **Pending writes.** A descriptor reserves its pending-write entry at commit, and replays
+  while the entries in use and the descriptors in stages 4 to 6 fill the buffer. Stage 6
+  takes the newest copy of a word (the update register, then the buffer, then the stage 5
+  data). A pending write that lands in its macro while a younger read or descriptor of the
+  word is at stage 5 also replaces that word in the data register.
+- **Writes after descriptor results.** A write to bytes of a line whose descriptor result
+  is still in stages 4 to 6 or in the buffer replays at stage 3 until the result has been
+  written. Superseding only the buffer entries would miss results still in stages 5 and
+  6. Clean, invalidate and victim reads of such a line wait in the same way.
+- **Replay.** A replay flushes stages 1 to 3, and issue restarts at the oldest queue
+  entry in the next cycle. Credits return at commit.
+- **Maintenance.** A clean or invalidate of a line with a pending fill waits for the fill.
+  A clean of a dirty line takes a write-back tracker and buffer like an eviction.
+
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline follows from its macro area, its cell area and the 62% starting
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - figure
+   * - data macros, 16 x 16.72 x 42.0 um
+     - 11,235.8 um2
+   * - tag macro, 33.25 x 46.8 um
+     - 1,556.1 um2
+   * - cells, queues included (estimate)
+     - 6,000 um2
+   * - outline at 62% utilization
+     - 30,300 um2
+   * - outline, 204 x 148.5 um
+     - 30,294 um2
+   * - cells at the first synthesis, counted with scan flops
+     - 8,802 um2
+   * - core at 62% utilization, same shape
+     - 218.75 x 159.30 um
+
+Width and height were planned from the top's 2:1 outline. Four slices, three channels and
+two ends made the die width 4w + 42 um, and two slices, a 120 um spine and two edges its
+height 2h + 132 um, so 2:1 asked for w = h + 55.5 um, and wh = 30,300 um2 gave
+204 x 148.5 um. With the spine at 123.66 um (below) the height binds, and the west and
+east ends take what the width leaves. The flow derives
+the outline again from each synthesis, counting every flop at the size of its scan twin
+and keeping the planned shape of 204 to 148.5. The first synthesis gave 218.75 x 159.30
+um. The die then follows from the width of the slice columns, at about 918 x 459 um.
+
+The slice is drawn here in its north-row orientation (R0), with the port edge at the bottom
+facing the spine.
+
+- **Macro array.** The 16 data macros form 8 columns along the top edge, away from the
+  spine. Each column is group 0 above group 1, 84 um tall, and column k holds line bits
+  64k to 64k+63, so the 512-bit gather stays inside each column. The macros' pins are all
+  on their left edge (M4), so the columns pair up face to face, the left one MY and the
+  right one R0, around a shared pin channel.
+- **Pin channels.** Each channel holds the data registers and group select of its two
+  columns (128 flops), the write data and address drivers of four macros, and room for the
+  hold buffers that the macro inputs need. Its 556 macro pins along 84 um reach the rest
+  of the slice over about 400 vertical wires on M3 and M5. A channel needs at least 15 um
+  of rows between its two 1.08 um halos, or its rows get no well taps, so it is at least
+  17.2 um wide. Its 680 tracks on M3 and M5 then carry the wires at under 60%, and M5 over
+  the macros adds more. The pairs stand back to back, so the array needs
+  8 x 16.72 + 4 x 17.2 = 202.5 um, which the planned 204 um holds. The wider core of the
+  first synthesis gives every channel 21.2 um.
+- **Centre band.** The band between the array and the port edge holds the tag macro,
+  centred under the array and placed R0 with a 5.4 um gap above it for the tag register,
+  the hit registers, the issue logic and the descriptor update cluster. Under the tag
+  macro a band of at least 10.8 um is left for the port logic. The height needed is
+  2 x 42 + 1.08 + 5.4 + 46.8 + 10.8 = 148.1 um, inside the planned 148.5 um.
+- **Port edge.** ``S0``, the input queues and the output register stand along the bottom
+  edge. About 2,110 pins stand on that edge on M3 and M5, the 1,140 inputs on its west
+  half and the 970 outputs on its east half. Each half offers 4,958 tracks on the two
+  layers, so the pins take about half of every second track.
+
+The slice routes on M1 to M6. M5 and M6 cross the macros, which block only M1 to M4.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a 2:1 rectangle, long from west to east. The slices stand in two rows of four
+with 10 um plain channels between them (at most 12 um are allowed). The north row is
+placed R0 and the south row MX, so that every slice's port edge faces the spine between
+the rows. In each column the request bank sits in the west part of the spine, under the
+slices' input pins, and the response bank in the east part, under their output pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - figure
+   * - die height, 6.2 + 148.5 + 123.7 + 148.5 + 6.2 um, rounded to rows
+     - 433.08 um
+   * - die width, twice the height
+     - 866.16 um
+   * - west and east ends, what the width leaves beside 4 x 204.12 + 3 x 10.15 um
+     - 9.5 um each
+   * - spine height
+     - 123.66 um
+
+The spine carries one copy of every bus at any cut. The widest cut is near the centre:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - wires at a cut of the spine
+     - count
+   * - request buses (write 615, read 55, descriptor 189) and input credit returns
+     - 884
+   * - response stream
+     - 532
+   * - miss requests, write-back beats, fills, B responses and their credits
+     - 615
+   * - register bus, event sums, ready flags, scan and resets
+     - about 220
+   * - total
+     - about 2,250
+
+The horizontal layers of the spine are M4 (48 nm pitch) and M6 (64 nm), 36.5 tracks a
+micron together. We keep the through wires to half of them, to leave the rest for the
+banks' own wiring and the M6 straps, so the spine needs 2,250 / (0.5 x 36.5) = 123.4 um,
+which the rows round to 123.66 um (4,500 tracks). M2 is left to the cells. The height
+binds, so the die is made exactly twice as wide as it is high, and the west and east ends
+take what is left. The top's cells stand in the spine only, about 103,000 um2 of rows.
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - edge
+     - ports
+     - pins
+     - placement
+   * - west
+     - ``req_*``, ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - 867
+     - inside the spine's height at its west end, on M4 and M6 (20% of the tracks), the
+       clocks and resets at its middle
+   * - east
+     - ``rsp_*``
+     - 532
+     - inside the spine's height at its east end, on M4 and M6
+   * - north
+     - ``m_axi_*``
+     - 1,230
+     - over the central slices (columns 1 and 2), on M7 (19% of its tracks there)
+   * - south
+     - ``s_axil_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 464
+     - over the central slices, on M7
+
+North and south ports reach the spine over the slices on M7, the top's only routing layer
+above them. The top routes on M1 to M7, and M8 and M9 carry power.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each edge's delay applies to both directions of its ports, so ``req_*_ready`` gets the west
+figure and ``rsp_ready`` the east one. With 22 ps of setup uncertainty the time left inside
+the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - budget outside
+     - period
+     - left inside
+     - path inside
+   * - west
+     - 300 ps
+     - 740.7 ps
+     - 419 ps
+     - pin to port register, under 20 um
+   * - east
+     - 330 ps
+     - 740.7 ps
+     - 389 ps
+     - east port register to pin, under 100 um
+   * - north
+     - 400 ps
+     - 740.7 ps
+     - 319 ps
+     - 155 um of M7 from pin to the port register in the spine
+   * - south
+     - 670 ps
+     - 1481.5 ps
+     - 790 ps
+     - 155 um of M7 from pin to the AXI4-Lite slave
+
+Every port has its port register next to the point where its wires enter the spine.
+
+
+Power grid and IR drop
+----------------------
+
+The static drop is at most 2% of the supply on each rail. The two levels' drops add, so
+the budget is split as 0.5% inside the slice and 1.5% at the top. At the power corner's
+0.70 V these are 3.5 mV and 10.5 mV.
+
+- **Slice.** M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole slice
+  including the macros, and supply pins on the M6 straps. The macros' supply pins are on M4 and join the M5 straps. Macro
+  power is counted as 4 mW for each data macro and 6 mW for the tag macro, 70 mW a slice
+  (100 mA at 0.70 V), with every macro taken as active. The cell power comes from the
+  workload's activity (first power analysis: to be recorded).
+- **Top.** M5 and M6 straps in the spine at the slice's pitch, M7 straps every 10.8 um over
+  the whole die, which land on the slices' M6 supply pins, and an M8 and M9 mesh of 1.6 um
+  straps every 8 um. Bumps stand on a 32 um grid with VDD and VSS alternating, and each
+  16 um pad covers two M9 straps of its net. The sign-off takes points on those straps as
+  the power sources. The eight slices' macros alone draw 560 mW (about 800 mA at 0.70 V),
+  and the measured drops are (first power analysis: to be recorded).
+
+
+Clock tree
+----------
+
+``clk`` enters at the west end of the spine. A trunk along the spine feeds each slice's
+clock pin at the centre of its port edge and the top's registers along the way. The top's
+tree allows for the slice's clock latency as given by the slice's timing views. The SRAM
+clock pins hang on the register tree, not on a separate macro tree, so that the macros and
+the registers around them are clocked together.
+
+``lite_clk`` enters beside ``clk`` at the middle of the west end, and its trunk follows the
+``clk`` trunk to the AXI4-Lite slave at the centre. Its insertion delay there is balanced
+to that of ``clk`` at the register file, because the paths between the two clocks are
+timed as synchronous, and flat timing of the whole block checks the balance. The resets
+enter beside the clocks.
+
+
+Test
+----
+
+- Full scan with ASAP7 SDFH flops, which have only a QN output, so the chains invert.
+- Each clock domain has chains of its own, so no lockup latch is needed. A slice has 16
+  chains, the top's ``clk`` domain 48 and the ``lite_clk`` domain 2. The top's chains hold
+  at most 1,000 flops, and the chains are stitched by location, west to east in the
+  spine. A slice's chains hold about 1,080 flops each at the first synthesis (17,315 scan
+  flops), and come out to top ports. ``scan_in`` and ``scan_out`` bit
+  ``16s + j`` is chain j of slice s, bits ``16 NUM_SLICES`` and up are the top's ``clk``
+  chains, and the last two are the ``lite_clk`` chains.
+- Clock gates are ICG cells behind the ``pbc_clock_gate`` wrapper, with ``scan_en`` on
+  their test enable, so every register shifts.
+- In test mode the reset synchronizers pass the reset pins straight through. Their flops
+  with an asynchronous clear have no scan twin and stay out of the chains, and no chain
+  ends on a synchronizer's first stage.
+- Capture runs at the shift clock, so the ``func`` and ``shift`` modes cover the test
+  timing.
+
+A scan shift simulation flushes every chain of both levels.
+
+
+Threshold voltage
+-----------------
+
+Cells come from the LVT and SLVT libraries. LVT is the default, and SLVT is used where
+timing needs it, mainly on the descriptor loop, the SRAM read and write paths and the
+spine hops. SLVT stays at or below 35% of the cells at each level, measured on the final
+netlist of each.
+
+
+Planned cell counts
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned instances
+     - first synthesis
+     - flops
+     - SLVT
+   * - slice, each
+     - 34,000
+     - 42,191
+     - 17,154
+     - 6.7%
+   * - top, own cells
+     - 30,000
+     - 104,008
+     - about 49,700
+     - 8.5%
+   * - block, with 8 slices
+     - 302,000 and 136 macros
+     - 441,536 and 136 macros
+     -
+     -
+
+The plan had a slice at about 16,000 flops, 11,000 logic cells and up to 7,000 hold
+buffers, and the slice came out close to it (17,154 flops, 7,552 um2 of cells, 8,802 um2
+with scan flops). The top's plan of 30,000 was the figure we trusted least, and the first
+synthesis gave 104,008 cells, most of them the flops of the response and miss bank FIFOs
+(8 x (4 x 531 + 8 x 83) bits of response FIFOs alone). That is above the 90,000 cells that
+the top's sign-off configuration allows a synthesized netlist (1.5 times its planned
+60,000), so the line response credits went from 4 to 2 and the write-back beat credits
+from 4 to 2, which removes about 8,500 and 4,700 flops. The top's count after that change is (first synthesis:
+to be recorded). We keep ``NUM_SLICES`` at 8 and correct the plan to the recorded counts,
+padding and cutting nothing.
+
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The self-checking top-level
+testbench is written from the specification and tests the slices where they stand. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - content and figures
+   * - ``workload``
+     - saturated uniform writes and reads over a resident working set of 8 slices, with
+       ``line_writes_per_cycle`` and ``line_reads_per_cycle`` at least 0.9, and the
+       activity for power
+   * - ``latency``
+     - single read hits and descriptor hits in every column, with
+       ``read_hit_latency_cycles`` and ``descriptor_latency_cycles`` at most 13
+   * - ``atomic``
+     - back-to-back updates to one word in a column 3 slice, and an atomic stream to one
+       macro group against fills, with ``atomic_interval_cycles`` at most 1
+   * - ``miss``
+     - uniform misses with a 100-cycle DRAM model, with ``miss_lines_per_cycle`` at least
+       0.2
+   * - ``ordering``
+     - every case of the ordering table in the interface specification
+   * - ``registers``
+     - register map, lock ranges, maintenance and counters
+   * - ``deadlock``
+     - a DRAM model with a short read queue that holds ARREADY low until R drains
+   * - ``reset_core``, ``reset_lite``, ``reset_both``
+     - each reset at its minimum length, in mid-traffic, in each cycle of a register
+       transfer, and an access in the first cycle with ready high
+   * - ``random``
+     - random mixed traffic against the reference model
+
+Our own scripts cover a scan shift through every chain, a four-state reset simulation in
+which no control output is unknown after reset, flat timing of the whole block, the
+withdrawn-shape check, the SLVT share, and the floorplan and scan targets.
