@@ -1,0 +1,40 @@
+include = "signoff/pbc.limits.toml"
+design = "designs/pbc.json"
+patience = 6
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/synth/pbc/synth.v"
+def = "build/top/2_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbc_shift.sdc"]
+
+[[macro]]
+name = "pbc_slice"
+lef = "build/slice/pbc_slice.lef"
+lib = { slow = "build/slice/pbc_slice_ss.lib", typical = "build/slice/pbc_slice_tt.lib", fast = "build/slice/pbc_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/sim/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+reason = "both reset pins are asserted asynchronously and pass through the reset synchronizer of their own clock"

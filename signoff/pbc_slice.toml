@@ -1,0 +1,34 @@
+include = "signoff/pbc_slice.limits.toml"
+design = "designs/pbc_slice.json"
+patience = 4
+
+[files]
+synth = "build/synth/pbc_slice/synth.v"
+def = "build/slice/pbc_slice.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbc_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/sim/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_lock_limit"]
+reason = "the locked-way limit is a configuration register of the top, written only while the slices are idle or between accesses of the same clock"
