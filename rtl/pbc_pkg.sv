@@ -57,7 +57,7 @@ package pbc_pkg;
   localparam int AXI_ID_WIDTH    = 5;    // {slice, tracker} on reads, {slice, 2'b00} on writes
 
   // SCAN
-  localparam int SLICE_SCAN_CHAINS = 16;
+  localparam int SLICE_SCAN_CHAINS = 20;  // about 870 flops a chain
   localparam int TOP_SCAN_CHAINS   = 48;  // clk domain of the top
   localparam int LITE_SCAN_CHAINS  = 2;   // lite_clk domain
 

@@ -1,0 +1,23 @@
+// Behavioural model of the 64-word by 256-bit single-port SRAM macro, for simulation only.
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // A write replaces the word and returns the old one, as the kit model does.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
