@@ -1,0 +1,100 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place-slice
+
+THREADS ?= 6
+BUILD := build
+PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
+PLATFORM_STAMP := $(BUILD)/platform/asap7.sha
+STAMP := flow/common/stamp.sh
+
+include tools/tools.mk
+
+# SOURCES
+# Both levels read every RTL file, the package first; synthesis builds only what lies under
+# its top, and the top takes the slice as a black box.
+PACKAGE := rtl/pbc_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+
+SLICE_SDC := constraints/pbc_slice.sdc
+SLICE_SHIFT_SDC := constraints/pbc_slice_shift.sdc
+TOP_SDC := constraints/pbc.sdc
+TOP_SHIFT_SDC := constraints/pbc_shift.sdc
+
+# BUILD FOLDERS
+SLICE_SYNTH ?= $(BUILD)/synth/pbc_slice
+TOP_SYNTH ?= $(BUILD)/synth/pbc
+SLICE_DIR ?= $(BUILD)/slice
+
+# Settings that the layout scripts read; the slice's hold only for the slice's targets.
+export PLATFORM_DIR THREADS
+SLICE_TARGETS := floorplan-slice scan-slice place-slice abstract-slice abstract-slice-views \
+	check-floorplan-slice
+$(SLICE_TARGETS): export DESIGN_NAME := pbc_slice
+$(SLICE_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
+$(SLICE_TARGETS): export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
+$(SLICE_TARGETS): export SDC_FILE := $(abspath $(SLICE_SDC))
+$(SLICE_TARGETS): export RESULTS_DIR := $(abspath $(SLICE_DIR))
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+# PLATFORM
+platform:
+	@$(STAMP) $(PLATFORM_STAMP) -k kit=$(FLOW_HOME) -o $(PLATFORM_DIR)/lef \
+		flow/kit/setup.sh -- flow/kit/setup.sh $(PLATFORM_DIR)
+
+# SYNTHESIS
+synth-slice: platform
+	@$(STAMP) $(SLICE_SYNTH)/synth.sha -o $(SLICE_SYNTH)/synth.v -l $(SLICE_SYNTH)/synth.log \
+		$(PLATFORM_STAMP) $(SYNTH_INPUTS) $(SLICE_SDC) $(SLICE_RTL) -- \
+		$(call synthesize,pbc_slice,$(SLICE_SYNTH),$(SLICE_SDC),$(SLICE_RTL))
+
+# The top is built with the slice as a black box, whose own netlist is hardened apart.
+synth-top: platform
+	@$(STAMP) $(TOP_SYNTH)/synth.sha -o $(TOP_SYNTH)/synth.v -l $(TOP_SYNTH)/synth.log \
+		$(PLATFORM_STAMP) $(SYNTH_INPUTS) $(TOP_SDC) $(TOP_RTL) -- \
+		$(call synthesize,pbc,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL),pbc_slice)
+
+# SLICE LAYOUT
+floorplan-slice: synth-slice
+	@$(STAMP) $(SLICE_DIR)/1_floorplan.sha -o $(SLICE_DIR)/1_floorplan.odb -l $(SLICE_DIR)/1_floorplan.log \
+		$(PLATFORM_STAMP) $(SLICE_SYNTH)/synth.v $(SLICE_SDC) $(FLOW_COMMON) \
+		flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pin_order.txt flow/slice/pdn.tcl -- \
+		$(call layout,flow/slice/floorplan.tcl)
+
+scan-slice: floorplan-slice
+	@$(STAMP) $(SLICE_DIR)/2_scan.sha -o $(SLICE_DIR)/2_scan.odb -l $(SLICE_DIR)/2_scan.log \
+		$(SLICE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/slice/scan.tcl flow/slice/scan_swap.tcl -- \
+		$(call layout,flow/slice/scan_swap.tcl)
+
+place-slice: scan-slice
+	@$(STAMP) $(SLICE_DIR)/3_place.sha -o $(SLICE_DIR)/3_place.odb -l $(SLICE_DIR)/3_place.log \
+		$(SLICE_DIR)/2_scan.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/scan.tcl flow/slice/place.tcl -- \
+		$(call layout,flow/slice/place.tcl)
+
+# Timing views come from a copy of the SDC without driving cells, one corner per session,
+# because the driver's delay would otherwise be counted into every arc of the view.
+abstract-slice: place-slice
+	@$(STAMP) $(SLICE_DIR)/4_abstract.sha -o $(SLICE_DIR)/pbc_slice.lef -l $(SLICE_DIR)/4_abstract.log \
+		$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/abstract.tcl flow/slice/picture.tcl -- \
+		$(MAKE) --no-print-directory abstract-slice-views
+
+abstract-slice-views:
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_DIR)/pbc_slice_views.sdc
+	VIEW_CORNER=none $(call layout,flow/slice/abstract.tcl)
+	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout,flow/slice/abstract.tcl); done
+	$(call picture,flow/slice/picture.tcl)
+
+# CHECKS
+check-floorplan-slice:
+	$(call layout,flow/check_floorplan.tcl)
+
+check-shapes:
+	flow/shapes_check.sh $(BUILD)
+
+.PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
+	abstract-slice-views check-floorplan-slice check-shapes
+
+-include flow/top.mk
