@@ -108,12 +108,16 @@ module pbc_ingress
   logic [2:0]             maint_pending_op;
   logic [LINE_WIDTH-1:0]  maint_pending_line;
   logic                   maint_taken;
+  logic [3:0]             maint_wait;
+  logic                   maint_hold;
+  logic                   dsc_accept_enable;
 
   logic [7:0][CREDIT_WIDTH-1:0] wr_credits;    // entries past NUM_SLICES stay empty
   logic [7:0][CREDIT_WIDTH-1:0] rd_credits;
   logic [7:0][CREDIT_WIDTH-1:0] dsc_credits;
 
   assign accept_enable = slices_ready && window_open;
+  assign dsc_accept_enable = accept_enable && !maint_hold;
 
   // CHANNELS
   /* verilator lint_off PINCONNECTEMPTY */
@@ -190,7 +194,9 @@ module pbc_ingress
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Maintenance operations enter the descriptor channel only when it is empty.
+  // Maintenance operations enter the descriptor channel only when it is empty, and a
+  // command that has waited 15 cycles closes the descriptor port until it is taken, so a
+  // steady descriptor stream cannot hold it back without bound.
   pbc_ingress_queue #(
     .NUM_SLICES    (NUM_SLICES),
     .PAYLOAD_WIDTH (DSC_PAYLOAD),
@@ -203,7 +209,7 @@ module pbc_ingress
     .in_line        (req_dsc_addr[ADDR_WIDTH-1:6]),
     .in_payload     ({req_dsc_tag, req_dsc_compare, req_dsc_operand, req_dsc_addr[5:3], 2'b00, req_dsc_op}),
     .in_ready       (req_dsc_ready),
-    .accept_enable  (accept_enable),
+    .accept_enable  (dsc_accept_enable),
     .stamp          (stamp),
     .accepted       (accepted[DSC]),
     .insert_valid   (maint_pending),
@@ -328,6 +334,16 @@ module pbc_ingress
       maint_pending <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || maint_valid || !maint_pending) begin
+      maint_wait <= '0;
+    end else if (!maint_hold) begin
+      maint_wait <= maint_wait + 4'd1;
+    end
+  end
+
+  assign maint_hold = maint_pending && (maint_wait == 4'd15);
 
   always_ff @(posedge clk) begin
     if (maint_valid) begin
