@@ -4,7 +4,9 @@ Khatanga-PBC design review
 The plan was reviewed before design work by engineers who had no part in it and who read
 only the requirements and the plan. They worked concrete cases through it and reported the
 faults they could show. A second review of the corrected plan found four more. Every fault
-below was accepted, and the plan in ``doc/plan.rst`` carries its fix.
+below was accepted, and the plan in ``doc/plan.rst`` carries its fix. Where the RTL later
+changed the plan, the change was reviewed in the same way (rows 15 to 22), and the plan
+now describes the RTL.
 
 Bench runs are named by their ``+test`` argument. The pipeline and message models are the
 two protocol models run by ``make model``.
@@ -26,8 +28,8 @@ two protocol models run by ``make model``.
      - A request bank and a response bank per column, both streams flowing east. The route
        register is column 0's request bank and the east port register column 3's
        response bank. Slice inputs on the west half of the port edge, outputs on the east
-       half. About 2,250 wires at the widest cut, a 123.66 um spine, a die of 866 x 433 um, and 13
-       cycles in every column.
+       half. About 2,250 wires at the widest cut, a 123.66 um spine, a die of 866 x 433
+       um, and 13 cycles in every column.
      - top global route congestion, ``latency``
    * - 2
      - Write and read of line L taken together. L's slice has no write credit but a read
@@ -51,8 +53,9 @@ two protocol models run by ``make model``.
        0.77 a cycle with 2 credits and 0.96 with 3, and atomics to one word ran at Q / 8.
      - medium
      - Queue depths from the round trip, which is 12 cycles for column 3 because credits
-       return at commit: 12 descriptor entries, 6 write and 6 read, 4 line and 8
-       descriptor response credits. The area estimate includes them.
+       return at commit: 12 descriptor entries, 6 write and 6 read, 8 descriptor response
+       credits, and line response credits cut to 2 (row 15). The area estimate includes
+       them.
      - ``workload``, ``atomic``
    * - 5
      - The tag macro is never cleared. From an all-ones start every way reads valid, dirty
@@ -60,8 +63,9 @@ two protocol models run by ``make model``.
        start a fully locked set is likely, and garbage is written back as dirty lines.
      - high
      - Each slice writes all 64 tag words invalid and clears its pseudo-LRU after every
-       core reset. No credit and no west ready before the sweep ends (first west transfer 76
-       cycles after release). Dirty lines are lost in a core reset, as the specification states.
+       core reset. No credit and no west ready before the sweep ends (first west transfer
+       76 cycles after release). Dirty lines are lost in a core reset, as the
+       specification states.
      - ``reset_core`` (access in the first ready cycle), gate-level runs from random and
        all-ones starts
    * - 6
@@ -130,8 +134,8 @@ two protocol models run by ``make model``.
      - An atomic that takes its word from the update register or a pending write skips its
        macro read. A fill passes through the pipeline as an access of its own and wins
        issue over waiting requests, and a dirty victim is read by the access that evicts
-       it, so neither waits for a free slot and no idle cycle is needed.
-     - ``atomic``
+       it, so neither waits for a free slot and no idle cycle is needed (row 17).
+     - ``atomic``, ``deadlock`` (read misses during an atomic stream)
    * - 14
      - An asynchronously asserted reset that reaches synchronous logic without
        synchronization can corrupt a register. A lite reset in the middle of a write
@@ -141,6 +145,97 @@ two protocol models run by ``make model``.
        minimum reset length (8 ``clk`` and 4 ``lite_clk`` cycles).
      - ``reset_lite``, ``reset_core`` (reset in each cycle of a register transfer),
        four-state reset simulation
+   * - 15
+     - Read hits to lines of one slice offered back to back meet two line response
+       credits with a 7-cycle round trip (taken at stage 3, returned the cycle after the
+       response bank sends). The slice sends 2 line responses in 7 cycles, not the one
+       access a cycle that it can issue.
+     - low
+     - None. Each line credit is a 530-bit entry per slice in its response bank, and with
+       4 credits the top's first synthesis gave 104,008 cells against the 90,000 allowed.
+       With 2 it gives 85,888. The block rate needs 0.11 reads a cycle per slice, so the
+       0.9 + 0.9 figure holds, and the plan states the per-slice rate.
+     - ``workload``, read-hit stream to one slice (rate recorded)
+   * - 16
+     - A stream of writes on the write bus to one column 3 slice meets 6 write credits
+       over a 12-cycle round trip (commit at stage 3, then the slice output register,
+       three request-bank registers and the ingress counter). It runs at 0.5 a cycle
+       (RTL simulation: 48 writes in 93 cycles), and a read stream likewise.
+     - low
+     - None. Uniform traffic gives a slice 0.11 a cycle on each bus, and the chance of
+       more than six requests in one round trip is about 5 in 10,000. A full single-bus
+       rate in column 3 needs 12 entries, 3,762 more flops a slice in the write queue
+       alone. The plan states 6 / (6 + 2k) for column k.
+     - ``workload``, write stream to one column 3 slice (rate recorded)
+   * - 17
+     - Fills are now a pass through the pipeline, not writes in free slots, so a fill
+       needs an issue slot, a tag read and room in the tag-update buffer. First writes to
+       four clean lines of four sets fill the buffer, a fill arrives, and a read follows
+       every cycle. Reads add no tag update and leave no idle cycle for the buffer to
+       drain, so the fill would wait as long as the reads come.
+     - medium
+     - A fill wins issue over waiting requests, and a fill short of buffer room holds
+       back requests too, so the next cycles drain the buffer. Victim reads are done by
+       the evicting access, and a writer short of pending-write room replays, which
+       frees its columns. Pending writes are then the only users of free slots, so the
+       16-cycle idle insertion for a starved fill is not needed.
+     - ``deadlock`` (read misses that must finish during a one-a-cycle atomic stream to
+       their slice), ``miss``
+   * - 18
+     - Line A dirty is evicted and then read while its write-back waits for B. The slice
+       waits for B instead of taking the line from the write-back buffer, so the read
+       waits for the write to complete and then for a DRAM read, and the requests of that
+       slice wait behind it in order.
+     - low
+     - None. The outcome at the ports is the same and the interface leaves either open.
+       The message model checks the buffer path and falls back to waiting for B, which
+       the slice always takes. The case needs a line missed again within a DRAM round
+       trip of its eviction.
+     - ``ordering`` (miss to a line whose write-back waits 300 cycles for B, with a DRAM
+       model that commits writes at B), message model
+   * - 19
+     - Pipeline model: a tag-update buffer entry drains into the tag macro in the cycle
+       after a lookup read the macro. The lookup reaches stage 3 with neither the entry
+       nor the new word, and a fetch-and-add allocates from a stale word over a pending
+       read miss.
+     - medium
+     - The tag register takes the set's entry from the buffer as it was in the cycle
+       after the macro read, which still holds an entry draining in that cycle. Updates
+       of the two requests just ahead, which reach the buffer later, replay the lookup.
+     - ``ordering`` (read miss of A, then a fetch-and-add to B of the same set 1 to 4
+       cycles later), pipeline model
+   * - 20
+     - Pipeline model: a fetch-and-add to word 0 of L and a full-line write of L in the
+       next cycle. The result reaches its macro after the line write and overwrites it.
+       Superseding only buffered results misses the ones still in stages 5 and 6.
+     - medium
+     - A write of whole words, a clean, an invalidate or an eviction replays while one of
+       the two requests ahead (stages 4 and 5) will add a pending write to the way. A
+       result further on is in the buffer when the write reaches stage 4, and the write
+       retires it at the edge at which it writes the macro. Evictions merge such entries
+       into the write-back data.
+     - ``ordering`` (fetch-and-add, then a line write 0 to 4 cycles later, then a read),
+       fetch-and-add then clean, invalidate or eviction
+   * - 21
+     - Pipeline model: a fetch-and-add result drains into its macro between the stage 4
+       read and the stage 6 merge of a read of its line. The read merges nothing and
+       returns the old word.
+     - medium
+     - The merge match is taken in the cycle before the data register loads, so an entry
+       draining at that edge is still merged. A drain never uses a column of the access
+       at stage 4, and an atomic skips its macro read only when its word comes from the
+       update register or from an entry that cannot drain before the merge.
+     - ``ordering`` (fetch-and-add, then a read 1, 2 and 3 cycles later)
+   * - 22
+     - Line A of slice s dirty, and a fetch-and-add to a line of slice s+1 offered in every
+       cycle. A clean of A enters the descriptor bus only in a cycle with no descriptor
+       request in ingress, so it never enters and software polls ``STATUS.busy`` for as
+       long as the stream lasts.
+     - medium
+     - A maintenance command that has waited 15 cycles holds ``req_dsc_ready`` low until
+       the channel has emptied and the command has entered.
+     - ``deadlock`` (clean against a 4,000-operation descriptor stream, 2,000-cycle limit),
+       ``random``
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000

@@ -60,6 +60,8 @@ other.
 - The DRAM controller's AXI4 port for this block must be reset with ``rst_n``, from the
   same source and at the same time. AXI4 resets both ends of an interface together, and
   the block keeps no record of transactions across a core reset.
+- The outputs take their reset values once the reset has passed its synchronizer, a few
+  cycles after the fall of the pin. The interface specification gives the edges.
 - A core reset loses every cache line, dirty lines included. Software cleans the lines it
   needs before it resets the core.
 - The west ready outputs rise 75 ``clk`` cycles after ``rst_n`` is released, once every
@@ -147,8 +149,7 @@ data accesses. The controller must:
 - answer each read with one R beat with ``RLAST`` high and keep AXI4 order within an ID,
 - accept a W beat offered before, with or after its AW,
 - keep its AR, AW and W acceptance independent of the block taking R beats, because an R
-  beat can wait for its slice's fill register, and that can wait for a write-back to
-  leave,
+  beat can wait in the block for its slice's fill register,
 - be reset with ``rst_n``.
 
 A read is never issued for a line with a write outstanding, so the controller need not
@@ -172,7 +173,7 @@ the bumps comes on top of it.
    * - macros, 8 x (16 x 4 mW + 6 mW)
      - 560 mW
    * - cells, at the workload's activity
-     - (first power analysis: to be recorded)
+     - (to be recorded from the power analysis of both levels at sign-off)
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no layer is left
 free for chip wiring over it.
@@ -201,14 +202,13 @@ Scan
      - 0
      - both at the shift clock
 
-``scan_in`` and ``scan_out`` are ``SCAN_PORTS`` = ``NUM_SLICES * 16 + 48 + 2`` bits wide
-(178). Bit ``16s + j`` is chain j of slice s, bits 128 to 175 are the top's ``clk`` chains
-and bits 176 and 177 the ``lite_clk`` chains. Each chain stays in one clock domain and
-inverts, because the ASAP7 scan flop has only a QN output. The top's chains hold at most
-1,000 flops and a slice's about 1,080, so a load takes about 1,080 shift cycles
-(4.3 us at 250 MHz). Clock gates
-open while ``scan_en`` is high. In test mode the internal resets follow ``rst_n`` and
-``lite_rst_n`` directly.
+``scan_in`` and ``scan_out`` are ``SCAN_PORTS`` = ``NUM_SLICES * 20 + 48 + 2`` bits wide
+(210). Bit ``20s + j`` is chain j of slice s, bits 160 to 207 are the top's ``clk`` chains
+and bits 208 and 209 the ``lite_clk`` chains. Each chain stays in one clock domain and
+inverts, because the ASAP7 scan flop has only a QN output. Every chain holds at most 1,000
+flops, a slice's about 870, so a load takes at most 1,000 shift cycles (4 us at 250 MHz).
+Clock gates open while ``scan_en`` is high. In test mode the internal resets follow
+``rst_n`` and ``lite_rst_n`` directly.
 
 
 Hand-off views

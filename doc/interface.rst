@@ -61,7 +61,7 @@ Clocks, resets and test
      - ``SCAN_PORTS``
      - scan chain outputs
 
-``SCAN_PORTS`` is ``NUM_SLICES * 16 + 48 + 2`` (178 for eight slices). In functional
+``SCAN_PORTS`` is ``NUM_SLICES * 20 + 48 + 2`` (210 for eight slices). In functional
 operation ``scan_en`` and ``test_mode`` are low and ``scan_out`` carries no meaning. The
 RTL leaves ``scan_in`` unread and drives ``scan_out`` low, and the chains are stitched in
 the layout.
@@ -395,8 +395,8 @@ Each west channel and the response channel can transfer once every cycle. One wr
 read and one descriptor operation can be taken in the same cycle.
 
 Every ready output, and every valid output, is low while the logic behind it is in reset,
-and the west ready outputs stay low until the tag sweep after a core reset has ended (see
-`Resets`_).
+from the edge at which the reset has passed its synchronizer, and the west ready outputs
+stay low until the tag sweep after a core reset has ended (see `Resets`_).
 
 
 Hash and slices
@@ -580,8 +580,9 @@ The cases below follow from that rule. Each one is also a testbench case.
    * - Requests waiting for a fill whose R beat has an error
      - The line is not installed. The read that missed returns the data as it came, with
        status bit 0. A descriptor operation or partial write that allocated the fill has
-       no effect, and the descriptor is answered with status bit 0. ``ERROR[0]`` is set,
-       and a later request to the line misses again.
+       no effect, and the descriptor is answered with status bit 0. ``ERROR[0]`` is set.
+       Every other request that waited for the fill, and every later request to the line,
+       misses again and reads DRAM anew.
    * - A line written back twice before the first B
      - Both writes carry the slice's write ID, so DRAM ends with the newer line.
    * - Write, read or descriptor operation to a line with a descriptor result or partial
@@ -721,9 +722,12 @@ Event counters
      - lines installed in a lock range and left unlocked by the set's limit
    * - 7
      - ``PARITY_ERROR``
-     - lookups that found a tag way with a parity error
+     - lookups that went ahead in a set with a tag way whose parity fails, fills included
 
 Each event is counted once for its request, however often the request waits and replays.
+``PARITY_ERROR`` is the exception. It counts every lookup that goes ahead, so a partial
+write or descriptor operation that misses can count twice (when it allocates its fill and
+when it completes), and each fill into the set counts once.
 Events of several slices in one cycle are all counted, a few cycles after they happen.
 Events of requests in flight when ``COUNTER_CLEAR`` is written may or may not be counted,
 and with no request in flight every counter reads 0 after a clear.
@@ -745,8 +749,13 @@ Software writes the line address to ``MAINT_ADDR_LO`` and ``MAINT_ADDR_HI``, the
 command to ``MAINT_CMD``. The write to ``MAINT_CMD`` sets ``STATUS.busy`` before its B
 response, and busy falls when the slice that holds the line has finished. For a clean or
 invalidate of a dirty line that is when the write-back's AXI4 B response has arrived, so
-DRAM holds the line once busy reads 0. A write to
-``MAINT_CMD`` while busy is high is ignored and answered with SLVERR.
+DRAM holds the line once busy reads 0. A write to ``MAINT_CMD`` while busy is high is
+ignored and answered with SLVERR.
+
+The command enters the block's descriptor channel in a cycle in which that channel holds
+no request. Once it has waited 15 cycles, ``req_dsc_ready`` stays low until it has entered,
+so a descriptor operation offered in every cycle delays the command only until the
+operations already taken have left toward their slices.
 
 .. list-table::
    :header-rows: 1
@@ -808,11 +817,13 @@ clock. The clock of a domain must run while its reset is low.
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low, and until the reset has left the block, the west ready outputs,
-``rsp_valid``, every AXI4 valid output, ``m_axi_bready`` and ``m_axi_rready`` are low.
+Counting the first rising edge of ``clk`` after the fall of ``rst_n`` as edge 1, the west
+ready outputs, ``rsp_valid``, every AXI4 valid output, ``m_axi_bready`` and
+``m_axi_rready`` fall at edge 4, or at edge 5 when the fall comes too close to edge 1 to be
+seen there. They stay low until the reset has left the block.
 
-- Requests taken before the reset are dropped, and no response leaves for them after it.
-  A response that was offered and not taken is withdrawn.
+- Requests taken before that edge, at it included, are dropped, and no response leaves for
+  them after the reset. A response that was offered and not taken is withdrawn.
 - Every line is lost, dirty lines included. The block does not write them back. Software
   that needs them in DRAM cleans them before it resets the core.
 - An AXI4 transaction in progress is abandoned at both ends. The DRAM controller's port for
@@ -833,10 +844,13 @@ While ``rst_n`` is low, and until the reset has left the block, the west ready o
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
-The transfer in progress is abandoned without a response. ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are low during the reset, and ``s_axil_bvalid``
-and ``s_axil_rvalid`` are low from its start. A write whose address and data were both
-taken before the reset may or may not have taken effect. Registers keep their values, west
+The transfer in progress is abandoned without a response. Counting the first rising edge
+of ``lite_clk`` after the fall of ``lite_rst_n`` as edge 1, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at
+edge 3, or at edge 4 when the fall comes too close to edge 1 to be seen there. Counting the
+first rising edge with ``lite_rst_n`` high as edge 1, the readies rise at edge 5, so the
+first transfer can be taken at edge 6. A write whose address and data were both taken
+before the reset may or may not have taken effect. Registers keep their values, west
 traffic and maintenance in progress go on, and the first transfer after the reset is
 served normally.
 
@@ -863,13 +877,16 @@ is written back becomes one AXI4 write of one beat. There are no other transacti
   the order of their AW.
 - The controller may return R and B in any order across IDs, and must keep AXI4 order
   within an ID. Every R beat must have ``m_axi_rlast`` high.
-- ``m_axi_rready`` can stay low for some cycles while R beats wait for their slices'
-  fill registers. ``m_axi_bready`` is high whenever the block is out of reset. The
-  controller must not make ``m_axi_arready``, ``m_axi_awready`` or ``m_axi_wready`` wait
-  for the block to take R beats, because a fill can wait for a write-back of its slice to
-  leave. The block never makes read requests wait for write-backs, or the reverse.
+- The block offers at most one AR every second cycle and one AW and W pair every second
+  cycle. ``m_axi_rready`` is low for the two cycles after each R beat that it takes, and
+  stays low while that beat waits for its slice's fill register, so the block takes at
+  most one R beat in three cycles. ``m_axi_bready`` is high whenever the block is out of
+  reset. The controller must not make ``m_axi_arready``, ``m_axi_awready`` or
+  ``m_axi_wready`` wait for the block to take R beats, because the block takes an R beat
+  only when its slice's fill register is free.
 - A read is never issued for a line with a write outstanding, so the controller need not
-  order a read after a write to the same address.
+  order a read after a write to the same address. Apart from that, the block's AR, AW and
+  W channels never wait for each other or for R and B.
 - An error on R marks the response and sets ``ERROR[0]``. An error on B sets ``ERROR[1]``.
   Neither is repeated.
 - The miss port is reset with ``rst_n``, and so must be the controller's end of it.

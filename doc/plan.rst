@@ -47,16 +47,23 @@ changes, most of them from the reviews recorded in ``doc/design_review.rst``:
   and at the AXI4 arbiter.
 - Fills and victim reads are not fitted into macro slots that the traffic leaves free. A
   fill passes through the pipeline as an access of its own and is issued ahead of waiting
-  requests, and a dirty victim is read by the access that evicts it. An atomic that takes
-  its word from the update register or a pending write skips its macro read.
+  requests, and a dirty victim is read by the access that evicts it. Pending writes are
+  the only users of free slots, so no idle cycle is inserted for a starved fill. An
+  atomic that takes its word from the update register or a pending write skips its macro
+  read.
+- A miss leaves the old tag of its way in place until the fill pass installs the new
+  line, and a full-line write miss uses neither a miss tracker nor the fill staging
+  register.
 - Each reset synchronizer has two plain flops after its pair, and the minimum reset
   lengths count them.
 - A miss to a line with a write-back outstanding waits for the B response instead of
   taking the line from the write-back buffer. The interface leaves either open.
 - A line allocated in a lock range of a set that is at its locked-way limit is allocated
-  unlocked and counted. There is no uncached path.
+  unlocked and counted. There is no uncached path. The limit is checked when the line is
+  installed.
 - Input queues are 6 entries for writes and reads and 12 for descriptors, because credits
-  return when a request commits at stage 3.
+  return when a request commits at stage 3. Each slice has 2 line response credits and 2
+  write-back beat credits, to keep the top's FIFOs within its cell budget.
 - The response carries a 2-bit status, and maintenance operations travel on the
   descriptor bus.
 
@@ -90,8 +97,8 @@ on every second rising edge of ``clk``. The two clocks are timed together as syn
 clocks, and a path between them is an ordinary timed path with no synchronizer. A request
 that crosses from ``lite_clk`` to ``clk`` stays for a whole ``lite_clk`` cycle, so it is
 seen on two ``clk`` edges, and the ``clk`` side acts on its rising edge only, so that it
-acts once. The register file lives in the ``clk`` domain, and only the AXI4-Lite slave runs on
-``lite_clk``.
+acts once. The register file lives in the ``clk`` domain, and only the AXI4-Lite slave
+runs on ``lite_clk``.
 
 Reset path
 ~~~~~~~~~~
@@ -103,9 +110,9 @@ asynchronous clear and then two plain flops. The plain flops keep the asynchrono
 the pair away from synchronous logic, so every register sees the reset rise and fall at a
 clock edge. Past the wrapper the resets are synchronous and high active (``rst`` and
 ``lite_rst``). The core reset then passes one pipeline register in the top for each slice
-and each top unit, all at the same depth, and one more inside the slice. ASAP7 has no scan flop with an asynchronous reset, so no other
-register has one. In test mode the wrapper's output follows the pin, so that the reset is
-controllable from scan.
+and each top unit, all at the same depth, and one more inside the slice. ASAP7 has no scan
+flop with an asynchronous reset, so no other register has one. In test mode the wrapper's
+output follows the pin, so that the reset is controllable from scan.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -146,11 +153,12 @@ What each reset does
 ~~~~~~~~~~~~~~~~~~~~
 
 - **Core reset.** Every ``clk`` register with a reset is cleared, and every request,
-  response and AXI4 transaction in flight is dropped. The registers return to their reset values. Every
-  cache line is lost, dirty lines included, up to 512 lines a slice (4,096 for the block).
-  The DRAM controller's port for this block must be reset with ``rst_n``, since AXI4 resets
-  both ends of an interface together. The AXI4-Lite slave answers a transfer caught by the
-  core reset with SLVERR, so the CPU never waits on a register that is in reset.
+  response and AXI4 transaction in flight is dropped. The registers return to their reset
+  values. Every cache line is lost, dirty lines included, up to 512 lines a slice (4,096
+  for the block). The DRAM controller's port for this block must be reset with ``rst_n``,
+  since AXI4 resets both ends of an interface together. The AXI4-Lite slave answers a
+  transfer caught by the core reset with SLVERR, so the CPU never waits on a register that
+  is in reset.
 - **AXI4-Lite reset alone.** Only the transfer in progress is abandoned. The configuration,
   the lock ranges and the counters are in the ``clk`` domain and keep their values, and
   the traffic goes on.
@@ -251,8 +259,8 @@ slices, a line FIFO of 2 entries and a descriptor FIFO of 8, matching the slices
 credits, and a skid for the stream from bank k-1. It sends one response a cycle, taking
 its sources in round-robin order. An empty FIFO is bypassed, so a response that meets no
 contention passes a bank in one cycle. Bank 3 is the east port register and drives
-``rsp_*``, with a hold entry behind it because its ready comes from a pin. A descriptor response carries the old word in
-``rsp_data[63:0]`` and zero above.
+``rsp_*``, with a hold entry behind it because its ready comes from a pin. A descriptor
+response carries the old word in ``rsp_data[63:0]`` and zero above.
 
 Both spine streams flow east, so every cut of the spine carries one copy of each bus.
 
@@ -268,11 +276,14 @@ write-back, and the reverse.
 
 The AXI4 master uses read ID {slice, tracker} and write ID {slice, 0}. A slice's miss path
 is 256 bits wide, two beats a line. The top packs two write-back beats into one W beat,
-queued together with its AW, and splits each R beat into two fill beats. An R beat is
-taken into a capture register and waits in a head register until its slice has a fill
-credit (one per slice, for its fill staging register). ``m_axi_rready`` is registered and
-falls when both registers are full. ``m_axi_bready`` is always high out of reset, and
-each B becomes a pulse to its slice.
+queued together with its AW, and splits each R beat into two fill beats. The AR register
+and the AW and W registers load only when empty, so at most one read and one write leave
+every second cycle. An R beat is taken into a capture register and waits there until its
+slice has a fill credit (one per slice, for its fill staging register), then leaves as two
+fill beats in two cycles. ``m_axi_rready`` is registered and low while the capture
+register is full, so the port takes at most one R beat in three cycles. A beat for a
+slice without a fill credit holds the capture register, and the beats behind it wait.
+``m_axi_bready`` is always high out of reset, and each B becomes a pulse to its slice.
 
 AXI4-Lite slave and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,12 +291,16 @@ AXI4-Lite slave and registers
 The slave runs on ``lite_clk`` at the south side of the centre and passes each transfer to
 the register file in the ``clk`` domain. The register file holds identification, the
 configuration (locked-way limit), status, error flags, the maintenance address and
-command, the eight event counters (each slice's event pulses are summed into them) and the
-lock-range table's shadow. A maintenance command travels over the register bus to the
-west end and is inserted on the descriptor bus when that bus's port and route registers
-are empty, so a steady descriptor stream delays it. ``STATUS.busy`` falls when the slice
-that holds the line reports it done, which for a dirty line is at the B response of its
-write-back.
+command and the eight event counters (each slice's event pulses are summed into them).
+The lock-range registers stand in the table at the west end and are read and written over
+the register bus. A maintenance command travels over the same bus to the west end and is
+inserted on the descriptor bus in a cycle in which that bus's port, skid and route
+registers are empty. A command that has waited 15 cycles holds ``req_dsc_ready`` low until
+it has entered, so a steady descriptor stream delays it by a bounded time only.
+``STATUS.busy`` falls when the slice that holds the line reports it done (``maint_done``),
+and a write to ``MAINT_CMD`` while busy is refused, so exactly one maintenance operation is
+in flight. The slices rely on that, because two operations finishing in one cycle would
+give one pulse.
 
 
 Slice
@@ -316,103 +331,206 @@ Pipeline
 ~~~~~~~~
 
 Every slice input is captured in a register (``S0``) before any logic, except the credit
-pulses, which go straight into their counters. The stages after ``S0``:
+pulses, which go straight into their counters. A request is written into its input queue
+at edge 1 and stays there until it commits. The stages after ``S0``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 70
+   :widths: 8 18 74
 
    * - edge
-     - stage
-     - work
+     - register
+     - work in the cycle that ends at this edge
    * - 1
-     - tag read
-     - issue of a waiting fill, else of the oldest request (the input queues are bypassed
-       when empty), and the tag macro captures the set
+     - issue register
+     - issue of a waiting fill, else of the request at the head of the order queue (taken
+       straight from ``S0`` when its queue is empty), and the tag macro captures the set
    * - 2
      - tag register
-     - the 256 tag bits are registered next to the tag macro
+     - the set's 256 tag bits, from the macro or from the set's tag-update buffer entry,
+       the queue fields of the lookup, the pseudo-LRU row, and the hazard compares with
+       the trackers, the pending writes and the stages ahead
    * - 3
-     - hit
-     - compare of 8 ways, hit way, victim and hazards, and the request commits or replays
+     - hit register
+     - compare of 8 ways, parity, hit way, victim, locked-way count, the last hazard
+       checks, and the decision to go ahead, commit or replay. Write data and operands
+       are read from the queue.
    * - 4
-     - data access
-     - the group's 8 data macros capture address, chip enable and write enable
+     - access register
+     - the group's data macros capture address, chip enable and write enable. The commit
+       actions are registered (credit, trackers, tag-update buffer entry, pseudo-LRU,
+       events, fill credit, ``maint_done``).
    * - 5
      - data register
-     - group select, 512 bits registered at the macro columns
+     - group select and merge of pending writes in each column, and the atomic's word
    * - 6
-     - forward and update
-     - merge of pending writes and descriptor results, descriptor update register
+     - update register
+     - forward from the update register, partial-word merge and descriptor update. New
+       pending writes and the write-back buffer load at this edge.
    * - 7
-     - output
-     - slice output register at the spine edge
+     - output register
+     - line and descriptor responses at the spine edge
 
-Issue is in order. An order queue records the bus of every request taken, and the head is
-issued. A request stays in its input queue until it commits at stage 3, and its credit
-returns then. A hazard at stage 3 replays that request and the younger ones in stages 1
-and 2 from the queues. The hazards are a pending fill of the line, an outstanding
-write-back of the line (until its B), no free tracker, staging register or write-back
-buffer, no victim, a full tag-update buffer, no pending-write space for the macro column,
-and a missing response credit. After a replay that waits on another unit, issue sends only
-the replayed request until it has been checked again, which leaves the tag macro free for
-the updates that it waits for.
+A read hit or a descriptor hit takes 7 cycles from ``S0`` to the output register.
+
+Issue is in order. An order queue of 32 entries records the bus of every request taken,
+in the order write, descriptor, read for requests of one cycle, and its head is issued. A
+request stays in its input queue until it commits at stage 3, and its credit returns then.
+A hazard at stage 3 replays the request. It and every younger request in stages 1 and 2
+are removed, and issue restarts from the oldest uncommitted entry in the next cycle, so the
+request is back at stage 3 three cycles later. A fill in flight is not removed. The
+hazards, in the order in which they are checked:
+
+1. The tag word is stale, because one of the two requests ahead updated the set after this
+   request read it.
+2. The line has a fill pending, or the hit way is the victim of an outstanding miss.
+3. A miss finds a write-back of its line that has not yet had its B.
+4. A read or atomic hit has no response credit.
+5. A read, partial write or atomic miss finds no free tracker or no victim, or a dirty
+   victim and no free write-back buffer or tracker.
+6. A full-line write miss finds no victim, or a dirty victim without write-back resources
+   or without pending-write room in every column.
+7. A write of a whole word, an eviction, a clean or an invalidate meets one of the two
+   requests ahead that will still add a pending write to the same way.
+8. A column that the request writes has no pending-write room.
+
+After a replay for hazards 2 to 6, which wait on another unit, issue sends only the
+replayed request until it has been checked again two cycles later. That leaves the tag
+macro free for the buffer to drain, and fills still issue meanwhile. A waiting request is
+therefore checked every 3 cycles, and the younger requests of its slice wait behind it.
+
+Descriptor bus
+~~~~~~~~~~~~~~
+
+Descriptor operations and maintenance share the descriptor bus into a slice, with a 3-bit
+opcode. The top sends 0 and 1 for the west port's operations and 4 to 6 for maintenance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - opcode
+     - operation in the slice
+   * - 0
+     - fetch-and-add
+   * - 1
+     - compare-and-swap
+   * - 2, 3
+     - as 0 and 1, because bit 0 alone selects compare-and-swap
+   * - 4
+     - clean
+   * - 5
+     - invalidate
+   * - 6
+     - unlock
+   * - 7
+     - nothing, reported done at commit
+
+``maint_done`` pulses in the cycle after edge 4 for a maintenance operation that needs no
+write-back (a miss, a clean line, unlock, invalidate of a clean line, opcode 7). An
+operation that writes a line back pulses it when the B of that write-back arrives. A
+maintenance operation on a line with a fill pending waits for the fill.
 
 Descriptor update
 ~~~~~~~~~~~~~~~~~
 
 Stage 6 holds the update register. When the next operation is on the same word, it takes
-the update register's value instead of its stale macro read, so the loop from the update
-register through the adder or comparator and back is one cycle. The second bypass source
-is a pending write of the word. An operation that takes its word from either skips its
-macro read, which leaves the column free for pending writes. The new word is written in a free
-cycle of its macro, and reads of the line merge it at stage 6 until then. The update unit
-is placed as one cluster next to the stage 5 registers. The loop takes about 640 of the
-719 ps available (estimate, on the typical-only SRAM view and before layout).
+the update register's value instead of its stale macro read. Both sums (update register
+plus operand, stored word plus operand) and both compares are computed, and the forwarded
+one is chosen at the end, so the loop from the update register through the adder or
+comparator and back is one cycle. The second source is a pending write of the word, which
+is merged as the data register loads. An atomic whose word is written by one of the two
+requests ahead skips its macro read, because the word comes from one of those sources,
+and that leaves the column free for pending writes. The result becomes a pending write of
+its column. The update unit is placed as one cluster next to the stage 5 registers. The
+loop takes about 640 of the 719 ps available (estimate, on the typical-only SRAM view and
+before layout).
 
 Single-port macros and their slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tag macro is read by every access. Tag updates (dirty, fill, lock, invalidate) wait in
-a four-entry tag-update buffer with one entry a set, which lookups forward from, and are
-written in cycles with no lookup. Issue idles when the buffer would overflow. A slice therefore takes one access a
-cycle for reads, hits and descriptor hits, but a stream of allocating writes, or of first
-writes to clean lines, to one slice runs at one every two cycles.
+The tag macro is read by every access, fills included. A tag update (install, dirty,
+clean, unlock, invalidate) is built at stage 3 from the word that the request read, with
+one way rewritten and its parity recomputed, and enters a four-entry tag-update buffer at
+edge 4. The buffer holds at most one entry a set, and a later update of the set replaces
+the entry's word. It writes its lowest entry into the macro in any cycle without a lookup
+or sweep, and an entry rewritten in the cycle it drains stays with the newer word. The tag
+register takes the buffer entry of its set in place of the macro output, from the entries
+valid in the cycle after the macro read. An entry that drains in that cycle is still
+forwarded, so a lookup finds every earlier update in the macro or in the buffer. Updates
+of the two requests just ahead arrive after the lookup, and hazard 1 replays for them.
+
+Issue never lets the buffer overflow. A request issues only if the entries in use, the
+possible updates in stages 1 and 2, an actual update at stage 3 and its own possible update
+fit in four. Reads add no update, and a cycle without issue drains one entry. A slice
+therefore takes one access a cycle for reads, hits and descriptor hits, but a stream of
+allocating writes, or of first writes to clean lines, to one slice runs at one every two
+cycles. Each tag update also replays the next two requests to its set once.
 
 Each data macro takes one read or one write a cycle. The access at stage 4 owns the columns
 of its group that it uses, and every other column of either group can drain one pending
 write in the same cycle.
 
 - **Fills.** A line from DRAM waits in the fill staging register and passes through the
-  pipeline as an access of its own. Issue takes it ahead of waiting requests, stage 3
-  installs the tag, stage 4 writes all 8 columns of its group, and a read miss is answered
-  from this pass. No stream of requests can starve a fill, because the fill wins issue.
-- **Victim reads.** The access that evicts a dirty line reads it at its own stage 4, and
-  the data register loads the write-back buffer. A full-line write miss with a dirty
-  victim reads the victim and leaves its own data in the pending writes until the columns
-  are free.
-- **Partial writes.** A write of part of a word is a read, a merge at stage 6 and a pending
-  write of that column. Whole words are written at stage 4.
-- **Atomics.** An atomic that takes its word from the update register or from a pending
-  write skips its macro read, so a one-a-cycle atomic stream to one word leaves its column
-  free for pending writes.
+  pipeline as an access of its own. Issue takes it ahead of waiting requests whenever no
+  other fill is in stages 1 to 3. It reads the set's tag word like a lookup. Stage 3
+  installs the way (tag, valid, clean, and the lock bit where allowed), stage 4 writes all
+  8 columns, and a read miss is answered through stages 6 and 7. The tracker and the
+  staging register are freed at commit, which returns the fill credit. A fill that meets a
+  stale tag word, or lacks the line credit for its read response, is dropped and issued
+  again. A fill that lacks tag-buffer room holds back requests as well, so the following
+  idle cycles drain the buffer.
+- **Victim reads.** The access that evicts a dirty line reads it at its own stage 4. The
+  way's pending writes are merged into the data at stage 5 and then retired, and the
+  write-back buffer loads at edge 6. A clean victim needs no data access. The victim's tag
+  stays valid until the fill pass installs the new line, and a request that hits that way
+  replays until then.
+- **Full-line writes.** A write with every enable high that misses uses no tracker, no
+  staging register and no DRAM read. It installs its line dirty through the tag-update
+  buffer at commit. Over a clean victim its data is written at stage 4, as for a full write
+  hit. Over a dirty victim the access reads the victim out, and the 8 words of the line go
+  to the pending writes of the 8 columns, so the write replays unless every column has
+  room.
+- **Partial writes.** A column whose 8 enables are all high is written at stage 4. A column
+  with some enables high is read at stage 4, merged at stage 6 and becomes a pending
+  write. Columns with no enable are left alone.
+- **Atomics.** In a one-a-cycle stream to one word every atomic after the first skips its
+  macro read. The word's single pending entry is rewritten every cycle and drains whenever
+  its column is free.
 
 Pending writes
 ~~~~~~~~~~~~~~
 
-Each macro column has a two-entry buffer of {group, set, way, 64-bit data} for descriptor
-results and partial-write merges that wait for a slot, with at most one entry for a way.
-An entry is the newest copy of its word. A read merges it at stage 6, and a later write to
-the line, a victim read, a clean or an eviction waits until it has been written.
+Each macro column has two entries of {set, way, 64-bit word}, written at edge 6. They hold
+descriptor results, merged partial words, and the words of a full-line write miss over a
+dirty victim. A way has at most one entry in a column, and a new result for the way
+overwrites it. An entry is the newest copy of its word:
+
+- Every data access merges the entry of its way as its data register loads. The match is
+  taken in the cycle before that edge, so an entry that drains into its macro at the edge is
+  still merged. The result of the request one ahead has not yet reached the entries and is
+  taken from the update register at stage 6.
+- A write of a whole word at stage 4 retires the word's entry at the same edge. An eviction
+  or invalidate retires the way's entries at stage 5, and for a dirty line they are first
+  merged into the write-back data. A clean merges them and leaves them to drain.
+- A column drains one entry a cycle into its macro whenever the access at stage 4 does not
+  use that column of the entry's group. No other client uses free slots.
+- A writer replays (hazard 8) when a column would need a third entry, counting the entries
+  and every writer between stage 3 and the buffer. Overwriting the way's own entry needs no
+  room.
 
 Victim choice and parity
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each set has a 7-bit tree pseudo-LRU in registers, updated on every hit and allocation and
-cleared by the sweep. The victim is the first way that is neither valid nor waiting for a
-fill, or else the pseudo-LRU way among the ways that are neither locked nor waiting. The
-parity bit of a way makes its 32 bits even. A way with a parity error is treated as
-invalid, so it is the first to be replaced, and each lookup that finds it is counted.
+Each set has a 7-bit tree pseudo-LRU in registers, cleared by the sweep. Hits, allocations,
+full-line write misses and fills update it, and maintenance does not. The new row is built
+from the row read at stage 2, so an update by the request just ahead to the same set can be
+lost, which only affects the choice of victim. The victim is the first way that is neither
+valid nor waiting for a fill. Failing that, it is the pseudo-LRU way among the ways that are
+neither locked nor waiting, and the tree walk turns away from a subtree that has none. The
+parity bit of a way makes its 32 bits even. A way with a parity error is treated as invalid,
+so it is the first to be replaced, and each request that goes ahead in its set counts the
+error.
 
 
 Latency
@@ -472,50 +590,65 @@ Queues and credits
 
 Each queue is as deep as the round trip of its credit needs for the rate asked of it.
 
-- **Input queues.** For a column 3 slice a credit is taken at edge 1 and the request
-  reaches ``S0`` at edge 5. It commits at edge 8, the pulse leaves the slice output
-  register at edge 9, passes one register a column on its way back and is counted at
-  edge 13, a round trip of 12 cycles (6 for column 0). Back-to-back descriptor operations
-  to one word go to one slice at one a cycle, so the descriptor queue has 12 entries.
-  Writes and reads are spread over eight slices. At 0.9 a cycle a slice receives 0.11 a
-  cycle on each bus, 1.35 requests in a round trip on average, and the chance of more than
-  six is about 2 in 10,000. Six entries each therefore hold the block rate, and a single
-  stream on one bus to one column 3 slice runs at 6 / 12 = 0.5 a cycle.
-- **Response credits.** The slice takes a response credit when a request commits at
-  stage 3. The response leaves the output register four cycles later, is sent by its bank
-  the next cycle (an empty FIFO is bypassed), and the bank's credit pulse is counted one
-  cycle after that, a round trip of 7 cycles. Eight descriptor credits keep an atomic
-  stream at one a cycle. Line responses have 2 credits, so one slice can send 2 in 7
-  cycles (0.29 a cycle) against the 0.11 a cycle that it carries at the block rate. The
-  line credits were cut from 4 to 2 after the first synthesis of the top, because each
-  line entry costs 531 flops in every bank (see planned cell counts). Under contention at
-  the east port the round trip grows, and the ``workload`` run measures what is left.
+- **Input queues.** A credit returns when its request commits at stage 3. The slice's
+  credit pulse leaves its output register 4 cycles after ``S0``, passes one register in the
+  request bank of its column and one in every bank west of it, and is then counted at
+  ingress. For a column 3 slice a request leaves the route register in the cycle that ends
+  at edge 2, reaches ``S0`` at edge 5 and commits at edge 8. The pulse leaves the slice at
+  edge 9, passes request banks 3, 2 and 1 at edges 10 to 12 and is counted at edge 13, so
+  the credit is used again in the cycle that ends at edge 14. The round trip is therefore
+  2k + 6 cycles for column k, 6 for column 0 and 12 for column 3. Back-to-back descriptor
+  operations to one word go to one slice at one a cycle, so the descriptor queue has 12
+  entries. Writes and reads are spread over eight slices. At 0.9 a cycle a slice receives
+  0.11 a cycle on each bus, 1.35 requests in a 12-cycle round trip on average, and the
+  chance of more than six is about 5 in 10,000. Six entries each therefore hold the block
+  rate, and a single stream on one bus to one slice in column k runs at 6 / (6 + 2k) a
+  cycle, 0.5 in column 3.
+- **Response credits.** The slice takes a response credit when a request goes ahead at
+  stage 3. The response leaves the output register four cycles later, its bank sends it in
+  the next cycle (an empty FIFO is bypassed), and the bank's registered credit pulse
+  reaches the slice's counter one cycle after that. The credit is used again 7 cycles after
+  it was taken. Eight descriptor credits keep an atomic stream at one a cycle with one to
+  spare. Line responses have 2 credits, so one slice can send 2 line responses in 7 cycles
+  (0.29 a cycle) against the 0.11 a cycle of reads that it carries at the block rate. The
+  line credits were cut from 4 to 2 after the first synthesis of the top, because each line
+  entry costs 530 flops in every bank (see planned cell counts). Under contention at the
+  east port the round trip grows, and the ``workload`` run measures what is left.
 - **Miss credits.** Each slice holds 2 read-request credits and 2 write-back beat credits
   (one line) in its miss bank, and the top holds one fill credit per slice for its fill
   staging register. The write-back credits were cut from 4 to 2 beats for the same
-  reason.
+  reason as the line credits.
 
 .. list-table::
    :header-rows: 1
 
-   * - queue
+   * - queue or buffer
      - entries
      - round trip (cycles)
    * - write input queue
      - 6
-     - 6 to 12
+     - 6, 8, 10, 12 (columns 0 to 3)
    * - read input queue
      - 6
-     - 6 to 12
+     - 6, 8, 10, 12
    * - descriptor input queue
      - 12
-     - 6 to 12
+     - 6, 8, 10, 12
+   * - order queue
+     - 32 (the next power of two above 24)
+     -
    * - line response FIFO (per slice)
      - 2
      - 7
    * - descriptor response FIFO (per slice)
      - 8
      - 7
+   * - tag-update buffer
+     - 4
+     -
+   * - pending writes
+     - 2 per column
+     -
    * - miss read requests (per slice)
      - 2
      -
@@ -539,12 +672,14 @@ Throughput
    * - mixed accesses to one slice, pipeline issue
      - one access a cycle
    * - allocating writes, or first writes to clean lines, to one slice
-     - one every two cycles
+     - one every two cycles (tag macro slots)
+   * - the same to one set
+     - less, because each tag update replays the next two requests of its set
    * - atomics to one word (column 3 slice, the worst)
      - one a cycle
    * - a stream on one bus to one slice in column k
-     - at most 6 / (6 + 2k) a cycle (input credits)
-   * - read hits to one slice
+     - at most 6 / (6 + 2k) a cycle (input credits), 0.5 in column 3
+   * - line responses of one slice
      - at most 2 in 7 cycles (line response credits)
    * - uniform writes and reads to all eight slices, working set resident
      - at least 0.9 writes and 0.9 reads a cycle
@@ -554,7 +689,9 @@ Throughput
 The slice pipeline issues one access a cycle, so a slice reaches that rate when its load
 comes on several buses, as it does in uniform traffic. A single stream to one slice is
 held below it by the credits that the queues were sized for, which cover the block rate
-and the atomic rate.
+and the atomic rate. A request that waits on another unit (a partial write or descriptor
+miss waiting for its fill, a miss waiting for a B) holds every younger request of its
+slice, because issue is in order.
 
 The block rate rests on the spine. One write and one read enter each cycle on their own
 buses, and the east port sends one response a cycle, so 0.9 reads a cycle leave a tenth of
@@ -572,51 +709,57 @@ Miss handling
    slice                       top (miss banks, AXI4 master)       DRAM controller
    stage 3: miss, tracker  ---> read request buffer  ---> AR     --->
    stage 4: dirty victim   ---> write-back beats     ---> AW + W --->
-                                capture, head         <--- R
+                                capture register      <--- R
    fill staging  <--- 2 fill beats (with a fill credit)
    fill pass: issue, tag install, group write, read response
    write-back tracker freed  <--- B pulse (in order per slice)
 
 - Each slice has 4 miss trackers, one fill staging register, 2 write-back data buffers
-  (freed at the W handshake) and 8 write-back address trackers (held until B).
-- A read miss does not block. Its tracker keeps the read's tag, and the response leaves
-  with the fill's pass through the pipeline. A full-line write miss allocates without a
-  DRAM read, and its data becomes the line. A partial write miss and a descriptor miss
-  allocate a fill and then replay as hits.
+  (freed when their second beat leaves the slice) and 8 write-back address trackers (held
+  until B). A tracker sends its read request as soon as it has a miss read credit,
+  whatever the write-backs do.
+- A read miss does not block. It commits, its tracker keeps the read's tag, and the
+  response leaves with the fill's pass through the pipeline. A full-line write miss
+  installs its line at commit without a tracker or a DRAM read. A partial write miss and a
+  descriptor miss allocate a fill, stay in their queue and replay until the fill is
+  installed, and then run as hits.
 - A request to a line with a pending fill waits and replays. A miss to a line with a
-  write-back outstanding waits for its B, because AXI4 does not order a read after a write.
-  The message model also checks the variant in which such a miss takes the line from the
-  newest write-back buffer while it holds the data, so the interface leaves both open.
-- A fill is written into its way only after that way's dirty victim has been read into its
-  write-back buffer.
-- Write-backs leave on AW and W in the order of their allocation under the slice's one
-  write ID, and each B retires the oldest, so two write-backs of one line complete in
-  order.
-- A line whose R beat had an error response is not installed, and its way becomes
-  invalid. The read whose miss fetched it returns the data as it came with status bit 0.
-  A descriptor operation or partial write that allocated the fill completes without
-  effect (the descriptor is answered with status bit 0). ``ERROR[0]`` is set. A failing
-  address therefore never holds the in-order issue, and a later request retries DRAM.
+  write-back outstanding, maintenance and full-line writes included, waits for its B,
+  because AXI4 does not order a read after a write. The message model serves such a miss
+  from the newest write-back buffer while that buffer holds the data, and waits for B
+  otherwise, so the slice takes the second path always and the interface leaves both open.
+- A fill is written into its way only after that way's dirty victim has been read. The
+  evicting access reads the victim at its stage 4, before its tracker can send the read.
+- Write-back buffers send their lines in load order as two beats each. Write-backs leave on
+  AW and W in the order of their allocation under the slice's one write ID, and each B
+  retires the oldest, so two write-backs of one line complete in order.
+- A line whose R beat had an error response is not installed, and the fill pass writes its
+  way invalid. The read whose miss fetched it returns the data as it came with status
+  bit 0. A descriptor operation or partial write that allocated the fill completes without
+  effect the next time it reaches stage 3 (the descriptor is answered with data 0 and
+  status bit 0). ``ERROR[0]`` is set. A failing address therefore never holds the in-order
+  issue, and any other request to the line misses again and retries DRAM.
 
 The miss rate is bound by the 32 trackers of the block. A tracker is held for the DRAM
 latency plus about 20 cycles of the path through the miss banks, the AXI4 port registers,
 the fill banks and the staging register, so with a 100-cycle DRAM 32 / 120 = 0.27 lines a
 cycle can be outstanding. When a slice's trackers are full its misses replay, fill its read
-queue and stop the read bus at ingress, and a queue model of that gives about 0.22. The
-specification's figure is at least 0.2 lines a cycle (bench figure
-``miss_lines_per_cycle``), with a DRAM model that answers every read 100 cycles after its
-AR and limits nothing else.
+queue and stop the read bus at ingress, and a queue model of that gives about 0.22. The R
+port takes at most one line in three cycles, which is above both. The specification's
+figure is at least 0.2 lines a cycle (bench figure ``miss_lines_per_cycle``), with a DRAM
+model that answers every read 100 cycles after its AR and limits nothing else.
 
 
 Locking
 -------
 
-A line allocated inside an enabled lock range gets its lock bit, unless its set already
-holds ``CONFIG.lock_limit`` locked ways (at most 7). It is then allocated unlocked, and
-``LOCK_OVERFLOW`` counts it. The victim choice never takes a locked way, so with the limit
-at 7 every set keeps one replaceable way. A set whose replaceable ways all wait for fills
-has no victim, and the request replays until one is free. Unlock and invalidate clear the
-lock bit, and a core reset clears them all.
+A line installed for a request inside an enabled lock range gets its lock bit, unless its
+set already holds ``CONFIG.lock_limit`` locked ways (at most 7). The limit is checked at
+install, by the fill pass or by a full-line write miss, and a line over the limit is
+installed unlocked and counted by ``LOCK_OVERFLOW``. The victim choice never takes a
+locked way, so with the limit at 7 every set keeps one replaceable way. A set whose
+replaceable ways all wait for fills has no victim, and the request replays until one is
+free. Unlock and invalidate clear the lock bit, and a core reset clears them all.
 
 
 Protocol rules
@@ -627,25 +770,43 @@ written (``make model``), at one set of two ways and the fewest lines at which r
 collide. One model covers the messages between a slice and DRAM, the other the ingress
 route stage and the slice pipeline cycle by cycle. Both pass without being cut down, and
 ``doc/models.rst`` lists what each leaves out. The rules below are those the models forced,
-and each counterexample is a testbench case.
+with the form that the RTL gives them, and each counterexample is a testbench case.
 
 - **Ingress.** A route register sends only with a credit and when no older request to its
   slice is left in ingress on another bus. An older request leaving in the same cycle from
   an earlier bus in write, descriptor, read order does not hold it.
-- **Tag-update buffer.** The buffer keeps one entry a set, and a later update of the set
-  merges into it. A fill takes its tag word from that entry, else from the macro. When an
-  entry is written to the macro, the stage 2 tag register takes the written word if it
-  holds a lookup of the same set. Without that the lookup reaches stage 3 with the old
-  word after the entry has left the buffer.
-- **Pending writes.** A descriptor reserves its pending-write entry at commit, and replays
-  while the entries in use and the descriptors in stages 4 to 6 fill the buffer. Stage 6
-  takes the newest copy of a word (the update register, then the buffer, then the stage 5
-  data). A pending write that lands in its macro while a younger read or descriptor of the
-  word is at stage 5 also replaces that word in the data register.
-- **Writes after descriptor results.** A write to bytes of a line whose descriptor result
-  is still in stages 4 to 6 or in the buffer replays at stage 3 until the result has been
-  written. Superseding only the buffer entries would miss results still in stages 5 and
-  6. Clean, invalidate and victim reads of such a line wait in the same way.
+- **Tag macro written under a lookup.** A lookup must see an update whose buffer entry
+  drains into the macro after the macro was read. The RTL forwards from the entries valid
+  in the cycle after the read, which still include the draining one (see the tag-update
+  buffer above). The model loads the written word into the stage 2 tag register instead.
+  Both give the lookup the new word.
+- **Tag of a miss.** The model writes the new tag (valid clear) at commit. The RTL leaves
+  the victim's tag until the fill pass and marks the way busy through its tracker, so
+  requests to either line replay until the fill. A fill takes its tag word from the set's
+  buffer entry, else from the macro. Because a fill is a pass of its own, it updates the
+  buffer at stage 3 like a request, and a fill or request that read the set before the
+  other's update is dropped or replayed as stale.
+- **Pending writes.** The newest copy of a word is taken in the order update register,
+  pending entry, macro. A pending write that lands in its macro while a younger access of
+  the word is between stages 4 and 6 must still reach that access. The RTL takes the merge
+  match in the cycle before the data register loads, keeps drains off the columns of the
+  access at stage 4, and lets an atomic skip its read only when its word comes from the
+  update register or from an entry that cannot drain before the merge.
+- **Writes after descriptor results.** The model replays a line write while a descriptor
+  result of its line is in stages 4 to 6 or in the buffer, because superseding only the
+  buffer entries misses results still in stages 5 and 6. The RTL replays a write of whole
+  words, a clean, an invalidate and an eviction while one of the two requests ahead (at
+  stages 4 and 5) will add a pending write to the way. A result one stage further on is in
+  the buffer by then, and the write retires it at edge 4, where it writes the macro.
+  Evictions and invalidates of a dirty line merge the entries into the write-back data
+  before retiring them, and a partial write merges them into its own result.
+- **Pending-write room.** The model reserves an entry at commit. The RTL counts entries and
+  writers in flight at stage 3 and replays a writer that would need a third entry in a
+  column.
+- **Full-line write miss.** The model takes a tracker and the fill staging register and
+  writes the data as the fill. The RTL installs the line at commit and writes its data at
+  stage 4, or through the pending writes over a dirty victim. The message model does not
+  cover this form, and the ``ordering`` run does.
 - **Replay.** A replay flushes stages 1 to 3, and issue restarts at the oldest queue
   entry in the next cycle. Credits return at commit.
 - **Maintenance.** A clean or invalidate of a line with a pending fill waits for the fill.
@@ -681,6 +842,8 @@ utilization.
      - 8,802 um2
    * - core at 62% utilization, same shape
      - 218.75 x 159.30 um
+   * - slice as placed (final RTL), at 64% utilization
+     - 221.67 x 162.0 um
 
 Width and height were planned from the top's 2:1 outline. Four slices, three channels and
 two ends made the die width 4w + 42 um, and two slices, a 120 um spine and two edges its
@@ -689,7 +852,9 @@ height 2h + 132 um, so 2:1 asked for w = h + 55.5 um, and wh = 30,300 um2 gave
 east ends take what the width leaves. The flow derives
 the outline again from each synthesis, counting every flop at the size of its scan twin
 and keeping the planned shape of 204 to 148.5. The first synthesis gave 218.75 x 159.30
-um. The die then follows from the width of the slice columns, at about 918 x 459 um.
+um. The die then follows from the width of the slice columns, at about 918 x 459 um. The
+final RTL is placed at 221.67 x 162.0 um, and the top's flow takes the slice size from the
+slice abstract.
 
 The slice is drawn here in its north-row orientation (R0), with the port edge at the bottom
 facing the spine.
@@ -848,16 +1013,18 @@ the budget is split as 0.5% inside the slice and 1.5% at the top. At the power c
 0.70 V these are 3.5 mV and 10.5 mV.
 
 - **Slice.** M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the whole slice
-  including the macros, and supply pins on the M6 straps. The macros' supply pins are on M4 and join the M5 straps. Macro
-  power is counted as 4 mW for each data macro and 6 mW for the tag macro, 70 mW a slice
-  (100 mA at 0.70 V), with every macro taken as active. The cell power comes from the
-  workload's activity (first power analysis: to be recorded).
+  including the macros, and supply pins on the M6 straps. The macros' supply pins are on
+  M4 and join the M5 straps. Macro power is counted as 4 mW for each data macro and 6 mW
+  for the tag macro, 70 mW a slice (100 mA at 0.70 V), with every macro taken as active.
+  The cell power comes from the ``workload`` run's activity (to be recorded from the
+  slice's power and IR-drop analysis at sign-off).
 - **Top.** M5 and M6 straps in the spine at the slice's pitch, M7 straps every 10.8 um over
   the whole die, which land on the slices' M6 supply pins, and an M8 and M9 mesh of 1.6 um
   straps every 8 um. Bumps stand on a 32 um grid with VDD and VSS alternating, and each
   16 um pad covers two M9 straps of its net. The sign-off takes points on those straps as
   the power sources. The eight slices' macros alone draw 560 mW (about 800 mA at 0.70 V),
-  and the measured drops are (first power analysis: to be recorded).
+  and the measured drops are (to be recorded from the static IR-drop analysis of both
+  levels at sign-off).
 
 
 Clock tree
@@ -880,13 +1047,13 @@ Test
 ----
 
 - Full scan with ASAP7 SDFH flops, which have only a QN output, so the chains invert.
-- Each clock domain has chains of its own, so no lockup latch is needed. A slice has 16
-  chains, the top's ``clk`` domain 48 and the ``lite_clk`` domain 2. The top's chains hold
-  at most 1,000 flops, and the chains are stitched by location, west to east in the
-  spine. A slice's chains hold about 1,080 flops each at the first synthesis (17,315 scan
-  flops), and come out to top ports. ``scan_in`` and ``scan_out`` bit
-  ``16s + j`` is chain j of slice s, bits ``16 NUM_SLICES`` and up are the top's ``clk``
-  chains, and the last two are the ``lite_clk`` chains.
+- Each clock domain has chains of its own, so no lockup latch is needed. A slice has 20
+  chains (``SLICE_SCAN_CHAINS``), the top's ``clk`` domain 48 and the ``lite_clk`` domain
+  2. Every chain holds at most 1,000 flops. The slice's 17,373 flops give about 870 a
+  chain, and the top's chains are stitched by location, west to east in the spine. The
+  slices' chains come out to top ports. ``scan_in`` and ``scan_out`` bit ``20s + j`` is
+  chain j of slice s, bits ``20 NUM_SLICES`` and up are the top's ``clk`` chains, and the
+  last two are the ``lite_clk`` chains (210 bits for eight slices).
 - Clock gates are ICG cells behind the ``pbc_clock_gate`` wrapper, with ``scan_en`` on
   their test enable, so every register shifts.
 - In test mode the reset synchronizers pass the reset pins straight through. Their flops
@@ -915,35 +1082,55 @@ Planned cell counts
 
    * - level
      - planned instances
-     - first synthesis
+     - synthesis
      - flops
      - SLVT
-   * - slice, each
+   * - slice, each, first synthesis
      - 34,000
      - 42,191
      - 17,154
      - 6.7%
-   * - top, own cells
+   * - slice, each, final RTL
+     -
+     - 43,759
+     - 17,373
+     - 18.6%
+   * - slice, each, placed
+     -
+     - 49,080
+     -
+     - 10.7%
+   * - top, own cells, first synthesis
      - 30,000
      - 104,008
-     - about 49,700
+     - 49,716
      - 8.5%
+   * - top, own cells, 2 line and 2 write-back credits
+     -
+     - 85,888 (64,288 without inverters and buffers)
+     - 35,762
+     - (to be recorded by the top's synthesis run)
    * - block, with 8 slices
      - 302,000 and 136 macros
-     - 441,536 and 136 macros
+     - 435,960 and 136 macros (first synthesis 441,536)
      -
      -
 
 The plan had a slice at about 16,000 flops, 11,000 logic cells and up to 7,000 hold
 buffers, and the slice came out close to it (17,154 flops, 7,552 um2 of cells, 8,802 um2
-with scan flops). The top's plan of 30,000 was the figure we trusted least, and the first
-synthesis gave 104,008 cells, most of them the flops of the response and miss bank FIFOs
-(8 x (4 x 531 + 8 x 83) bits of response FIFOs alone). That is above the 90,000 cells that
-the top's sign-off configuration allows a synthesized netlist (1.5 times its planned
-60,000), so the line response credits went from 4 to 2 and the write-back beat credits
-from 4 to 2, which removes about 8,500 and 4,700 flops. The top's count after that change is (first synthesis:
-to be recorded). We keep ``NUM_SLICES`` at 8 and correct the plan to the recorded counts,
-padding and cutting nothing.
+with scan flops). The final RTL adds about 1,600 cells, and placement adds repair and
+buffering up to 49,080 cells at 64% utilization, with no negative slack (WNS 0) at
+placement.
+
+The top's plan of 30,000 was the figure we trusted least, and the first synthesis gave
+104,008 cells, most of them the flops of the response and miss bank FIFOs (8 x (4 x 530 +
+8 x 82) bits of response FIFOs alone). That is above the 90,000 cells that the top's
+sign-off configuration allows a synthesized netlist (1.5 times its planned 60,000), so the
+line response credits went from 4 to 2 and the write-back beat credits from 4 to 2. That
+removes 8,480 and 4,704 flops, and the top then synthesizes to 85,888 cells. ASAP7 flops
+have only a QN output, so most registers bring an inverter, and without inverters and
+buffers the top has 64,288 cells, near its planned 60,000. We keep ``NUM_SLICES`` at 8 and
+correct the plan to the recorded counts, padding and cutting nothing.
 
 
 Verification
@@ -966,8 +1153,8 @@ testbench is written from the specification and tests the slices where they stan
      - single read hits and descriptor hits in every column, with
        ``read_hit_latency_cycles`` and ``descriptor_latency_cycles`` at most 13
    * - ``atomic``
-     - back-to-back updates to one word in a column 3 slice, and an atomic stream to one
-       macro group against fills, with ``atomic_interval_cycles`` at most 1
+     - back-to-back updates to one word in a column 3 slice, with
+       ``atomic_interval_cycles`` at most 1
    * - ``miss``
      - uniform misses with a 100-cycle DRAM model, with ``miss_lines_per_cycle`` at least
        0.2
@@ -976,7 +1163,9 @@ testbench is written from the specification and tests the slices where they stan
    * - ``registers``
      - register map, lock ranges, maintenance and counters
    * - ``deadlock``
-     - a DRAM model with a short read queue that holds ARREADY low until R drains
+     - a DRAM model with a short read queue that holds ARREADY low until R drains, read
+       misses that must finish during a one-a-cycle atomic stream to their slice, and a
+       clean while a descriptor stream to another slice fills the descriptor bus
    * - ``reset_core``, ``reset_lite``, ``reset_both``
      - each reset at its minimum length, in mid-traffic, in each cycle of a register
        transfer, and an access in the first cycle with ready high

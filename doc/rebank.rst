@@ -1,11 +1,11 @@
 Rebank of the slice data array
 ==============================
 
-The slice's data array was planned on the 256x128 macro (``fakeram_256x128``, 16.72 x 84 um),
-eight to a slice. The current kit release withdraws that shape, so each slice now holds its
-32 KiB of line data in sixteen ``fakeram_256x64`` macros (16.72 x 42 um). The capacity and
-the macro area are unchanged (16 x 702.2 = 8 x 1,404.5 = 11,236 um2), and the hit latency
-keeps its 13 cycles.
+The slice's data array was planned on the 256x128 macro (``fakeram_256x128``,
+16.72 x 84 um), eight to a slice. The current kit release withdraws that shape, so each
+slice now holds its 32 KiB of line data in sixteen ``fakeram_256x64`` macros
+(16.72 x 42 um). The capacity and the macro area are unchanged (16 x 702.2 = 8 x 1,404.5 =
+11,236 um2), and the hit latency keeps its 13 cycles.
 
 Organization
 ------------
@@ -45,11 +45,12 @@ Why no cycle is added
 The read still has one cycle from the macros' capture of the address (stage 4) to the data
 register (stage 5). The gather now takes a 512-bit line from 8 macros and a group select,
 and both stay inside a column. The group select picks between the two macros stacked in the
-column, and the column's 64-bit data register stands in the pin channel beside them, so no
-read data crosses the array before it is registered. The line is assembled only at stage 6,
-a full cycle later, where the pending writes are merged in any case. Estimated on the
-typical-only SRAM view, the macro's 218 ps clock-to-output and the select leave most of the
-719 ps of stage 5 free (estimate).
+column, and the column's 64-bit data register stands in the pin channel beside them, so the
+line crosses the array only after it is registered (an atomic's word is the exception, see
+below). The pending write of a column is merged into that register as it loads. The line
+is assembled only at stage 6, a full cycle later, where partial writes and the update
+register's forward are merged in any case. Estimated on the typical-only SRAM view, the
+macro's 218 ps clock-to-output and the select leave most of the 719 ps of stage 5 free.
 
 Fanout and wire
 ---------------
@@ -67,8 +68,11 @@ Fanout and wire
 - A descriptor word now fills one macro exactly, so a descriptor result or a partial write
   of whole words writes one macro and leaves the rest of the group free. The pending-write
   buffer is kept per column for that reason.
-- The word select of the descriptor update spans 8 columns instead of 4. It lies on the
-  entry path into the update register, not on the single-cycle update loop.
+- The word select of the descriptor update spans 8 columns instead of 4. It is made as
+  the data register loads, into a 64-bit register of the atomic's word, so it is on
+  neither the single-cycle update loop nor the update stage's entry path. Those 64 bits
+  are the one part of the read that crosses the array before a register, and the slice's
+  placement meets timing with them (no negative slack at placement).
 
 The withdrawn shape
 -------------------
