@@ -105,9 +105,12 @@ module pbc_slice_tag_pipe (
     new_way[31] = ^new_way[30:0];
   end
 
+  // Built way by way with fixed slices. A slice at a variable offset on the left
+  // becomes a shift by a negative amount in the netlist, which simulators disagree on.
   always_comb begin
-    new_word = r3_word;
-    new_word[32 * update_way +: 32] = new_way;
+    for (int way = 0; way < 8; way++) begin
+      new_word[32 * way +: 32] = (update_way == 3'(way)) ? new_way : r3_word[32 * way +: 32];
+    end
   end
 
   pbc_slice_tag_buffer u_buffer (
