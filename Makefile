@@ -30,8 +30,9 @@ SLICE_DIR ?= $(BUILD)/slice
 
 # Settings that the layout scripts read; the slice's hold only for the slice's targets.
 export PLATFORM_DIR THREADS
-SLICE_TARGETS := floorplan-slice scan-slice place-slice abstract-slice abstract-slice-views \
-	check-floorplan-slice
+SLICE_TARGETS := floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
+	check-floorplan-slice cts-slice groute-slice route-slice finish-slice eco-slice views-slice \
+	views-slice-corners
 $(SLICE_TARGETS): export DESIGN_NAME := pbc_slice
 $(SLICE_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
 $(SLICE_TARGETS): export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
@@ -76,7 +77,7 @@ place-slice: scan-slice
 
 # Timing views come from a copy of the SDC without driving cells, one corner per session,
 # because the driver's delay would otherwise be counted into every arc of the view.
-abstract-slice: place-slice
+abstract-slice-placed: place-slice
 	@$(STAMP) $(SLICE_DIR)/4_abstract.sha -o $(SLICE_DIR)/pbc_slice.lef -l $(SLICE_DIR)/4_abstract.log \
 		$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/abstract.tcl flow/slice/picture.tcl -- \
 		$(MAKE) --no-print-directory abstract-slice-views
@@ -87,6 +88,62 @@ abstract-slice-views:
 	for corner in SS TT FF; do VIEW_CORNER=$$corner $(call layout,flow/slice/abstract.tcl); done
 	$(call picture,flow/slice/picture.tcl)
 
+# Clock tree, scan order and repair at both corners
+cts-slice: place-slice
+	@$(STAMP) $(SLICE_DIR)/5_cts.sha -o $(SLICE_DIR)/5_cts.odb -l $(SLICE_DIR)/5_cts.log \
+		$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/cts.tcl -- \
+		$(call layout,flow/slice/cts.tcl)
+
+# Global route and repair on its wires; the stage stops on overflow.
+groute-slice: cts-slice
+	@$(STAMP) $(SLICE_DIR)/6_groute.sha -o $(SLICE_DIR)/6_groute.odb -l $(SLICE_DIR)/6_groute.log \
+		$(SLICE_DIR)/5_cts.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/groute.tcl -- \
+		$(call layout,flow/slice/groute.tcl)
+
+route-slice: groute-slice
+	@$(STAMP) $(SLICE_DIR)/7_route.sha -o $(SLICE_DIR)/7_route.odb -l $(SLICE_DIR)/7_route.log \
+		$(SLICE_DIR)/6_groute.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/droute.tcl -- \
+		$(call layout,flow/slice/droute.tcl)
+
+# Fill, final checks, DEF, parasitics and the GDS with the cells' layouts
+finish-slice: route-slice
+	@$(STAMP) $(SLICE_DIR)/8_final.sha -o $(SLICE_DIR)/8_final.odb -o $(SLICE_DIR)/8_final.def \
+		-o $(SLICE_DIR)/8_final.gds -l $(SLICE_DIR)/8_final.log \
+		$(PLATFORM_STAMP) $(SLICE_DIR)/7_route.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/finish.tcl -- \
+		$(call layout,flow/slice/finish.tcl)
+
+# Last repairs on the routed slice; with nothing to mend the finished layout is kept as it is.
+# Its DEF, GDS and parasitics are the slice's hand-off.
+eco-slice: finish-slice
+	@$(STAMP) $(SLICE_DIR)/9_eco.sha -o $(SLICE_DIR)/9_eco.odb -o $(SLICE_DIR)/pbc_slice_routed.def \
+		-o $(SLICE_DIR)/pbc_slice.gds -l $(SLICE_DIR)/9_eco.log \
+		$(PLATFORM_STAMP) $(SLICE_DIR)/8_final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/eco.tcl -- \
+		$(call layout,flow/slice/eco.tcl)
+
+# Views of the routed slice, one corner per session, as for the placed ones
+SLICE_ROUTED_VIEWS := $(SLICE_DIR)/routed
+views-slice: eco-slice
+	@$(STAMP) $(SLICE_DIR)/10_views.sha -o $(SLICE_ROUTED_VIEWS)/pbc_slice.lef \
+		-o $(SLICE_ROUTED_VIEWS)/pbc_slice_ss.lib -l $(SLICE_DIR)/10_views.log \
+		$(SLICE_DIR)/9_eco.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/views.tcl -- \
+		$(MAKE) --no-print-directory views-slice-corners
+
+views-slice-corners:
+	mkdir -p $(SLICE_ROUTED_VIEWS)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_ROUTED_VIEWS)/pbc_slice_views.sdc
+	VIEW_CORNER=none VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEWS)) $(call layout,flow/slice/views.tcl)
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEWS)) $(call layout,flow/slice/views.tcl); \
+	done
+
+# The top takes the routed views once the slice has been routed, else the placed ones.
+ifneq ($(wildcard $(SLICE_DIR)/9_eco.odb),)
+SLICE_VIEWS ?= $(SLICE_ROUTED_VIEWS)
+abstract-slice: views-slice
+else
+abstract-slice: abstract-slice-placed
+endif
+
 # CHECKS
 check-floorplan-slice:
 	$(call layout,flow/check_floorplan.tcl)
@@ -95,6 +152,9 @@ check-shapes:
 	flow/shapes_check.sh $(BUILD)
 
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-views check-floorplan-slice check-shapes
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes cts-slice \
+	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk
+include ci.mk
+include tools/checks.mk

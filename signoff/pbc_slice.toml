@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/pbc_slice/synth.v"
-def = "build/slice/pbc_slice.def"
+def = "build/slice/pbc_slice_routed.def"
+gds = "build/slice/pbc_slice.gds"
 
 [[mode]]
 name = "func"

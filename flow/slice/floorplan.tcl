@@ -90,8 +90,12 @@ proc on_grid {x y} {
 
 set data_pattern {g_group\[([0-9]+)\]\.g_column\[([0-9]+)\]}
 set macro_sites [expr {int(ceil($data_width / $site_width))}]
-set channel_sites [expr {int(floor(($core_width / $site_width - 8 * $macro_sites) / 4))}]
-set pair_pitch [expr {(2 * $macro_sites + $channel_sites) * $site_width}]
+# Pairs keep a few sites apart. Abutted, with only the 20 nm that rounding to sites left,
+# each macro's M4 supply bars came within the 72 nm wide-metal spacing of the neighbour's
+# obstruction, and the router's check marked every bar.
+set back_sites 4
+set channel_sites [expr {int(floor(($core_width / $site_width - 8 * $macro_sites - 3 * $back_sites) / 4))}]
+set pair_pitch [expr {(2 * $macro_sites + $channel_sites + $back_sites) * $site_width}]
 set column_offset [expr {($macro_sites + $channel_sites) * $site_width}]
 set data_macros 0
 foreach inst [$block getInsts] {

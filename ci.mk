@@ -1,0 +1,42 @@
+# VERIFICATION AND SIGN-OFF
+# The sign-off command judges; these targets only build what it reads and call it.
+SIGNOFF_JOBS ?= 6
+CHECK_DIR := $(BUILD)/ci
+
+bench:
+	tb/run_bench.sh
+
+model:
+	$(MAKE) -C models/protocol
+
+# Lock, design description, bench and mutants on the RTL of both levels.
+function-ci:
+	signoff run signoff/pbc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-function
+	signoff run signoff/pbc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
+
+# The flow at full size, as far as each level goes, then its floorplan and shape checks.
+flow-ci:
+	$(MAKE) --no-print-directory abstract-slice
+	$(MAKE) --no-print-directory check-floorplan-slice
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory check-shapes
+
+# Constraints and taps of each level on its placed layout.
+early-ci: flow-ci
+	signoff run signoff/pbc_slice.toml --early $(SLICE_DIR)/pbc_slice.def -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-early
+	signoff run signoff/pbc.toml --early $(BUILD)/top/2_place.def -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-early
+
+# The last netlist of each level against the RTL, then scan shift and the four-state reset.
+checks-ci: flow-ci
+	$(MAKE) --no-print-directory equiv-ci
+	$(MAKE) --no-print-directory scan-slice-sim scan-top-sim reset-sim
+
+ci: function-ci flow-ci early-ci checks-ci
+
+# Every level from a clean checkout, slice first, then the top that reads its views.
+signoff: flow-ci
+	$(MAKE) --no-print-directory equiv-ci scan-slice-sim scan-top-sim reset-sim reset-slice-sim
+	signoff run signoff/pbc_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pbc.toml -j $(SIGNOFF_JOBS)
+
+.PHONY: bench model function-ci flow-ci early-ci checks-ci ci signoff
