@@ -346,7 +346,7 @@ module pbc_tb;
     $display("cycle %0d: %s", cycle, name);
   endfunction
 
-  // REQUEST HELPERS
+  // REQUEST TASKS
   bit [15:0] tag_counter;
 
   function automatic bit [15:0] next_tag();
@@ -1516,7 +1516,7 @@ module pbc_tb;
     if (model.dram_value(line) != model.value(line)) bench_fail("clean under an update stream wrote the wrong data");
   endtask
 
-  // RESET HELPERS
+  // RESET TASKS
   // Register writes whose answer a reset may take away.
   task automatic reg_write_unchecked(bit [11:0] address, bit [31:0] value);
     bit [1:0] resp;
