@@ -40,3 +40,9 @@ signoff: flow-ci
 	signoff run signoff/pbc.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: bench model function-ci flow-ci early-ci checks-ci ci signoff
+
+# Small copies of the layout pictures for runs/ and the README.
+pictures:
+	convert $(SLICE_DIR)/pbc_slice_placed.png -resize 640x -colors 64 runs/pictures/pbc_slice_placed.png
+	convert $(SLICE_DIR)/pbc_slice_routed.png -resize 640x -colors 64 runs/pictures/pbc_slice_routed.png
+.PHONY: pictures

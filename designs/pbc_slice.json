@@ -71,7 +71,18 @@
   "inc": [],
   "instance": "dut.g_slice[3].u_slice",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=atomic",
+   "+test=miss",
+   "+test=ordering",
+   "+test=registers",
+   "+test=deadlock",
+   "+test=reset_core",
+   "+test=reset_lite",
+   "+test=reset_both",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS for setup and FF for hold, in ps;
+TNS in ps; overflow in global-route tracks; DRC is the router's marker count; area is the
+standard-cell area with macros. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - ``pbc_slice``
+     - synthesis
+     - -22.3
+     - -491
+     - -
+     - -
+     - -
+     - 20,077
+     - `first_synthesis.rst`_
+   * - first synthesis
+     - ``pbc``
+     - synthesis (slice as black box)
+     - -25.5
+     - -636
+     - -
+     - -
+     - -
+     - 20,005
+     - `first_synthesis.rst`_
+   * - slice placement, try 3
+     - ``pbc_slice``
+     - placement
+     - -76.9
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `slice_placement.rst`_
+   * - slice placement, try 4
+     - ``pbc_slice``
+     - placement
+     - +42.5
+     - 0
+     - +27.5 (ideal clock)
+     - -
+     - -
+     - 22,402
+     - `slice_placement.rst`_
+   * - slice route
+     - ``pbc_slice``
+     - detailed route, GDS, views
+     - +16.6 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 23,478
+     - `slice_route.rst`_
+   * - slice whole sign-off
+     - ``pbc_slice``
+     - sign-off
+     - +16.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,559 (cells only)
+     - `slice_signoff.rst`_
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _slice_placement.rst: slice_placement.rst
+.. _slice_route.rst: slice_route.rst
+.. _slice_signoff.rst: slice_signoff.rst

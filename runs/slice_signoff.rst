@@ -1,0 +1,47 @@
+First whole sign-off of the slice
+=================================
+
+The routed slice was given the whole sign-off once (``signoff run signoff/pbc_slice.toml
+-j 8``, 2026-12-23, 31 minutes). The verdict was SIGNOFF FAIL: 19 checks passed, and
+coverage, mutants, gatesim, equiv, rtl, structure, drc, sdc and record failed. Each miss
+stands in signoff/pending.
+
+Lines from the report::
+
+   PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  equiv        4 of 6 items passed
+           fail registers: 2 of 17391 registers' next states differ from the synthesised netlist: u_data.g_gather[7].word[38], u_data.r5_stored[38]
+   FAIL  gatesim      0 of 2 items passed
+           fail synth/test=workload: fails from seed3: BENCH FAIL workload: AXI4-Lite ready high in lite reset (at 5000)
+   FAIL  drc          3 of 4 items passed
+           fail rule/V1.S.2: 30 of 'Min. corner-to-corner spacing between two V1 instances ...' at (138.31, 125.65) in pbc_slice and 29 more
+   FAIL  coverage     1 of 3 items passed
+           fail lines: 77.218 % (at least 90), 644 of 834 covered
+           fail branches: 67.742 % (at least 90), 189 of 279 covered
+   FAIL  mutants      0 of 2 items passed
+           fail all: 20 % (at least 85), 6 of 30 caught
+           fail control: 40 % (at least 70), 8 of 20 caught
+   figures: power_mw=152.32 setup_slack_ns=0.0166 hold_slack_ns=0.008382 synth_cells=43198
+
+Diagnosis and what followed:
+
+- **equiv, rtl.** The project's own equivalence check proves the placed slice equal to the
+  RTL and gives no answer from the clock-tree database on, so the two registers change at
+  or after the clock-tree stage, where the scan chains are re-linked and timing is
+  repaired. This is a real fault of the layout until found.
+- **gatesim.** The workload run fails from one random start state of four, with the slice
+  as a netlist and the top as RTL. The failing check is on the AXI4-Lite slave of the top.
+- **drc.** 30 V1 corner-to-corner markers in one area of the logic; not yet traced.
+- **coverage and mutants.** The slice's configuration gave its bench only the workload
+  run, so most slice logic was not exercised by its own check. Every bench run is now
+  listed for the slice.
+- **sdc, structure.** The slice's port budgets were not stated in its configuration, and
+  the unused ``wb_error`` input was not allowed. Both are now in the configuration with
+  their reasons.
+
+Power was 152.3 mW on the workload, with the SRAMs at the specification's 4 mW and 6 mW
+(an estimate, since the macros' Liberty is typical only). IR drop passed at the slice's
+0.5% limit.
