@@ -16,9 +16,11 @@ function-ci:
 
 # The flow at full size, as far as each level goes, then its floorplan and shape checks.
 flow-ci:
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory check-floorplan-slice
-	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory groute-top
 	$(MAKE) --no-print-directory check-shapes
 
 # Constraints and taps of each level on its placed layout.

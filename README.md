@@ -1,0 +1,75 @@
+# Khatanga-PBC
+
+Khatanga-PBC is the packet buffer cache of a 400G SmartNIC. Line writes, line reads and
+descriptor operations (fetch-and-add, compare-and-swap) enter on the west edge, read data
+and descriptor responses leave on the east edge, misses go north to the DRAM controller over
+a 512-bit AXI4 port, and software reaches the registers from the south over AXI4-Lite. The
+block is eight identical hardened slices (`pbc_slice`, 8-way, 64 sets of 64-byte lines,
+one 64x256 tag macro and sixteen 256x64 data macros each) under a top (`pbc`) that holds
+the hash, the request and response spine, the lock-range table, the miss port and the
+registers. It is built on ASAP7 for 1.35 GHz at SS, 0.63 V, 100 C.
+
+![Routed slice](runs/pictures/pbc_slice_routed.png)
+
+The routed slice: sixteen data macros in eight bit-slice columns along the top, the tag
+macro below them, and every pin on the bottom edge, which faces the spine.
+
+**The design is not signed off.** The slice is routed and passes slack, clocks, electrical,
+routing, LVS, power and IR drop; its open items and the top's stand in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +16.6 ps, hold +8.4 ps at sign-off | runs/slice_route.rst |
+| core clock at SS, top | 740.7 ps | not routed yet; see runs/ | runs/index.rst |
+| line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
+| read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
+| descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
+| back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench, `+test=atomic` |
+| miss lines per cycle, 100-cycle DRAM | the specification's figure, 0.2 | 0.224 | bench, `+test=miss` |
+| slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
+| slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
+| static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
+| SLVT share | at most 35% of cells | slice 3.4% routed; top 4.7% at synthesis | runs/slice_route.rst, runs/first_synthesis.rst |
+| slice cells | planned 34,000 | 43,198 synthesized, 59,625 routed with tree and repair | runs/slice_signoff.rst |
+| top cells | planned 30,000 | 85,888 synthesized (64,288 without inverters and buffers) | runs/first_synthesis.rst |
+| withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
+
+Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and reset synchronizers behind wrappers |
+| `tb/` | self-checking top-level testbench and reference model |
+| `models/protocol/` | Murphi models of the slice-DRAM messages and of the ingress and slice pipeline (`make model`) |
+| `models/sim/` | simulation models of the two SRAM macros and the clock-gate cell |
+| `constraints/` | SDC of both levels, `func` and `shift` modes |
+| `flow/` | kit set-up, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and view scripts of both levels, the floorplan and shape checks |
+| `tests/` | scan shift and reset simulations; test inputs in `tests/cases/` |
+| `tools/` | everything that names the tools: commands, synthesis script, equivalence jobs, versions (`tools/README.rst`) |
+| `signoff/` | sign-off configurations, the locked limits and `pending` |
+| `designs/` | design descriptions of both levels for the sign-off command |
+| `doc/` | specification (`plan.rst`), interface, review table, floorplan, integration notes, rebank note, models |
+| `runs/` | run table and records |
+
+## Building and testing
+
+The project needs the machine's EDA tools (synthesis, place and route, simulation and
+equivalence, listed in `tools/README.rst`), OpenROAD and KLayout, Verilator, and the
+sign-off command `signoff`, which is the project's sign-off. It uses the ASAP7 kit of the
+installed flow scripts (`$FLOW_HOME/platforms/asap7`) through a run-time view that
+`make platform` builds under `build/`.
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, the flow of both
+levels at full size (the slice through detailed routing, the top as far as it goes), the
+early sign-off of each placed level, equivalence of the last netlists with the RTL, scan
+shift through every chain and the four-state reset check. `make signoff` rebuilds every
+level and runs the whole sign-off, slice first. `make model` runs the protocol models,
+outside CI.
