@@ -1,0 +1,61 @@
+# TOP LAYOUT
+# The top is laid out with the slice abstract and the top's own netlist. Its layout runs
+# always take four threads, since placement depends on the thread count.
+TOP_DIR ?= $(BUILD)/top
+TOP_THREADS := 4
+TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
+SLICE_VIEWS ?= $(SLICE_DIR)
+SLICE_LEF = $(SLICE_VIEWS)/pbc_slice.lef
+SLICE_LIB = $(SLICE_VIEWS)/pbc_slice_ss.lib
+TOP_FLOW := flow/top
+
+TOP_TARGETS := floorplan-top place-top groute-top ir-top picture-top
+$(TOP_TARGETS): override THREADS := $(TOP_THREADS)
+$(TOP_TARGETS): export DESIGN_NAME := pbc
+$(TOP_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
+$(TOP_TARGETS): export NETLIST := $(abspath $(TOP_NETLIST))
+$(TOP_TARGETS): export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_TARGETS): export RESULTS_DIR := $(abspath $(TOP_DIR))
+$(TOP_TARGETS): export SLICE_LEF := $(abspath $(SLICE_LEF))
+$(TOP_TARGETS): export SLICE_LIB := $(abspath $(SLICE_LIB))
+$(TOP_TARGETS): export SLICE_AREA_REPORT := $(abspath $(SLICE_DIR)/3_place.area.rpt)
+
+# Floorplan, scan swap, bank regions, power grid and pins
+floorplan-top: synth-top abstract-slice
+	@$(STAMP) $(TOP_DIR)/1_floorplan.sha -k threads=$(THREADS) -o $(TOP_DIR)/1_floorplan.odb \
+		-l $(TOP_DIR)/1_floorplan.log \
+		$(PLATFORM_STAMP) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(FLOW_COMMON) \
+		flow/slice/scan.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl \
+		$(TOP_FLOW)/pdn.tcl -- \
+		$(call layout,$(TOP_FLOW)/floorplan.tcl)
+
+# Placement, scan stitching and repair
+place-top: floorplan-top
+	@$(STAMP) $(TOP_DIR)/2_place.sha -k threads=$(THREADS) -o $(TOP_DIR)/2_place.odb \
+		-o $(TOP_DIR)/2_place.def -l $(TOP_DIR)/2_place.log \
+		$(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(PACKAGE) $(FLOW_COMMON) flow/slice/scan.tcl \
+		$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl -- \
+		$(call layout,$(TOP_FLOW)/place.tcl)
+
+# Global routing of the placed top, with its overflow and congestion
+groute-top: place-top
+	@$(STAMP) $(TOP_DIR)/3_groute.sha -k threads=$(THREADS) -o $(TOP_DIR)/3_groute.odb \
+		-l $(TOP_DIR)/3_groute.log \
+		$(TOP_DIR)/2_place.odb $(TOP_SDC) $(FLOW_COMMON) $(TOP_FLOW)/groute.tcl -- \
+		$(call layout,$(TOP_FLOW)/groute.tcl)
+
+# Static drop at the bumps, with the slices' power estimated
+ir-top: place-top
+	@$(STAMP) $(TOP_DIR)/4_ir.sha -k threads=$(THREADS) -o $(TOP_DIR)/4_ir.rpt -l $(TOP_DIR)/4_ir.log \
+		$(TOP_DIR)/2_place.odb $(TOP_DIR)/bumps_VDD.vsrc $(TOP_DIR)/bumps_VSS.vsrc $(TOP_SDC) \
+		$(SLICE_DIR)/3_place.area.rpt $(FLOW_COMMON) $(TOP_FLOW)/ir.tcl -- \
+		$(call layout,$(TOP_FLOW)/ir.tcl)
+
+# Pictures of the placement and of the congestion around the spine
+picture-top: groute-top
+	@$(STAMP) $(TOP_DIR)/pictures.sha -o $(TOP_DIR)/pbc_placed.png -o $(TOP_DIR)/pbc_congestion.png \
+		-l $(TOP_DIR)/pictures.log \
+		$(TOP_DIR)/2_place.def $(TOP_DIR)/3_groute.crowded.rpt $(SLICE_LEF) $(TOP_FLOW)/picture.tcl -- \
+		$(call picture,$(TOP_FLOW)/picture.tcl)
+
+.PHONY: $(TOP_TARGETS)

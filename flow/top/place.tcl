@@ -1,0 +1,175 @@
+source flow/common/libraries.tcl
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+read_db $::env(RESULTS_DIR)/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source flow/common/settings.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+source flow/top/scan.tcl
+
+# The layout leaves the scan enable free, so shift paths are timed and repaired with the
+# functional ones; each sign-off mode holds it by its own case analysis.
+unset_case_analysis [get_ports scan_en]
+# The enable is static in functional mode and timed at the shift period in shift mode. At
+# the functional period its tree to every flop would read as a miss, so the layout does not
+# time paths from it.
+set_false_path -from [get_ports scan_en]
+
+# Buffers that repair adds belong to no region, and the placer would keep them out of the
+# regions where their nets lie. Buffers that join one another form a tree; a tree whose
+# other cells all lie in one region joins it. A tree that also reaches another region, a
+# slice or a port stays free, since it carries a long wire: one that joined its driver's
+# region pulled the whole chain of a long wire into it.
+proc adopt_buffers {} {
+    set block [ord::get_db_block]
+    set free_buffers {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            dict set free_buffers [$inst getName] $inst
+        }
+    }
+    set done [dict create]
+    set adopted 0
+    dict for {name start} $free_buffers {
+        if {[dict exists $done $name]} continue
+        set tree [list $start]
+        dict set done $name 1
+        set groups [dict create]
+        set outside 0
+        for {set index 0} {$index < [llength $tree]} {incr index} {
+            foreach iterm [[lindex $tree $index] getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[llength [$net getBTerms]]} { set outside 1 }
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    set other_name [$inst getName]
+                    if {[dict exists $free_buffers $other_name]} {
+                        if {![dict exists $done $other_name]} {
+                            dict set done $other_name 1
+                            lappend tree $inst
+                        }
+                    } elseif {[$inst getGroup] ne "NULL"} {
+                        dict set groups [[$inst getGroup] getName] [$inst getGroup]
+                    } else {
+                        set outside 1
+                    }
+                }
+            }
+        }
+        if {!$outside && [dict size $groups] == 1} {
+            set group [lindex [dict values $groups] 0]
+            foreach inst $tree { $group addInst $inst }
+            incr adopted [llength $tree]
+        }
+    }
+    puts "place: $adopted buffers joined the regions of their nets"
+}
+
+# GLOBAL PLACEMENT
+# The spine holds the top's cells at about a fifth of its area. Its wide datapaths need
+# more tracks than their cells leave when packed, so no bin may pass 35%; spread evenly,
+# the banks' own wiring doubled the wire length.
+set density 0.35
+global_placement -timing_driven -virtual_cts -density $density
+adopt_buffers
+
+# SCAN CHAINS
+set scan_report [scan_stitch_top]
+
+# REPAIR
+estimate_parasitics -placement
+# Every port that switches gets a buffer of its own, in LVT to spare the SLVT share.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+adopt_buffers
+global_placement -incremental -timing_driven -virtual_cts -density $density
+estimate_parasitics -placement
+repair_timing -setup
+adopt_buffers
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(RESULTS_DIR)/2_place
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $reports.setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+report_design_area > $reports.area.rpt
+report_wns > $reports.wns.rpt
+report_tns > $reports.tns.rpt
+report_worst_slack -min > $reports.hold_wns.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports.failing.tsv
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+set block [ord::get_db_block]
+set out [open $reports.scan.rpt w]
+puts $out $scan_report
+close $out
+
+# Utilization of the spine's rows, and the threshold-voltage share, taps and fillers aside.
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_area 0.0
+set lvt 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set name [$master getName]
+    if {[string match TAPCELL* $name]} continue
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt } elseif {[string match *_ASAP7_75t_L $name]} { incr lvt }
+}
+set summary [format "cells %d slvt %d slvt_share_pct %.1f cell_area_um2 %.1f spine_row_area_um2 %.1f spine_utilization_pct %.1f" \
+    [expr {$lvt + $slvt}] $slvt [expr {100.0 * $slvt / ($lvt + $slvt)}] $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+puts $summary
+set out [open $reports.cells.rpt w]
+puts $out $summary
+close $out
+
+# TAPS
+# Every cell must lie within 30 um of a tap in its own row.
+set tap_reach 30.0
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+}
+set far 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + [$master getWidth] / 2}]
+    set nearest 1e12
+    if {[dict exists $taps $y]} {
+        foreach tap [dict get $taps $y] { set nearest [expr {min($nearest, abs($tap - $centre))}] }
+    }
+    if {$nearest > $tap_reach * $dbu} { incr far }
+}
+puts "place: $far cells lie more than $tap_reach um from a tap in their row"
+if {$far} { error "place: $far cells lie more than $tap_reach um from a tap" }
+
+# POWER GRID
+# Every supply pin must be on its net and every piece of each grid joined; a fault ends the
+# stage.
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports.grid_$net.rpt
+}
+
+write_db $::env(RESULTS_DIR)/2_place.odb
+write_def $::env(RESULTS_DIR)/2_place.def
