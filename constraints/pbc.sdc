@@ -72,10 +72,14 @@ set_input_delay {*}$lite -min 0 $south_inputs
 set_output_delay {*}$lite -max $south_late $south_outputs
 set_output_delay {*}$lite -min 0 $south_outputs
 
-# Scan, against clk; in this mode only the last flop of each chain reaches its pin.
-set_input_delay {*}$core -max $west_late [get_ports scan_in*]
+# Scan, against clk. The scan pins carry nothing in this mode and the tester drives them
+# straight, so they get only 10 ps of outside delay here; their shift budget stands in the shift SDC.
+# The slices' timing views keep the scan-in arcs whatever scan_en holds, so these paths
+# stay timed to the clock rather than cut.
+set scan_late 10
+set_input_delay {*}$core -max $scan_late [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $west_late [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_late [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -15,6 +15,31 @@ sdc = ["constraints/pbc.sdc"]
 name = "shift"
 sdc = ["constraints/pbc_shift.sdc"]
 
+# Scan pins in functional mode carry nothing and are driven by the tester; clocks, resets
+# and test controls get the same driver and load as the other ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Shift mode runs at 250 MHz; every port gets 800 ps each way.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "pbc_slice"
 lef = "build/slice/pbc_slice.lef"
