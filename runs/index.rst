@@ -79,6 +79,28 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 10,559 (cells only)
      - `slice_signoff.rst`_
 
+   * - top placement, first
+     - ``pbc``
+     - global route
+     - -172.2
+     - -8,604
+     - +1.1 (ideal clock)
+     - 0
+     - -
+     - 21,462
+     - `top_placement.rst`_
+   * - top placement, scan budget
+     - ``pbc``
+     - global route
+     - -83.6
+     - -2,886
+     - +1.1 (ideal clock)
+     - 0
+     - -
+     - 21,327
+     - `top_placement.rst`_
+
+.. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _slice_placement.rst: slice_placement.rst
 .. _slice_route.rst: slice_route.rst

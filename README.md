@@ -22,7 +22,7 @@ routing, LVS, power and IR drop; its open items and the top's stand in `signoff/
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +16.6 ps, hold +8.4 ps at sign-off | runs/slice_route.rst |
-| core clock at SS, top | 740.7 ps | not routed yet; see runs/ | runs/index.rst |
+| core clock at SS, top | 740.7 ps | WNS -83.6 ps at global route, before the clock tree; not routed | runs/top_placement.rst |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -33,7 +33,9 @@ routing, LVS, power and IR drop; its open items and the top's stand in `signoff/
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
 | SLVT share | at most 35% of cells | slice 3.4% routed; top 4.7% at synthesis | runs/slice_route.rst, runs/first_synthesis.rst |
 | slice cells | planned 34,000 | 43,198 synthesized, 59,625 routed with tree and repair | runs/slice_signoff.rst |
-| top cells | planned 30,000 | 85,888 synthesized (64,288 without inverters and buffers) | runs/first_synthesis.rst |
+| top cells | planned 30,000 | 87,394 synthesized, 118,327 placed | runs/top_placement.rst |
+| outline | 2:1, slices in two rows of four, channels at most 12 um | 929.88 x 464.94 um, 10.3 um channels | runs/top_placement.rst |
+| static IR drop at the top | 1.5% of the 2% per rail | 1.46% VDD, 1.42% VSS at the bumps (own analysis) | runs/top_placement.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
 
 Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
