@@ -60,6 +60,47 @@ proc scan_source {net} {
     }
 }
 
+# Every input but a scan input is traced back through buffers and inverters to its logic
+# driver, before and after the relinking. The two must agree, since only scan pins move.
+proc logic_driver {net} {
+    set inverted 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "[$net getName] $inverted" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
+        }
+        if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+        }
+        if {$net eq ""} { return "[$inst getName] open" }
+    }
+}
+
+proc logic_drivers {block} {
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* $master]} continue
+            dict set drivers [$inst getName]/$pin [logic_driver [$iterm getNet]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        if {[$bterm getNet] ne "NULL"} { dict set drivers [$bterm getName] [logic_driver [$bterm getNet]] }
+    }
+    return $drivers
+}
+set drivers_before [logic_drivers $block]
+
 set successor [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -76,7 +117,10 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
     set first_source [[[lindex $flops 0] findITerm SI] getNet]
 
-    # The load that takes the chain's last bit towards scan_out, through the port buffer
+    # The load that takes the chain's last bit towards scan_out, through the port buffer.
+    # Only buffers that serve scan_out alone are walked back. A repair buffer can drive the
+    # port buffer and functional loads at once, and moving its input would hand those loads
+    # to the new last flop.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set end_load $scan_out
     set net [$scan_out getNet]
@@ -85,6 +129,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set end_load $iterm }
         }
         set net [$end_load getNet]
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
     }
 
     set groups [dict create]
@@ -133,6 +178,14 @@ while {$removed} {
     }
 }
 puts "scan order: $chain chains over $leaf_groups leaf groups, $idle idle buffers removed"
+
+set moved {}
+dict for {pin driver} [logic_drivers $block] {
+    if {[dict get $drivers_before $pin] ne $driver} { lappend moved $pin }
+}
+if {[llength $moved]} {
+    error "scan order: [llength $moved] functional inputs changed driver, first [lrange $moved 0 4]"
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers, which exists only now.
