@@ -45,3 +45,23 @@ Diagnosis and what followed:
 Power was 152.3 mW on the workload, with the SRAMs at the specification's 4 mW and 6 mW
 (an estimate, since the macros' Liberty is typical only). IR drop passed at the slice's
 0.5% limit.
+
+Follow-up
+---------
+
+- **equiv, rtl: fixed.** The scan re-link after the clock tree walked back from each
+  ``scan_out`` port through every buffer to find the chain's last load. In the placed
+  database one repair buffer drove the port buffer and two functional gates, and the walk
+  moved its input to the chain's new last flop. Both data arms of the entry 14/15 select of
+  pending-write column 7, bit 38, then read entry 14. The walk now stops at the first net
+  with other loads, and the stage stops if any functional input changes driver (seen to stop
+  on the old walk: ``scan order: 2 functional inputs changed driver, first _047823_/A2
+  _054160_/A2``). After the rebuild from the clock tree: setup +6.1 ps, hold +9.9 ps, no
+  router markers, and ``--only equiv,rtl`` passes every item.
+- **gatesim: bench fault.** The bench drives ``lite_rst_n`` low from time 0. From a random
+  start of 0 there is no falling edge, so the synchronizer's clear acts at lite edge 1 and
+  the readies fall at edge 4, which the interface allows, while the monitor judges the
+  values from before edge 4. The bench is to start each reset from a high level. Not yet
+  changed or rerun.
+- **drc: traced, not fixed.** All 30 V1.S.2 markers lie inside FAx1 cells, where the router
+  puts a V1 on the M1 pin stub 18 nm from the cell's own cut on the same net.
