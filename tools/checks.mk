@@ -5,7 +5,7 @@ SIM_THREADS := 2
 TOP_DIR ?= $(BUILD)/top
 
 # Layouts that sign-off reads
-SLICE_LAYOUT ?= $(SLICE_DIR)/pbc_slice.odb
+SLICE_LAYOUT ?= $(SLICE_DIR)/9_eco.odb
 TOP_LAYOUT ?= $(TOP_DIR)/2_place.odb
 
 # NETLISTS FROM THE LAYOUT
