@@ -25,7 +25,7 @@ flow-ci:
 
 # Constraints and taps of each level on its placed layout.
 early-ci: flow-ci
-	signoff run signoff/pbc_slice.toml --early $(SLICE_DIR)/pbc_slice.def -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-early
+	signoff run signoff/pbc_slice.toml --early $(SLICE_DIR)/pbc_slice_routed.def -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-early
 	signoff run signoff/pbc.toml --early $(BUILD)/top/2_place.def -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-early
 
 # The last netlist of each level against the RTL, then scan shift and the four-state reset.
