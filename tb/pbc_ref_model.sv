@@ -109,6 +109,7 @@ package pbc_ref_model_pkg;
     bit        descriptor;
     data_t     data;
     bit [1:0]  status;
+    bit        bus_error;   // the request waits for a fill that DRAM answers with an error
     longint    accept_cycle;
     line_t     line;
   } expect_t;
@@ -118,6 +119,9 @@ package pbc_ref_model_pkg;
     data_t   dram[line_t];       // DRAM contents, written by the DRAM model at B
     bit      read_error[line_t]; // DRAM answers reads of these lines with SLVERR
     bit      write_error[line_t];
+    // Lines that are not cached and whose DRAM reads fail. A partial write or descriptor
+    // operation to such a line has no effect, and every request to it reads DRAM anew.
+    bit      failing[line_t];
     expect_t pending[bit [15:0]];
 
     // acceptance counts since the last counter clear
@@ -151,6 +155,11 @@ package pbc_ref_model_pkg;
     function void accept_write(bit [39:0] addr, data_t data, bit [63:0] enables);
       line_t line;
       line = line_of(addr);
+      if (failing.exists(line) && enables != '1) begin
+        writes++;
+        return;
+      end
+      failing.delete(line);
       image[line] = merge_bytes(value(line), data, enables);
       writes++;
     endfunction
@@ -163,6 +172,7 @@ package pbc_ref_model_pkg;
       entry.descriptor   = 1'b0;
       entry.data         = value(line);
       entry.status       = 2'b00;
+      entry.bus_error    = failing.exists(line);
       entry.accept_cycle = cycle;
       entry.line         = line;
       pending[tag] = entry;
@@ -190,8 +200,9 @@ package pbc_ref_model_pkg;
         new_word = old_word;
         entry.status[1] = 1'b1;
       end
+      entry.bus_error = failing.exists(line);
       current[64*word +: 64] = new_word;
-      image[line] = current;
+      if (!entry.bus_error) image[line] = current;
       if (pending.exists(tag)) bench_fail($sformatf("descriptor tag %h reused while outstanding", tag));
       entry.descriptor   = 1'b1;
       entry.data         = {448'b0, old_word};
@@ -224,6 +235,10 @@ package pbc_ref_model_pkg;
       if (status[0] && !read_error.exists(entry.line)) begin
         bench_fail($sformatf("tag %h line %h: bus error status without a DRAM error", tag, entry.line));
       end
+      if (entry.bus_error) begin
+        if (!status[0]) bench_fail($sformatf("tag %h line %h: no bus error status for a failed fill", tag, entry.line));
+        if (entry.descriptor) return;
+      end
       if (status[1] != entry.status[1]) begin
         bench_fail($sformatf("tag %h line %h: status %b, expected %b", tag, entry.line, status, entry.status));
       end
@@ -242,6 +257,7 @@ package pbc_ref_model_pkg;
     // waiting get no response.
     function void core_reset();
       image.delete();
+      failing.delete();
       pending.delete();
     endfunction
 

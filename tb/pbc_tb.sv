@@ -424,6 +424,15 @@ module pbc_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // Writes have no response. A read of a line after its last write returns only once that
+  // write has taken effect, and a slice issues in order, so one read per slice is enough.
+  task automatic wait_writes(line_t last[$]);
+    while (u_requests.write_queue.size() > 0 || req_wr_valid) @(negedge clk);
+    foreach (last[i]) void'(read_line(last[i]));
+    wait_idle();
+    wait_cycles(16);
+  endtask
+
   task automatic wait_dram_idle(int limit = 5000);
     longint start;
     start = longint'(cycle);
@@ -758,11 +767,15 @@ module pbc_tb;
     line_t     line;
     real       interval;
     real       worst;
+    real       worst_any;
     bit [63:0] current;
     bit [63:0] swap;
     bit [63:0] compare;
     worst = 0.0;
-    for (int slice = 3; slice < NUM_SLICES; slice += 4) begin
+    worst_any = 0.0;
+    // The figure is taken in the column 3 slices, and the rate of the ordering table holds
+    // in every slice.
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
       line = fresh_line(slice, any_set());
       write_line(line, random_data());
       wait_idle();
@@ -774,7 +787,8 @@ module pbc_tb;
       wait_idle();
       interval = mean_interval(40, 160);
       $display("slice %0d: fetch-and-add interval %0.3f cycles", slice, interval);
-      if (interval > worst) worst = interval;
+      if (slice % 4 == 3 && interval > worst) worst = interval;
+      if (interval > worst_any) worst_any = interval;
 
       // COMPARE-AND-SWAP CHAIN
       // Every fourth compare is wrong and must leave the word alone.
@@ -797,7 +811,98 @@ module pbc_tb;
       wait_idle();
     end
     $display("FIGURE atomic_interval_cycles %0.3f", worst);
-    if (worst > 1.0) bench_fail("updates to one word slower than one a cycle");
+    if (worst_any > 1.0) bench_fail($sformatf("updates to one word slower than one a cycle (%0.3f)", worst_any));
+  endtask
+
+  // VICTIM CHOICE
+  // Every set of every slice holds 8 dirty lines whose trees were last touched in way
+  // order. Rounds of write hits and allocating full-line writes follow, one access to each
+  // set a round, and each allocation must write back the line that a 7-bit tree
+  // pseudo-LRU names.
+  line_t resident[NUM_SLICES][64][8];
+
+  function automatic int tree_victim(bit [6:0] tree);
+    int half;
+    int pair;
+    half = tree[0];
+    pair = tree[1 + half];
+    return 4 * half + 2 * pair + int'(tree[3 + 2 * half + pair]);
+  endfunction
+
+  // Each node points to its side that was used least recently.
+  function automatic bit [6:0] tree_touch(bit [6:0] tree, int way);
+    tree[0] = !way[2];
+    tree[1 + way[2]] = !way[1];
+    tree[3 + 2 * way[2] + way[1]] = !way[0];
+    return tree;
+  endfunction
+
+  task automatic test_victims();
+    bit [6:0] tree[NUM_SLICES][64];
+    bit       expected[line_t];
+    int       rounds;
+    int       allocations;
+    int       way;
+    int       order[$];
+    line_t    line;
+    if (!$value$plusargs("victim_rounds=%d", rounds)) rounds = 9;
+    wait_idle();
+    wait_dram_idle();
+    u_dram.clear_statistics();
+    allocations = 0;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int set = 0; set < 64; set++) begin
+        tree[slice][set] = '0;
+        for (int w = 0; w < 8; w++) tree[slice][set] = tree_touch(tree[slice][set], w);
+      end
+    end
+    // One order for every round, so that two accesses to a set are a whole round apart.
+    for (int index = 0; index < NUM_SLICES * 64; index++) order.push_back(index);
+    order.shuffle();
+    for (int round = 0; round < rounds; round++) begin
+      foreach (order[i]) begin
+        int slice;
+        int set;
+        slice = order[i] / 64;
+        set = order[i] % 64;
+        // Every access is a write, so that one queue keeps them in order. After the first
+        // round every access allocates, and 8 allocations in a row make every node of a
+        // tree decide at both of its values.
+        case (round == 0 ? $urandom_range(3) : 0)
+          0, 1: begin
+            way = tree_victim(tree[slice][set]);
+            expected[resident[slice][set][way]] = 1'b1;
+            line = fresh_line(slice, set);
+            resident[slice][set][way] = line;
+            write_line(line, random_data());
+            allocations++;
+          end
+          2: begin
+            way = $urandom_range(7);
+            write_line(resident[slice][set][way], random_data(), random_enables());
+          end
+          default: begin
+            way = $urandom_range(7);
+            write_line(resident[slice][set][way], random_data());
+          end
+        endcase
+        tree[slice][set] = tree_touch(tree[slice][set], way);
+      end
+    end
+    begin
+      line_t last[$];
+      for (int slice = 0; slice < NUM_SLICES; slice++) last.push_back(resident[slice][0][0]);
+      wait_writes(last);
+    end
+    wait_dram_idle();
+    $display("victim choice: %0d allocations, %0d write-backs", allocations, u_dram.aw_count);
+    foreach (u_dram.aw_lines[written]) begin
+      if (!expected.exists(written)) begin
+        bench_fail($sformatf("line %h of slice %0d set %0d written back, not the pseudo-LRU victim", written,
+                             slice_of(written), set_of(written)));
+      end
+    end
+    if (u_dram.aw_count != allocations) bench_fail($sformatf("%0d write-backs for %0d allocations into full sets", u_dram.aw_count, allocations));
   endtask
 
   // MISS THROUGHPUT
@@ -811,6 +916,8 @@ module pbc_tb;
     real     rate;
     line_t   locked[$];
     line_t   pair[2];
+    line_t   evicted[$];
+    int      order[$];
     int      slice;
     int      set;
     if (!$value$plusargs("misses=%d", misses)) misses = 1000;
@@ -821,19 +928,31 @@ module pbc_tb;
     u_dram.reorder = 1'b1;
 
     // DIRTY FILL
+    // Round r writes way r of every set in every slice, so the ways of a set are taken in
+    // order and no two accesses to one set come close together.
     section("dirty fill");
-    for (int slice_index = 0; slice_index < NUM_SLICES; slice_index++) begin
-      for (int set_index = 0; set_index < 64; set_index++) begin
-        for (int way = 0; way < 8; way++) dirty.push_back(fresh_line(slice_index, set_index));
+    for (int index = 0; index < NUM_SLICES * 64; index++) order.push_back(index);
+    order.shuffle();
+    for (int way = 0; way < 8; way++) begin
+      foreach (order[i]) begin
+        resident[order[i] / 64][order[i] % 64][way] = fresh_line(order[i] / 64, order[i] % 64);
+        dirty.push_back(resident[order[i] / 64][order[i] % 64][way]);
+        write_line(dirty[$], random_data());
       end
     end
-    dirty.shuffle();
-    foreach (dirty[i]) write_line(dirty[i], random_data());
+    wait_idle();
+
+    // EVERY WORD OF EVERY DATA MACRO
+    // All 4096 lines are read back in the same order, which also leaves every tree
+    // pointing at way 0.
+    section("every word of every data macro");
+    foreach (dirty[i]) void'(read_line(dirty[i]));
     wait_idle();
 
     // MISS STREAM
     section("miss stream");
     for (int i = 0; i < misses; i++) fresh.push_back(fresh_line(any_slice(), any_set()));
+    u_dram.clear_statistics();
     model.response_cycles.delete();
     model.log_responses = 1'b1;
     foreach (fresh[i]) void'(read_line(fresh[i]));
@@ -849,8 +968,11 @@ module pbc_tb;
     if (u_dram.aw_count < misses / 2) bench_fail($sformatf("only %0d write-backs for %0d dirty evictions", u_dram.aw_count, misses));
 
     // WRITE-BACK DATA
+    // Lines that the miss stream wrote back are read from DRAM again.
     section("write-back data");
-    for (int i = 0; i < 300; i++) void'(read_line(dirty[i]));
+    foreach (u_dram.aw_lines[line]) evicted.push_back(line);
+    evicted.shuffle();
+    for (int i = 0; i < 300 && i < evicted.size(); i++) void'(read_line(evicted[i]));
     wait_idle();
 
     // ONE FREE WAY
@@ -915,6 +1037,20 @@ module pbc_tb;
     end
     u_dram.write_latency = 100;
     $display("write-backs sent while one of the same line waited for B: %0d", u_dram.overlapping_writes);
+
+    // VICTIM CHOICE
+    // The ways of every set are filled again in order after a core reset.
+    section("victim choice");
+    wait_dram_idle();
+    core_reset(8);
+    wait_ready();
+    for (int way = 0; way < 8; way++) begin
+      foreach (order[i]) begin
+        resident[order[i] / 64][order[i] % 64][way] = fresh_line(order[i] / 64, order[i] % 64);
+        write_line(resident[order[i] / 64][order[i] % 64][way], random_data());
+      end
+    end
+    test_victims();
   endtask
 
   // ORDERING
@@ -925,6 +1061,151 @@ module pbc_tb;
     for (int i = 0; i < writes; i++) write_line(fresh_line(slice, any_set()), random_data());
   endtask
 
+  // PENDING WRITES OF TWO WAYS
+  // Lines A and B of one slice differ in one bit of their way or set. The descriptor result
+  // of A still waits for its macro when the result of B for the same column arrives,
+  // because the full writes behind them keep the group of A busy, so the second result
+  // must not take the entry of the first. The requests are taken at consecutive edges.
+  task automatic pending_pair(line_t first, line_t second, line_t blocker, int column);
+    @(negedge clk);
+    void'(fetch_add(first, column, random_word()));
+    void'(fetch_add(second, column, random_word()));
+    wait_cycles(2);
+    write_line(blocker, random_data());
+    write_line(blocker, random_data());
+    wait_cycles(1);
+  endtask
+
+  // The same with the first result in the second entry of its column: the result of line
+  // C of the other group takes the first entry and drains at once. Line B may be A itself.
+  task automatic pending_second_entry(line_t other, line_t first, line_t second, line_t blocker, int column);
+    @(negedge clk);
+    void'(fetch_add(other, column, random_word()));
+    void'(fetch_add(first, column, random_word()));
+    wait_cycles(2);
+    for (int i = 0; i < 3; i++) write_line(blocker, random_data());
+    wait_cycles(2);
+    void'(fetch_add(second, column, random_word()));
+    wait_cycles(1);
+    write_line(blocker, random_data());
+    write_line(blocker, random_data());
+    wait_cycles(2);
+  endtask
+
+  task automatic test_pending_pairs();
+    line_t ways[7][8];   // set S, then S with set bit j flipped; index [set][way]
+    int    home;
+    int    way;
+    int    other;
+    int    blocker;
+    int    flip;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      home = any_set();
+      for (int w = 0; w < 8; w++) begin
+        for (int j = 0; j < 7; j++) begin
+          ways[j][w] = fresh_line(slice, j == 0 ? home : home ^ (1 << (j - 1)));
+          write_line(ways[j][w], random_data());
+        end
+      end
+      wait_idle();
+      for (int column = 0; column < 8; column++) begin
+        for (int bit_index = 0; bit_index < 9; bit_index++) begin
+          // A has the bit at 0 in even columns and at 1 in odd ones.
+          if (bit_index < 3) begin
+            way = $urandom_range(7);
+            way[bit_index] = column % 2;
+            other = way ^ (1 << bit_index);
+            do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || blocker == other);
+            pending_pair(ways[0][way], ways[0][other], ways[0][blocker], column);
+          end else begin
+            int low;
+            int high;
+            way = $urandom_range(7);
+            low = (home >> (bit_index - 3)) % 2 == column % 2 ? 0 : bit_index - 2;
+            high = low == 0 ? bit_index - 2 : 0;
+            do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way);
+            pending_pair(ways[low][way], ways[high][way], ways[0][blocker], column);
+          end
+        end
+        // A twice with A in either group, then A and B.
+        for (int kind = 0; kind < 3; kind++) begin
+          way = $urandom_range(7);
+          if (kind < 2) way[2] = kind;
+          do flip = $urandom_range(8); while (flip == 2);
+          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || (flip < 2 && blocker == (way ^ (1 << flip))));
+          if (flip < 2) other = way ^ (1 << flip);
+          pending_second_entry(ways[0][way ^ 4], ways[0][way],
+                               kind < 2 ? ways[0][way] : (flip < 2 ? ways[0][other] : ways[flip - 2][way]),
+                               ways[0][blocker], column);
+        end
+      end
+      wait_idle();
+      for (int j = 0; j < 7; j++) for (int w = 0; w < 8; w++) void'(read_line(ways[j][w]));
+      wait_idle();
+    end
+  endtask
+
+  // FILLS WITH A BUS ERROR
+  // In every slice three slow read misses hold trackers 0 to 2 and free them from the top,
+  // so the failing requests take tracker 3, 2, 1 and 0 in turn, and a request that allocates
+  // again after its failure would take the same tracker. The partial write or descriptor
+  // that allocated the fill has no effect, the requests behind it miss again, and the line
+  // is then read as DRAM holds it.
+  task automatic wait_tags(bit [15:0] tags[$], int limit, string what);
+    longint start;
+    bit     waiting;
+    start = longint'(cycle);
+    do begin
+      @(negedge clk);
+      waiting = 1'b0;
+      foreach (tags[i]) if (model.pending.exists(tags[i])) waiting = 1'b1;
+      if (longint'(cycle) - start > limit) bench_stop($sformatf("%s not answered after %0d cycles", what, limit));
+    end while (waiting);
+  endtask
+
+  task automatic test_failed_fills();
+    line_t     failed[$];
+    line_t     slow[3];
+    bit [15:0] slow_tags[3];
+    bit [15:0] tags[$];
+    u_dram.read_latency = 24;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      failed.delete();
+      for (int i = 0; i < 3; i++) begin
+        slow[i] = fresh_line(slice, any_set());
+        u_dram.extra_latency[slow[i]] = 600 - 150 * i;
+        slow_tags[i] = read_line(slow[i]);
+        wait_cycles(2);
+      end
+      wait_cycles(6);
+      for (int tracker = 3; tracker >= 0; tracker--) begin
+        if (tracker < 3) wait_tags('{slow_tags[tracker]}, 2000, "slow read miss");
+        failed.push_back(fresh_line(slice, any_set()));
+        model.read_error[failed[$]] = 1'b1;
+        model.failing[failed[$]] = 1'b1;
+        tags.delete();
+        case ((slice + tracker) % 4)
+          0: write_line(failed[$], random_data(), random_enables() & ~64'h1 | 64'h2);
+          1: tags.push_back(fetch_add(failed[$], $urandom_range(7), random_word()));
+          2: tags.push_back(compare_swap(failed[$], $urandom_range(7), word_of(failed[$], 0), random_word()));
+          default: write_line(failed[$], random_data(), 64'h0);
+        endcase
+        tags.push_back(read_line(failed[$]));
+        wait_tags(tags, 1000, "requests to a line whose fill failed");
+      end
+      foreach (failed[i]) begin
+        model.read_error.delete(failed[i]);
+        model.failing.delete(failed[i]);
+        void'(read_line(failed[i]));
+      end
+      wait_idle(3000);
+      reg_expect(REG_ERROR, 32'h1, "ERROR after fills with a bus error");
+      reg_write(REG_ERROR, 32'h1);
+    end
+    u_dram.extra_latency.delete();
+    u_dram.read_latency = 100;
+  endtask
+
   task automatic test_ordering();
     line_t line;
     line_t other;
@@ -932,6 +1213,11 @@ module pbc_tb;
     int    covered;
     int    previous;
     bit [63:0] enables;
+
+    section("pending writes of two ways");
+    test_pending_pairs();
+    section("fills with a bus error");
+    test_failed_fills();
 
     // WRITE, DESCRIPTOR AND READ IN ONE CYCLE
     section("write, descriptor and read in one cycle");
@@ -1077,6 +1363,33 @@ module pbc_tb;
     end
     u_dram.read_latency = 100;
 
+    // LONG WAIT IN THE ROUTE REGISTER
+    // A write to a stalled slice waits in the write route register for 600 cycles while
+    // several hundred reads of other slices are taken, then a read of its line follows.
+    section("long wait in the route register");
+    u_dram.read_latency = 600;
+    slice = any_slice();
+    line = fresh_line(slice, any_set());
+    begin
+      line_t resident[$];
+      for (int i = 0; i < 8; i++) begin
+        resident.push_back(fresh_line((slice + 1 + i % (NUM_SLICES - 1)) % NUM_SLICES, any_set()));
+        write_line(resident[$], random_data());
+      end
+      wait_writes(resident);
+      previous = u_requests.accepted[2];
+      stall_slice(slice, 6);
+      wait_cycles(16);
+      write_line(line, random_data());
+      wait_cycles(4);
+      for (int i = 0; i < 400; i++) void'(read_line(resident[i % 8]));
+      while (u_requests.write_queue.size() > 0) @(negedge clk);
+      $display("reads taken while a write waited in its route register: %0d", u_requests.accepted[2] - previous - 8);
+    end
+    void'(read_line(line));
+    wait_idle();
+    u_dram.read_latency = 100;
+
     // PARTIAL WRITE MISS, THEN A READ
     section("partial write miss, then a read");
     for (int i = 0; i < 6; i++) begin
@@ -1148,6 +1461,173 @@ module pbc_tb;
     end
   endtask
 
+  // LOCK TESTS
+  // A line of region high (line bits [33:20]) in the given slice and set, distinct for
+  // 2048 calls.
+  function automatic line_t region_line(bit [13:0] high, int slice, int set);
+    line_t line;
+    bit [10:0] index;
+    line_serial++;
+    index = 11'(line_serial);
+    line = {high, index[10:7], 3'b000, index[6:0], 6'(set)};
+    for (int upper = 0; upper < 8; upper++) begin
+      line[15:13] = 3'(upper);
+      if (slice_of(line) == slice) break;
+    end
+    return line;
+  endfunction
+
+  // Locked-way limits 0 to 7 in every slice. Set L of each slice gets 8 lines of one lock
+  // range at limit L, so 8 - L of them overflow, and the L locked ones must survive 8 more
+  // lines through the set.
+  task automatic test_lock_limits();
+    bit [13:0] high;
+    line_t     in_range[NUM_SLICES][8][8];
+    bit [31:0] value;
+    high = 14'($urandom());
+    lock_range(0, {high, 20'h0}, {high, 20'hF_FFFF}, 1'b1);
+    for (int limit = 0; limit < 8; limit++) begin
+      reg_write(REG_CONFIG, 32'(limit));
+      reg_write(REG_COUNTER_CLEAR, 32'd1);
+      wait_cycles(4);
+      for (int i = 0; i < 8; i++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          in_range[slice][limit][i] = region_line(high, slice, limit);
+          write_line(in_range[slice][limit][i], random_data());
+        end
+      end
+      begin
+        line_t last[$];
+        for (int slice = 0; slice < NUM_SLICES; slice++) last.push_back(in_range[slice][limit][7]);
+        wait_writes(last);
+      end
+      read_counter(pbc_pkg::EV_LOCK_OVERFLOW, value);
+      if (value != 32'(NUM_SLICES * (8 - limit))) begin
+        bench_fail($sformatf("lock overflow counter %0d at a locked-way limit of %0d, expected %0d", value, limit,
+                             NUM_SLICES * (8 - limit)));
+      end
+    end
+    lock_range(0, '0, '0, 1'b0);
+    u_dram.clear_statistics();
+    for (int i = 0; i < 8; i++) begin
+      for (int limit = 0; limit < 8; limit++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) write_line(fresh_line(slice, limit), random_data());
+      end
+    end
+    begin
+      line_t none[$];
+      wait_writes(none);
+    end
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int limit = 1; limit < 8; limit++) begin
+        for (int i = 0; i < limit; i++) void'(read_line(in_range[slice][limit][i]));
+      end
+    end
+    wait_idle();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int limit = 1; limit < 8; limit++) begin
+        for (int i = 0; i < limit; i++) begin
+          if (u_dram.ar_lines.exists(in_range[slice][limit][i])) begin
+            bench_fail($sformatf("locked line %0d of slice %0d at limit %0d was evicted", i, slice, limit));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Every bit of every lock range on every bus. With a locked-way limit of 0, every line
+  // allocated in an enabled range counts one overflow. The 16 ranges lie in regions of
+  // their own (line bits [33:30]), and the lines tried are base and limit and each of them
+  // with one bit flipped. The second round flips bits [28:0] of base and limit and swaps
+  // the regions, so that every bit is tried at both values but bit 29, on the write bus.
+  task automatic test_lock_bits();
+    line_t     base[16];
+    line_t     limit[16];
+    bit [28:0] base_low[3][16];
+    bit [28:0] limit_low[3][16];
+    bit        used[line_t];
+    line_t     lines[$];
+    line_t     candidate;
+    int        expected;
+    bit [31:0] value;
+    reg_write(REG_CONFIG, 32'd0);
+    u_dram.read_latency = 20;
+    for (int bus = 0; bus < 3; bus++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        base_low[bus][entry] = 29'($urandom());
+        limit_low[bus][entry] = 29'($urandom());
+      end
+    end
+    // Misses of the read and descriptor buses wait for DRAM, so those buses get one round
+    // each, the descriptor bus the complemented one.
+    for (int batch = 0; batch < 4; batch++) begin
+      begin
+        int round;
+        int bus;
+        round = batch % 2;
+        bus = batch < 2 ? 0 : batch - 1;
+        for (int entry = 0; entry < 16; entry++) begin
+          bit [3:0] region;
+          region = round ? 4'(15 - entry) : 4'(entry);
+          base[entry] = {region, 1'b0, round ? ~base_low[bus][entry] : base_low[bus][entry]};
+          limit[entry] = {region, 1'b1, round ? ~limit_low[bus][entry] : limit_low[bus][entry]};
+          lock_range(entry, base[entry], limit[entry], 1'b1);
+        end
+        lines.delete();
+        for (int entry = 0; entry < 16; entry++) begin
+          for (int k = -1; k < 34; k++) begin
+            for (int side = 0; side < 2; side++) begin
+              candidate = side ? limit[entry] : base[entry];
+              if (k >= 0) candidate[k] = !candidate[k];
+              if (!used.exists(candidate)) begin
+                used[candidate] = 1'b1;
+                lines.push_back(candidate);
+              end
+            end
+          end
+        end
+        lines.shuffle();
+        expected = 0;
+        foreach (lines[i]) begin
+          for (int entry = 0; entry < 16; entry++) begin
+            if (lines[i] >= base[entry] && lines[i] <= limit[entry]) begin
+              expected++;
+              break;
+            end
+          end
+        end
+        reg_write(REG_COUNTER_CLEAR, 32'd1);
+        wait_cycles(4);
+        foreach (lines[i]) begin
+          case (bus)
+            0: write_line(lines[i], random_data());
+            1: void'(read_line(lines[i]));
+            default: void'(fetch_add(lines[i], $urandom_range(7), random_word()));
+          endcase
+        end
+        if (bus == 0) begin
+          line_t last[$];
+          bit    seen[int];
+          for (int i = lines.size() - 1; i >= 0; i--) begin
+            if (!seen.exists(slice_of(lines[i]))) begin
+              seen[slice_of(lines[i])] = 1'b1;
+              last.push_back(lines[i]);
+            end
+          end
+          wait_writes(last);
+        end
+        wait_idle();
+        wait_cycles(16);
+        read_counter(pbc_pkg::EV_LOCK_OVERFLOW, value);
+        if (value != 32'(expected)) begin
+          bench_fail($sformatf("lock ranges, round %0d, %s bus: %0d of %0d lines counted in a range, expected %0d", round,
+                               bus == 0 ? "write" : (bus == 1 ? "read" : "descriptor"), value, lines.size(), expected));
+        end
+      end
+    end
+    u_dram.read_latency = 100;
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     bit [31:0] value;
@@ -1205,6 +1685,15 @@ module pbc_tb;
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, "unmapped address");
     end
+
+    // LOCKING IN EVERY SLICE
+    // The lines locked here would stay, so a core reset ends the section.
+    section("locked-way limits in every slice");
+    test_lock_limits();
+    section("every bit of every lock range");
+    test_lock_bits();
+    core_reset(8);
+    wait_ready();
 
     // WRITE ADDRESS AND DATA APART
     section("write address and data apart");
@@ -1308,6 +1797,40 @@ module pbc_tb;
     maintenance(MAINT_UNLOCK, line);
     wait_dram_idle();
     if (u_dram.aw_lines.exists(line) || u_dram.ar_lines.exists(line)) bench_fail("maintenance of an absent line reached DRAM");
+
+    // COMMAND 0
+    line = fresh_line(any_slice(), any_set());
+    write_line(line, random_data());
+    wait_idle();
+    reg_write(REG_MAINT_ADDR_LO, {line[25:0], 6'b0});
+    reg_write(REG_MAINT_ADDR_HI, {24'b0, line[33:26]});
+    reg_write(REG_MAINT_CMD, 32'd0);
+    reg_expect(REG_STATUS, 32'h2, "STATUS after MAINT_CMD 0");
+    wait_cycles(200);
+    if (u_dram.aw_lines.exists(line)) bench_fail("MAINT_CMD 0 wrote a dirty line back");
+
+    // FIRST WRITES TO CLEAN LINES
+    // In every slice a clean line is written by a full write, a partial write and a
+    // descriptor operation. Each must make it dirty, so an invalidate writes it back.
+    lines.delete();
+    u_dram.write_latency = 20;
+    for (int slice_index = 0; slice_index < NUM_SLICES; slice_index++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        lines.push_back(fresh_line(slice_index, any_set()));
+        void'(read_line(lines[$]));
+      end
+    end
+    wait_idle();
+    foreach (lines[i]) begin
+      case (i % 3)
+        0: write_line(lines[i], random_data());
+        1: write_line(lines[i], random_data(), random_enables() | 64'h10);
+        default: void'(fetch_add(lines[i], $urandom_range(7), random_word() | 64'h1));
+      endcase
+    end
+    wait_idle();
+    flush_and_compare(lines);
+    u_dram.write_latency = 100;
 
     // MAINTENANCE WHILE BUSY
     // The command waits behind a partial write miss whose fill is slow, so the second
@@ -1882,8 +2405,8 @@ module pbc_tb;
     traffic_stop = 1'b0;
     background_stop = 1'b0;
     error_count = 0;
-    rst_n = 1'b0;
-    lite_rst_n = 1'b0;
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     test_name = test;
@@ -1901,8 +2424,12 @@ module pbc_tb;
       default: watchdog_cycles = 80000;
     endcase
 
-    // The first reset starts from power-up and lasts its minimum length.
-    #((8 * period_ps + period_ps / 4) / 1000.0);
+    // The first reset falls just after power-up, so that both reset pins have a falling
+    // edge from any start state, and lasts its minimum length.
+    #((period_ps / 8) / 1000.0);
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    #((8 * period_ps + period_ps / 8) / 1000.0);
     reset_seen = 1'b1;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;

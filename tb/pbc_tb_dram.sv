@@ -44,6 +44,7 @@ module pbc_tb_dram (
   int read_jitter;        // extra random latency, which reorders R across IDs
   int write_jitter;       // the same for B
   bit reorder;            // B and R taken at random among those due
+  int extra_latency[line_t];   // more read latency for single lines
 
   // STATISTICS
   int ar_count;
@@ -183,6 +184,7 @@ module pbc_tb_dram (
         entry.id   = arid;
         entry.line = araddr[39:6];
         entry.due  = longint'(cycle) + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
+        if (extra_latency.exists(entry.line)) entry.due += extra_latency[entry.line];
         entry.data = model.dram_value(entry.line);
         entry.resp = model.read_error.exists(entry.line) ? RESP_SLVERR : RESP_OKAY;
         if (arlen != 0 || arsize != 3'd6 || arburst != 2'b01 || araddr[5:0] != 0) begin
