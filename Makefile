@@ -30,7 +30,7 @@ SLICE_DIR ?= $(BUILD)/slice
 
 # Settings that the layout scripts read; the slice's hold only for the slice's targets.
 export PLATFORM_DIR THREADS
-SLICE_TARGETS := floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
+SLICE_TARGETS := picture-slice-routed floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
 	check-floorplan-slice cts-slice groute-slice route-slice finish-slice eco-slice views-slice \
 	views-slice-corners
 $(SLICE_TARGETS): export DESIGN_NAME := pbc_slice
@@ -97,28 +97,28 @@ cts-slice: place-slice
 # Global route and repair on its wires; the stage stops on overflow.
 groute-slice: cts-slice
 	@$(STAMP) $(SLICE_DIR)/6_groute.sha -o $(SLICE_DIR)/6_groute.odb -l $(SLICE_DIR)/6_groute.log \
-		$(SLICE_DIR)/5_cts.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/groute.tcl -- \
-		$(call layout,flow/slice/groute.tcl)
+		$(SLICE_DIR)/5_cts.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/groute.tcl -- \
+		$(call layout,flow/stages/groute.tcl)
 
 route-slice: groute-slice
 	@$(STAMP) $(SLICE_DIR)/7_route.sha -o $(SLICE_DIR)/7_route.odb -l $(SLICE_DIR)/7_route.log \
-		$(SLICE_DIR)/6_groute.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/droute.tcl -- \
-		$(call layout,flow/slice/droute.tcl)
+		$(SLICE_DIR)/6_groute.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/droute.tcl -- \
+		$(call layout,flow/stages/droute.tcl)
 
 # Fill, final checks, DEF, parasitics and the GDS with the cells' layouts
 finish-slice: route-slice
 	@$(STAMP) $(SLICE_DIR)/8_final.sha -o $(SLICE_DIR)/8_final.odb -o $(SLICE_DIR)/8_final.def \
 		-o $(SLICE_DIR)/8_final.gds -l $(SLICE_DIR)/8_final.log \
-		$(PLATFORM_STAMP) $(SLICE_DIR)/7_route.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/finish.tcl -- \
-		$(call layout,flow/slice/finish.tcl)
+		$(PLATFORM_STAMP) $(SLICE_DIR)/7_route.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/finish.tcl -- \
+		$(call layout,flow/stages/finish.tcl)
 
 # Last repairs on the routed slice; with nothing to mend the finished layout is kept as it is.
 # Its DEF, GDS and parasitics are the slice's hand-off.
 eco-slice: finish-slice
 	@$(STAMP) $(SLICE_DIR)/9_eco.sha -o $(SLICE_DIR)/9_eco.odb -o $(SLICE_DIR)/pbc_slice_routed.def \
 		-o $(SLICE_DIR)/pbc_slice.gds -l $(SLICE_DIR)/9_eco.log \
-		$(PLATFORM_STAMP) $(SLICE_DIR)/8_final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/eco.tcl -- \
-		$(call layout,flow/slice/eco.tcl)
+		$(PLATFORM_STAMP) $(SLICE_DIR)/8_final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/eco.tcl -- \
+		$(call layout,flow/stages/eco.tcl)
 
 # Views of the routed slice, one corner per session, as for the placed ones
 SLICE_ROUTED_VIEWS := $(SLICE_DIR)/routed
@@ -136,13 +136,14 @@ views-slice-corners:
 		VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(SLICE_ROUTED_VIEWS)) $(call layout,flow/slice/views.tcl); \
 	done
 
-# The top takes the routed views once the slice has been routed, else the placed ones.
-ifneq ($(wildcard $(SLICE_DIR)/9_eco.odb),)
-SLICE_VIEWS ?= $(SLICE_ROUTED_VIEWS)
+# The top takes the routed slice's views; the placed ones serve a quick look ahead of routing.
 abstract-slice: views-slice
-else
-abstract-slice: abstract-slice-placed
-endif
+
+# Picture of the routed slice
+picture-slice-routed: eco-slice
+	@$(STAMP) $(SLICE_DIR)/pictures_routed.sha -o $(SLICE_DIR)/pbc_slice_routed.png \
+		-l $(SLICE_DIR)/pictures_routed.log $(SLICE_DIR)/pbc_slice_routed.def flow/routed_picture.tcl -- \
+		$(call picture,flow/routed_picture.tcl)
 
 # CHECKS
 check-floorplan-slice:

@@ -14,13 +14,13 @@ function-ci:
 	signoff run signoff/pbc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-function
 	signoff run signoff/pbc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
 
-# The flow at full size, as far as each level goes, then its floorplan and shape checks.
+# The flow at full size through detailed routing and the last repairs at each level, then the
+# floorplan and shape checks.
 flow-ci:
 	$(MAKE) --no-print-directory eco-slice
 	$(MAKE) --no-print-directory views-slice
-	$(MAKE) --no-print-directory abstract-slice
 	$(MAKE) --no-print-directory check-floorplan-slice
-	$(MAKE) --no-print-directory groute-top
+	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory check-shapes
 
 # Constraints and taps of each level on its placed layout.
@@ -44,7 +44,9 @@ signoff: flow-ci
 .PHONY: bench model function-ci flow-ci early-ci checks-ci ci signoff
 
 # Small copies of the layout pictures for runs/ and the README.
-pictures:
+pictures: picture-slice-routed picture-top picture-top-routed
 	convert $(SLICE_DIR)/pbc_slice_placed.png -resize 640x -colors 64 runs/pictures/pbc_slice_placed.png
 	convert $(SLICE_DIR)/pbc_slice_routed.png -resize 640x -colors 64 runs/pictures/pbc_slice_routed.png
+	convert $(TOP_DIR)/pbc_placed.png -resize 960x -colors 64 runs/pictures/pbc_placed.png
+	convert $(TOP_DIR)/pbc_routed.png -resize 960x -colors 64 runs/pictures/pbc_routed.png
 .PHONY: pictures

@@ -4,12 +4,15 @@
 TOP_DIR ?= $(BUILD)/top
 TOP_THREADS := 4
 TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
-SLICE_VIEWS ?= $(SLICE_DIR)
+SLICE_VIEWS := $(SLICE_DIR)/routed
 SLICE_LEF = $(SLICE_VIEWS)/pbc_slice.lef
 SLICE_LIB = $(SLICE_VIEWS)/pbc_slice_ss.lib
+SLICE_VIEW_FILES = $(SLICE_LEF) $(SLICE_VIEWS)/pbc_slice_ss.lib $(SLICE_VIEWS)/pbc_slice_ff.lib
 TOP_FLOW := flow/top
+STAGES := flow/stages
 
-TOP_TARGETS := floorplan-top place-top groute-top ir-top picture-top
+TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top groute-top route-top \
+	finish-top eco-top picture-top-routed
 $(TOP_TARGETS): override THREADS := $(TOP_THREADS)
 $(TOP_TARGETS): export DESIGN_NAME := pbc
 $(TOP_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
@@ -19,9 +22,11 @@ $(TOP_TARGETS): export RESULTS_DIR := $(abspath $(TOP_DIR))
 $(TOP_TARGETS): export SLICE_LEF := $(abspath $(SLICE_LEF))
 $(TOP_TARGETS): export SLICE_LIB := $(abspath $(SLICE_LIB))
 $(TOP_TARGETS): export SLICE_AREA_REPORT := $(abspath $(SLICE_DIR)/3_place.area.rpt)
+$(TOP_TARGETS): export SLICE_VIEW_DIR := $(abspath $(SLICE_VIEWS))
+$(TOP_TARGETS): export SLICE_GDS := $(abspath $(SLICE_DIR)/pbc_slice.gds)
 
 # Floorplan, scan swap, bank regions, power grid and pins
-floorplan-top: synth-top abstract-slice
+floorplan-top: synth-top views-slice
 	@$(STAMP) $(TOP_DIR)/1_floorplan.sha -k threads=$(THREADS) -o $(TOP_DIR)/1_floorplan.odb \
 		-l $(TOP_DIR)/1_floorplan.log \
 		$(PLATFORM_STAMP) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(FLOW_COMMON) \
@@ -37,8 +42,8 @@ place-top: floorplan-top
 		$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl -- \
 		$(call layout,$(TOP_FLOW)/place.tcl)
 
-# Global routing of the placed top, with its overflow and congestion
-groute-top: place-top
+# A trial global route of the placed top, with its overflow and congestion
+congestion-top: place-top
 	@$(STAMP) $(TOP_DIR)/3_groute.sha -k threads=$(THREADS) -o $(TOP_DIR)/3_groute.odb \
 		-l $(TOP_DIR)/3_groute.log \
 		$(TOP_DIR)/2_place.odb $(TOP_SDC) $(FLOW_COMMON) $(TOP_FLOW)/groute.tcl -- \
@@ -52,10 +57,47 @@ ir-top: place-top
 		$(call layout,$(TOP_FLOW)/ir.tcl)
 
 # Pictures of the placement and of the congestion around the spine
-picture-top: groute-top
+picture-top: congestion-top
 	@$(STAMP) $(TOP_DIR)/pictures.sha -o $(TOP_DIR)/pbc_placed.png -o $(TOP_DIR)/pbc_congestion.png \
 		-l $(TOP_DIR)/pictures.log \
 		$(TOP_DIR)/2_place.def $(TOP_DIR)/3_groute.crowded.rpt $(SLICE_LEF) $(TOP_FLOW)/picture.tcl -- \
 		$(call picture,$(TOP_FLOW)/picture.tcl)
+
+# Clock trees balanced to the slices' insertion delay, scan order and repair at both corners
+cts-top: place-top
+	@$(STAMP) $(TOP_DIR)/5_cts.sha -k threads=$(THREADS) -o $(TOP_DIR)/5_cts.odb -l $(TOP_DIR)/5_cts.log \
+		$(TOP_DIR)/2_place.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(TOP_FLOW)/cts.tcl -- \
+		$(call layout,$(TOP_FLOW)/cts.tcl)
+
+# Global route and repair on its wires, detailed route, fill and GDS, last repairs: the
+# slice's stages, on the top's layers and with the slice as a macro.
+groute-top: cts-top
+	@$(STAMP) $(TOP_DIR)/6_groute.sha -k threads=$(THREADS) -o $(TOP_DIR)/6_groute.odb -l $(TOP_DIR)/6_groute.log \
+		$(TOP_DIR)/5_cts.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(STAGES)/groute.tcl -- \
+		$(call layout,$(STAGES)/groute.tcl)
+
+route-top: groute-top
+	@$(STAMP) $(TOP_DIR)/7_route.sha -k threads=$(THREADS) -o $(TOP_DIR)/7_route.odb -l $(TOP_DIR)/7_route.log \
+		$(TOP_DIR)/6_groute.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(STAGES)/droute.tcl -- \
+		$(call layout,$(STAGES)/droute.tcl)
+
+finish-top: route-top
+	@$(STAMP) $(TOP_DIR)/8_final.sha -k threads=$(THREADS) -o $(TOP_DIR)/8_final.odb -o $(TOP_DIR)/8_final.def \
+		-o $(TOP_DIR)/8_final.gds -l $(TOP_DIR)/8_final.log \
+		$(PLATFORM_STAMP) $(TOP_DIR)/7_route.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(SLICE_DIR)/pbc_slice.gds \
+		$(FLOW_COMMON) $(STAGES)/finish.tcl -- \
+		$(call layout,$(STAGES)/finish.tcl)
+
+eco-top: finish-top
+	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
+		-o $(TOP_DIR)/pbc.gds -l $(TOP_DIR)/9_eco.log \
+		$(PLATFORM_STAMP) $(TOP_DIR)/8_final.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(SLICE_DIR)/pbc_slice.gds \
+		$(FLOW_COMMON) $(STAGES)/eco.tcl -- \
+		$(call layout,$(STAGES)/eco.tcl)
+
+picture-top-routed: eco-top
+	@$(STAMP) $(TOP_DIR)/pictures_routed.sha -o $(TOP_DIR)/pbc_routed.png -l $(TOP_DIR)/pictures_routed.log \
+		$(TOP_DIR)/pbc_routed.def $(SLICE_LEF) flow/routed_picture.tcl -- \
+		$(call picture,flow/routed_picture.tcl)
 
 .PHONY: $(TOP_TARGETS)

@@ -5,7 +5,8 @@ related_clocks = [["clk", "lite_clk"]]
 
 [files]
 synth = "build/synth/pbc/synth.v"
-def = "build/top/2_place.def"
+def = "build/top/pbc_routed.def"
+gds = "build/top/pbc.gds"
 
 [[mode]]
 name = "func"
@@ -42,8 +43,9 @@ load_ff = 4.0
 
 [[macro]]
 name = "pbc_slice"
-lef = "build/slice/pbc_slice.lef"
-lib = { slow = "build/slice/pbc_slice_ss.lib", typical = "build/slice/pbc_slice_tt.lib", fast = "build/slice/pbc_slice_ff.lib" }
+lef = "build/slice/routed/pbc_slice.lef"
+gds = "build/slice/pbc_slice.gds"
+lib = { slow = "build/slice/routed/pbc_slice_ss.lib", typical = "build/slice/routed/pbc_slice_tt.lib", fast = "build/slice/routed/pbc_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

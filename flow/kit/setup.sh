@@ -46,8 +46,10 @@ cp "$pdk/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap" layermap/
 cp "$pdk/cdslib/asap7_TechLib_10/asap7_TechLib.layermap" layermap/
 cp "$kit/verilog/stdcell/"*.v verilog/
 
-# Cells that the platform bars from synthesis and repair, one pattern a line.
-printf '%s\n' '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' > dont_use.txt
+# Cells that the platform bars from synthesis and repair, one pattern a line. FAx1 is barred
+# too, since the router reaches its pins only with a V1 that breaks the corner spacing to the
+# cell's own cut (V1.S.2).
+printf '%s\n' '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'FAx1_ASAP7*' > dont_use.txt
 
 # WITHDRAWN SHAPE
 if grep -rlI "$withdrawn" . ; then

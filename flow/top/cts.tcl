@@ -1,143 +1,170 @@
-# CLOCK PLAN
-# clk enters at the west end of the spine, at mid height. A trunk of strong buffers on M6
-# runs east along the spine's centre line to the die's centre, and from there an H splits
-# it: to the two outer channels (a quarter of the width in from each end), and from each of
-# those to the centres of the two columns beside it. Each of the four column taps is then
-# the same trunk length from the pin. A tap drives the clock pins of its column's two
-# slices, which stand at the centre of their port edges right above and below it, and a
-# tree of its own for the top's registers in the column's spine section. The slices' clock
-# pins count as sinks with the insertion delay of the slice's timing views, so the leaf
-# trees put the top's registers later by that much.
-# lite_clk enters beside clk and follows the same trunk to the centre, where the AXI4-Lite
-# slave sits; a chain there as long as one arm of the H brings it to the latency of clk.
-# Both trees are then checked by flat timing against the slice's views.
-source flow/common/libraries.tcl
-read_lef $::env(SLICE_LEF)
-read_liberty $::env(SLICE_LIB)
+# CORNERS
+# Repair sees both corners at once; each slice is read as its abstract and its timing view of
+# the corner, whose clock tree paths carry the slice's own insertion delay.
+source flow/common/corners.tcl
+
 read_db $::env(RESULTS_DIR)/2_place.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M6
-
+set_extraction_rules_file $platform/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# PLACES
-set y0 1e12
-set y1 0
-foreach row [$block getRows] {
-    set y0 [expr {min($y0, [[$row getBBox] yMin])}]
-    set y1 [expr {max($y1, [[$row getBBox] yMax])}]
-}
-set middle [expr {($y0 + $y1) / 2}]
-set centre [expr {[[$block getDieArea] xMax] / 2}]
-set columns {}
+# CLK TREE
+# Built with the slices' clock pins taken off the net. Balanced together with the slices'
+# insertion delay, the top's registers were padded by chains up to 27 buffers deep, whose
+# branches spread them over 210 ps and asked for 39,000 hold buffers.
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clk_net [[$block findBTerm clk] getNet]
+set slice_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pbc_slice"} continue
-    set box [$inst getBBox]
-    lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
-}
-set columns [lsort -integer -unique $columns]
-if {[llength $columns] != 4} { error "cts: slices stand in [llength $columns] columns, not 4" }
-set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
-                   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
-
-# TRUNK BUFFERS
-# A trunk buffer goes every repeat_step along a straight run; the detailed placement that
-# follows puts it on a legal site next to its place.
-set repeat_step [expr {120 * $dbu}]
-proc trunk_buffer {name x y input} {
-    set inst [odb::dbInst_create $::block $::trunk_master $name]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
-}
-proc run_to {prefix from_x to_x y input} {
-    set steps [expr {max(1, int(ceil(abs($to_x - $from_x) / double($::repeat_step))))}]
-    set net $input
-    for {set step 1} {$step <= $steps} {incr step} {
-        set x [expr {$from_x + ($to_x - $from_x) * $step / $steps}]
-        set net [trunk_buffer ${prefix}_$step $x $y $net]
-    }
-    return $net
-}
-
-# CLK
-set clk_net [[$block findBTerm clk] getNet]
-set to_centre [run_to clk_trunk 0 $centre $middle $clk_net]
-set taps {}
-foreach quarter $quarters side {west east} {
-    set arm [run_to clk_arm_$side $centre $quarter $middle $to_centre]
-    foreach column $columns {
-        if {abs($column - $quarter) > abs($quarter - $centre)} continue
-        lappend taps $column [run_to clk_tap_$side[llength $taps] $quarter $column $middle $arm]
-    }
-}
-
-# Every sink of clk moves to the tap of the column section it stands in.
-set sections [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
-                   $centre [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
-set tap_nets {}
-foreach {column net} $taps { lappend tap_nets $net }
-foreach iterm [$clk_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match clk_trunk_1 [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    set section 0
-    foreach edge $sections { if {$x > $edge} { incr section } }
-    set target [lindex $taps [expr {2 * $section + 1}]]
+    set iterm [$inst findITerm clk]
     $iterm disconnect
-    $iterm connect $target
+    lappend slice_pins $iterm
 }
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 \
+    -no_inverters
 
-# LITE_CLK
-set lite_net [[$block findBTerm lite_clk] getNet]
-set lite_centre [run_to lite_trunk 0 $centre [expr {$middle + 5 * $dbu}] $lite_net]
-set arm_steps [expr {int(ceil(abs([lindex $quarters 0] - $centre) / double($repeat_step))) +
-                     int(ceil(abs([lindex $columns 0] - [lindex $quarters 0]) / double($repeat_step)))}]
-set lite_tap $lite_centre
-for {set step 1} {$step <= $arm_steps} {incr step} {
-    set lite_tap [trunk_buffer lite_match_$step $centre [expr {$middle + (5 + 2 * $step) * $dbu}] $lite_tap]
-}
-foreach iterm [$lite_net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "lite_trunk_1"} continue
-    $iterm disconnect
-    $iterm connect $lite_tap
-}
+# SLICE TRUNK
+# The slices get a tree of their own from the port, which brings the edge to all eight pins
+# at once.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {double([$port_box xMax]) / $dbu + 3.0}]
+set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+set slice_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] slice_clk_root]
+$slice_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y + 1.0) * $dbu)}]
+$slice_root setPlacementStatus PLACED
+[$slice_root findITerm A] connect $clk_net
+set slice_net [odb::dbNet_create $block slice_clk]
+$slice_net setSigType CLOCK
+[$slice_root findITerm Y] connect $slice_net
+foreach iterm $slice_pins { $iterm connect $slice_net }
+clock_tree_synthesis -clk_nets slice_clk -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -max_skew 15 -no_inverters
 
-# LEAF TREES
-# Nets behind the clock gates are listed too, or they get no tree of their own.
-set leaf_nets [concat $tap_nets [list $lite_tap]]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend leaf_nets [[$inst findITerm GCLK] getNet]
-}
-set leaf_names {}
-foreach net $leaf_nets { lappend leaf_names [$net getName] }
-foreach inst [$block getInsts] {
-    if {[string match clk_* [$inst getName]] || [string match lite_* [$inst getName]]} { set_dont_touch $inst }
-}
-global_connect
-detailed_placement
-clock_tree_synthesis -clk_nets $leaf_names -buf_list $leaf_buffers -max_skew 25 -apply_ndr half
+# SCAN ORDER
+source flow/common/scan_order.tcl
+reorder_scan_chains
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BRANCH DELAYS
+# The branch that comes early gets a chain of buffers ahead of its root until its mean
+# arrival at SS meets the other's: one buffer first, a second to measure a step (the first
+# also takes a long wire off a weak driver), then as many as the gap asks. The chain is
+# common to every register of its branch, so it costs no skew among them.
+proc pad_branch {name pin gap_command} {
+    set cell BUFx4f_ASAP7_75t_L
+    set gap_before [{*}$gap_command]
+    set added 0
+    if {$gap_before > 10} {
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
+        estimate_parasitics -placement
+        set gap_one [{*}$gap_command]
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
+        estimate_parasitics -placement
+        set step [expr {$gap_one - [{*}$gap_command]}]
+        if {$step <= 0} { error "cts: a buffer ahead of $pin adds no latency ($step ps)" }
+        set added [expr {2 + int(round([{*}$gap_command] / $step))}]
+        for {set index 2} {$index < $added} {incr index} {
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s %d buffers, gap at SS %.1f ps before, %.1f ps after" \
+        $name $added $gap_before [{*}$gap_command]]
+}
+
+# The slices' registers lie later than their pins by the insertion delay of their view.
+proc slice_inside {corner} {
+    set view [open $::env(SLICE_VIEW_DIR)/pbc_slice_[string tolower $corner].lib]
+    set text [read $view]
+    close $view
+    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> inside]} {
+        error "cts: no clock tree path in the slice's $corner view"
+    }
+    return $inside
+}
+proc pin_arrival {pin corner} {
+    with_output_to_variable report [list report_arrival -scene $corner -digits 2 $pin]
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
+        error "cts: no clock arrives at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc slice_registers {corner} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "pbc_slice"} continue
+        set sum [expr {$sum + [pin_arrival [get_pins [$inst getName]/clk] $corner]}]
+        incr count
+    }
+    expr {$sum / $count + [slice_inside $corner]}
+}
+# The input that a net's tree starts from, the slice trunk's root aside
+proc tree_root {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "slice_clk_root"} continue
+        return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    error "cts: no tree on [$net getName]"
+}
+set clk_root [tree_root $clk_net]
+set lite_root [tree_root [[$block findBTerm lite_clk] getNet]]
+pad_branch slice_clk [get_pins slice_clk_root/A] {expr {[mean_clock_arrival clk SS] - [slice_registers SS]}}
+pad_branch clk_top $clk_root {expr {[slice_registers SS] - [mean_clock_arrival clk SS]}}
+pad_branch lite_clk $lite_root {expr {[mean_clock_arrival clk SS] - [mean_clock_arrival lite_clk SS]}}
+
+# SLICE CLOCK PINS
+# Each slice's registers should meet the top's register mean; a slice off by more than the
+# limit would turn that difference into skew on every spine path of its column.
+set slice_skew_limit 40
+foreach corner {SS FF} {
+    set mean [mean_clock_arrival clk $corner]
+    set inside [slice_inside $corner]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "pbc_slice"} continue
+        set pin [pin_arrival [get_pins [$inst getName]/clk] $corner]
+        set offset [expr {$pin + $inside - $mean}]
+        puts [format "cts: %s %s pin %.1f ps, inside %.1f ps, %.1f ps from the register mean of %.1f ps" \
+            $corner [$inst getName] $pin $inside $offset $mean]
+        if {abs($offset) > $slice_skew_limit} {
+            error "cts: the registers of [$inst getName] are clocked $offset ps from the top's at $corner"
+        }
+    }
+}
+
+# The tree as built, before repair
+write_db $::env(RESULTS_DIR)/5_cts_tree.odb
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+repair_timing -setup -setup_margin 10
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-set reports $::env(RESULTS_DIR)/4_cts
-report_clock_latency -include_internal_latency > $reports.latency.rpt
-report_clock_skew -include_internal_latency > $reports.skew.rpt
-report_wns
-report_tns
-report_worst_slack -min
+source flow/common/reports.tcl
+stage_reports $::env(RESULTS_DIR)/5_cts
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+write_db $::env(RESULTS_DIR)/5_cts.odb

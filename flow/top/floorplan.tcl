@@ -82,7 +82,6 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 align_tracks
 source flow/common/settings.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
 
 set spine_y0 [expr {$edge_y + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine}]

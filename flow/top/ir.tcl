@@ -6,7 +6,6 @@ read_liberty $::env(SLICE_LIB)
 read_db $::env(RESULTS_DIR)/2_place.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 
 # LAYER RESISTANCE

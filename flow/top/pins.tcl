@@ -117,8 +117,8 @@ set east [port_bits {rsp_valid rsp_ready rsp_status rsp_tag rsp_data}]
 spread_pins $east {M4 M6} [expr {$spine_y0 + $end_room}] [expr {$spine_y1 - $end_room}] east
 
 # NORTH AND SOUTH
-# The miss port and the register port stand over the two central slices of their row and
-# reach the spine on M7, between the grid's M7 straps. The miss port keeps to 100 um each
+# The miss port stands over the two central slices of the north row and reaches the spine
+# on M7, between the grid's M7 straps. The miss port keeps to 100 um each
 # side of the centre, above the AXI4 master: spread over both slices, its inputs ran up to
 # 240 um to their registers, and the wire over the slice has no rows for buffers.
 set central_x0 [expr {$slice_x(1) + $end_room}]
@@ -127,8 +127,45 @@ set miss_half 100.0
 set north [port_bits {m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r*}]
 spread_pins $north {M7} [expr {max($central_x0, $die_width / 2 - $miss_half)}] \
     [expr {min($central_x1, $die_width / 2 + $miss_half)}] north
-set south [port_bits {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* scan_en test_mode scan_in scan_out}]
-spread_pins $south {M7} $central_x0 $central_x1 south
+
+# SCAN PINS
+# Each chain's input and output stand side by side on the south edge, in the west-to-east
+# order of what the chain reaches: a slice chain its slice's pin, a top chain its strip of
+# the spine (the stitch cuts the spine into equal strips, chain k in the k-th), the lite
+# chains and the register port the centre. Kept to the central slices, the pins of the
+# west and east strips' chains lay up to 600 um from their last flops.
+set package [read [open $::env(PACKAGE_FILE)]]
+foreach name {SLICE_SCAN_CHAINS TOP_SCAN_CHAINS LITE_SCAN_CHAINS} {
+    if {![regexp "$name\\s*=\\s*(\[0-9\]+)" $package -> chains($name)]} { error "pins: no $name in the package" }
+}
+set slice_chains [expr {8 * $chains(SLICE_SCAN_CHAINS)}]
+set top_chains $chains(TOP_SCAN_CHAINS)
+set all_chains [expr {$slice_chains + $top_chains + $chains(LITE_SCAN_CHAINS)}]
+set centre [expr {$die_width / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pbc_slice"} continue
+    regexp {g_slice\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> index
+    set slice_of($index) $inst
+}
+set targets [list [list $centre [port_bits {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* scan_en test_mode}]]]
+for {set port 0} {$port < $all_chains} {incr port} {
+    if {$port < $slice_chains} {
+        set slice $slice_of([expr {$port / $chains(SLICE_SCAN_CHAINS)}])
+        set box [[$slice findITerm "scan_in\[[expr {$port % $chains(SLICE_SCAN_CHAINS)}]\]"] getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    } elseif {$port < $slice_chains + $top_chains} {
+        set x [expr {$die_width * ($port - $slice_chains + 0.5) / $top_chains}]
+    } else {
+        set x $centre
+    }
+    lappend targets [list $x [list "scan_in\[$port\]" "scan_out\[$port\]"]]
+}
+set south {}
+foreach target [lsort -real -index 0 $targets] { lappend south {*}[lindex $target 1] }
+if {[llength $south] != [llength [port_bits {s_axil_* scan_en test_mode scan_in scan_out}]]} {
+    error "pins: the south order holds [llength $south] pins, not every south port"
+}
+spread_pins $south {M7} $end_room [expr {$die_width - $end_room}] south
 
 # Every signal port must have a place now.
 set loose {}

@@ -4,7 +4,6 @@ read_liberty $::env(SLICE_LIB)
 read_db $::env(RESULTS_DIR)/1_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
 source flow/top/scan.tcl
 
 # The layout leaves the scan enable free, so shift paths are timed and repaired with the

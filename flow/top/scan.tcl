@@ -27,7 +27,7 @@ proc clock_port_of {inst} {
 # Runs after the first global placement. Each domain's flops are cut into as many strips of
 # equal count, west to east, as the domain has chains, since the spine is long and low.
 # Each strip is chained as a serpentine of horizontal bands, east and west in turn, from
-# south to north. The band count sqrt(n h / 3 w) makes the serpentine shortest for n
+# north to south, so that the chain ends next to the south edge, where its pins stand. The band count sqrt(n h / 3 w) makes the serpentine shortest for n
 # flops spread over a strip w wide and h high; bands of a fixed height ran every band
 # across wide, sparse strips and crowded the spine's tracks with scan wires.
 # Chain k of a domain takes the k-th of the domain's scan ports.
@@ -56,7 +56,7 @@ proc stitch_domain {flops first chains limit} {
         set keyed {}
         foreach flop $strip {
             lassign $flop inst x y
-            set level [expr {int(($y - $y0) / $band)}]
+            set level [expr {int(($y0 + $height - 1 - $y) / $band)}]
             lappend keyed [list $inst [expr {$level % 2 ? -$x : $x}] $level]
         }
         set ordered [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]

@@ -1,45 +1,9 @@
-# CORNERS
-define_corners SS FF
-set platform $::env(PLATFORM_DIR)
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-             fakeram_256x64 fakeram7_64x256} {
-    read_lef $platform/lef/$lef.lef
-}
-foreach corner {SS FF} {
-    foreach vt {LVT SLVT} {
-        foreach group [list AO_${vt}_${corner}_nldm_211120 INVBUF_${vt}_${corner}_nldm_220122 \
-                           OA_${vt}_${corner}_nldm_211120 SIMPLE_${vt}_${corner}_nldm_211120 \
-                           SEQ_${vt}_${corner}_nldm_220123] {
-            read_liberty -corner $corner $platform/lib/asap7sc7p5t_$group.lib
-        }
-    }
-    read_liberty -corner $corner $platform/lib/fakeram_256x64.lib
-    read_liberty -corner $corner $platform/lib/fakeram7_64x256.lib
-}
-
-read_db $::env(RESULTS_DIR)/8_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source flow/common/settings.tcl
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-set rules [list -ext_model_file $platform/rcx_patterns.rules]
-set block [ord::get_db_block]
+set stage_input 8_final
+source flow/common/stage.tcl
 set results $::env(RESULTS_DIR)
 set final $results/8_final
 set eco $results/9_eco
 
-proc markers {report} {
-    set count 0
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-        if {[string match "violation type:*" $line]} { incr count }
-    }
-    close $source
-    return $count
-}
 proc worst {side} {
     with_output_to_variable text [list report_worst_slack -$side -digits 3]
     if {![regexp {worst slack (?:max|min) (-?[0-9.]+)} $text -> slack]} { error "eco: no $side slack in '$text'" }
@@ -61,8 +25,8 @@ if {$setup >= 0 && $hold >= 0 && !$electrical} {
     # Nothing to mend: the finished layout is handed off as it is.
     puts "eco: nothing to repair"
     write_db $eco.odb
-    foreach {from to} [list $final.def $results/pbc_slice_routed.def $final.gds $results/pbc_slice.gds \
-                           $final.v $results/pbc_slice_routed.v $final.spef $eco.spef] {
+    foreach {from to} [list $final.def $results/${design}_routed.def $final.gds $results/$design.gds \
+                           $final.v $results/${design}_routed.v $final.spef $eco.spef] {
         file copy -force $from $to
     }
     exit
@@ -130,33 +94,16 @@ set drc [markers $eco.drc.rpt]
 set wiring [check_wiring]
 set antennas [check_antennas -report_file $eco.antenna.rpt]
 puts "eco: $drc markers, $wiring wiring faults, $antennas antenna violations"
-if {$drc + $wiring + $antennas > 0} { error "eco: the repaired slice is not clean" }
+if {$drc + $wiring + $antennas > 0} { error "eco: the repaired $design is not clean" }
 
 # OUTPUTS
 write_db $eco.odb
-write_def $results/pbc_slice_routed.def
-write_verilog $results/pbc_slice_routed.v
+write_def $results/${design}_routed.def
+write_verilog $results/${design}_routed.v
 extract_parasitics {*}$rules
 write_spef $eco.spef
 read_spef $eco.spef
-foreach corner {SS FF} {
-    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
-        > $eco.setup_[string tolower $corner].rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
-        > $eco.hold_[string tolower $corner].rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco.electrical.rpt
-report_wns
-report_tns
-report_wns -min
-report_tns -min
-report_worst_slack -max
-report_worst_slack -min
-report_design_area
+stage_reports $eco
 
 # GDS
-set lefs [lmap name {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-                     fakeram_256x64 fakeram7_64x256} { file join $platform lef $name.lef }]
-exec strm2gds --lefdef-lefs [join $lefs ,] \
-    --lefdef-lef-layouts [join [glob $platform/gds/*.gds] ,] \
-    --lefdef-map $platform/layermap/asap7_fromAPR.layermap $results/pbc_slice_routed.def $results/pbc_slice.gds
+stream_gds $results/${design}_routed.def $results/$design.gds

@@ -1,0 +1,27 @@
+set stage_input 6_groute
+source flow/common/stage.tcl
+set reports $::env(RESULTS_DIR)/7_route
+
+# DETAILED ROUTE
+# Two hours are far beyond what a level takes; a route still open then does not converge.
+detailed_route -output_drc $reports.drc.rpt -droute_time_limit 7200 -verbose 1
+puts "droute: [markers $reports.drc.rpt] markers after detailed routing"
+
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin 3 -hold_margin 4 -extract_args $rules \
+    -route_args [list -output_drc $reports.drc.rpt]
+
+# CHECKS
+detailed_route -check_only -output_drc $reports.drc.rpt
+set drc [markers $reports.drc.rpt]
+puts "droute: $drc markers"
+set wiring [check_wiring]
+puts "droute: $wiring wiring faults"
+set antennas [check_antennas -report_file $reports.antenna.rpt]
+puts "droute: $antennas antenna violations"
+
+# REPORTS
+extract_parasitics {*}$rules -for_timing
+stage_reports $reports
+
+write_db $::env(RESULTS_DIR)/7_route.odb

@@ -1,0 +1,47 @@
+set stage_input 5_cts
+source flow/common/stage.tcl
+
+set_wire_rc -clock -layer M5
+set reports $::env(RESULTS_DIR)/6_groute
+
+# GLOBAL ROUTE
+# The stock reserve of 25% on every layer left 6,900 tracks over the reduced capacity in the
+# slice, mostly on M6 and M4 over the tag macro and along its east edge, all with free tracks.
+# The router closes a layout from a global route with little or no reserve, so none is kept,
+# and any overflow left is real.
+set_global_routing_layer_adjustment M2-$top_layer 0.0
+file delete $reports.congestion.rpt
+global_route -congestion_report_file $reports.congestion.rpt
+
+# Overflow shows as entries of the congestion report, which the router writes only where it
+# finds some.
+proc overflow_edges {report} {
+    if {![file exists $report]} { return 0 }
+    markers $report
+}
+set overflow [overflow_edges $reports.congestion.rpt]
+puts "groute: $overflow gcell edges over capacity"
+if {$overflow > 0} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
+
+# REPAIR ON ROUTED WIRES
+# Hold buffers from the tree stage stay, so setup repair removes no buffers.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+file delete $reports.congestion.rpt
+global_route -end_incremental
+set overflow [overflow_edges $reports.congestion.rpt]
+puts "groute: $overflow gcell edges over capacity after repair"
+if {$overflow > 0} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
+
+# REPORTS
+estimate_parasitics -global_routing
+stage_reports $reports
+
+write_db $::env(RESULTS_DIR)/6_groute.odb
