@@ -6,7 +6,7 @@ TOP_DIR ?= $(BUILD)/top
 
 # Layouts that sign-off reads
 SLICE_LAYOUT ?= $(SLICE_DIR)/9_eco.odb
-TOP_LAYOUT ?= $(TOP_DIR)/2_place.odb
+TOP_LAYOUT ?= $(TOP_DIR)/9_eco.odb
 
 # NETLISTS FROM THE LAYOUT
 # Written afresh on every call, since a layout given on the command line may be older than
@@ -123,3 +123,27 @@ scan_four_state = \
 .PHONY: netlist-slice netlist-top kit-cells scan-slice-sim scan-top-sim scan-top-sim-verilator \
 	equiv-slice equiv-top equiv-top-synth equiv-top-layout equiv-ci reset-sim \
 	reset-slice-sim
+
+# FLAT TIMING
+# The routed top with the eight routed slices flattened into it, one session for each corner
+# and mode; any negative slack fails.
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/pbc_routed.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/9_eco.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/pbc_slice_routed.v
+FLAT_SLICE_SPEF ?= $(SLICE_DIR)/9_eco.spef
+flat-timing: override THREADS := $(EQUIV_THREADS)
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	@for mode in func shift; do \
+		for corner in SS FF; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(abspath $(FLAT_DIR)) \
+			FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+			FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
+			DESIGN_NAME=pbc $(call layout,flow/flat_timing.tcl) > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 \
+				|| { tail -5 $(FLAT_DIR)/$$mode.$$corner.log; echo "flat: FAIL ($$mode, $$corner): the session failed"; exit 1; }; \
+			cat $(FLAT_DIR)/$$mode.$$(echo $$corner | tr A-Z a-z).summary; \
+		done; \
+	done
+	@! grep -h "setup -\|hold -" $(FLAT_DIR)/*.summary | sed 's/^/flat: FAIL, negative slack: /' | grep .
+.PHONY: flat-timing
