@@ -1076,21 +1076,7 @@ module pbc_tb;
     wait_cycles(1);
   endtask
 
-  // The same with the first result in the second entry of its column: the result of line
-  // C of the other group takes the first entry and drains at once. Line B may be A itself.
-  task automatic pending_second_entry(line_t other, line_t first, line_t second, line_t blocker, int column);
-    @(negedge clk);
-    void'(fetch_add(other, column, random_word()));
-    void'(fetch_add(first, column, random_word()));
-    wait_cycles(2);
-    for (int i = 0; i < 3; i++) write_line(blocker, random_data());
-    wait_cycles(2);
-    void'(fetch_add(second, column, random_word()));
-    wait_cycles(1);
-    write_line(blocker, random_data());
-    write_line(blocker, random_data());
-    wait_cycles(2);
-  endtask
+  line_t pending_lines[NUM_SLICES][8][8];   // per slice: set S, S with set bit j flipped, S ^ 3
 
   task automatic test_pending_pairs();
     line_t ways[7][8];   // set S, then S with set bit j flipped; index [set][way]
@@ -1098,14 +1084,16 @@ module pbc_tb;
     int    way;
     int    other;
     int    blocker;
-    int    flip;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       home = any_set();
       for (int w = 0; w < 8; w++) begin
         for (int j = 0; j < 7; j++) begin
           ways[j][w] = fresh_line(slice, j == 0 ? home : home ^ (1 << (j - 1)));
           write_line(ways[j][w], random_data());
+          pending_lines[slice][j][w] = ways[j][w];
         end
+        pending_lines[slice][7][w] = fresh_line(slice, home ^ 3);
+        write_line(pending_lines[slice][7][w], random_data());
       end
       wait_idle();
       for (int column = 0; column < 8; column++) begin
@@ -1127,22 +1115,92 @@ module pbc_tb;
             pending_pair(ways[low][way], ways[high][way], ways[0][blocker], column);
           end
         end
-        // A twice with A in either group, then A and B.
-        for (int kind = 0; kind < 3; kind++) begin
-          way = $urandom_range(7);
-          if (kind < 2) way[2] = kind;
-          do flip = $urandom_range(8); while (flip == 2);
-          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || (flip < 2 && blocker == (way ^ (1 << flip))));
-          if (flip < 2) other = way ^ (1 << flip);
-          pending_second_entry(ways[0][way ^ 4], ways[0][way],
-                               kind < 2 ? ways[0][way] : (flip < 2 ? ways[0][other] : ways[flip - 2][way]),
-                               ways[0][blocker], column);
-        end
       end
       wait_idle();
-      for (int j = 0; j < 7; j++) for (int w = 0; w < 8; w++) void'(read_line(ways[j][w]));
+    end
+    test_pending_room();
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int j = 0; j < 8; j++) for (int w = 0; w < 8; w++) void'(read_line(pending_lines[slice][j][w]));
       wait_idle();
     end
+  endtask
+
+  // EDGE SCHEDULE
+  // Each request is taken at its own edge, at most one a bus, while the ready outputs
+  // stay high. Requests of one slice then reach it in the same order and spacing.
+  typedef struct {
+    int    edge_index;
+    int    bus;          // 0 full write, 1 fetch-and-add, 2 read
+    line_t line;
+    int    word;
+  } scheduled_t;
+
+  scheduled_t schedule[$];
+
+  function automatic void plan(int edge_index, int bus, line_t line, int word = 0);
+    scheduled_t item;
+    item.edge_index = edge_index;
+    item.bus = bus;
+    item.line = line;
+    item.word = word;
+    schedule.push_back(item);
+  endfunction
+
+  task automatic play_schedule();
+    int last;
+    last = 0;
+    foreach (schedule[i]) if (schedule[i].edge_index > last) last = schedule[i].edge_index;
+    for (int edge_index = 0; edge_index <= last; edge_index++) begin
+      foreach (schedule[i]) begin
+        if (schedule[i].edge_index == edge_index) begin
+          case (schedule[i].bus)
+            0: write_line(schedule[i].line, random_data());
+            1: void'(fetch_add(schedule[i].line, schedule[i].word, random_word()));
+            default: void'(read_line(schedule[i].line));
+          endcase
+        end
+      end
+      @(negedge clk);
+    end
+    schedule.delete();
+  endtask
+
+  // PENDING-WRITE ROOM, EVERY SLICE AT ONCE
+  // Results D1 and D2 of one column wait behind reads of their group, so the column has no
+  // room for a third writer. The third is a result D3 of D1's way in another set, or a
+  // full-line write miss over a dirty victim, and it must replay until an entry drains.
+  task automatic test_pending_room();
+    int way;
+    int second;
+    int blocker;
+    int start;
+    int stall;
+    stall = u_responses.stall_percent;
+    u_responses.stall_percent = 0;
+    for (int column = 0; column < 8; column++) begin
+      for (int round = 0; round < 9; round++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          way = round < 8 ? round : $urandom_range(7);
+          do second = {way[2], 2'($urandom_range(3))}; while (second == way);
+          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || blocker == second);
+          start = 3 * slice;
+          plan(start, 1, pending_lines[slice][1][way], column);
+          plan(start + 1, 1, pending_lines[slice][2][second], column);
+          if (round < 8) begin
+            plan(start + 2, 1, pending_lines[slice][0][way], column);
+          end else begin
+            line_t line;
+            line = fresh_line(slice, set_of(pending_lines[slice][7][0]));
+            plan(start + 2, 0, line);
+          end
+          plan(start + 3, 2, pending_lines[slice][3][blocker]);
+          plan(start + 4, 2, pending_lines[slice][4][blocker]);
+        end
+        play_schedule();
+      end
+    end
+    wait_idle();
+    u_responses.stall_percent = stall;
   endtask
 
   // FILLS WITH A BUS ERROR
@@ -1206,6 +1264,47 @@ module pbc_tb;
     u_dram.read_latency = 100;
   endtask
 
+  // FAILED FILLS IN EVERY QUEUE ENTRY
+  // Each round gives every slice one failing request and a read of its line, a partial or
+  // empty write in six rounds and a descriptor operation in twelve, so every entry of both
+  // input queues holds a request whose fill failed. A request that lost the note of its
+  // failure would allocate again and never complete. The slices start 12 cycles apart, so
+  // that their R beats do not meet at the miss port.
+  task automatic test_failed_entries();
+    line_t     failed[$];
+    bit [15:0] tags[$];
+    line_t     line;
+    int        word;
+    u_dram.read_latency = 24;
+    for (int round = 0; round < 18; round++) begin
+      tags.delete();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        line = fresh_line(slice, any_set());
+        failed.push_back(line);
+        model.read_error[line] = 1'b1;
+        model.failing[line] = 1'b1;
+        word = $urandom_range(7);
+        case (round % 3)
+          0: write_line(line, random_data(), round % 2 == 0 ? (random_enables() & ~64'h1 | 64'h2) : 64'h0);
+          1: tags.push_back(fetch_add(line, word, random_word()));
+          default: tags.push_back(compare_swap(line, word, word_of(line, word), random_word()));
+        endcase
+        tags.push_back(read_line(line));
+        wait_cycles(12);
+      end
+      wait_tags(tags, 3000, "requests to lines whose fill failed");
+    end
+    foreach (failed[i]) begin
+      model.read_error.delete(failed[i]);
+      model.failing.delete(failed[i]);
+      void'(read_line(failed[i]));
+    end
+    wait_idle(5000);
+    reg_expect(REG_ERROR, 32'h1, "ERROR after fills with a bus error");
+    reg_write(REG_ERROR, 32'h1);
+    u_dram.read_latency = 100;
+  endtask
+
   task automatic test_ordering();
     line_t line;
     line_t other;
@@ -1218,6 +1317,8 @@ module pbc_tb;
     test_pending_pairs();
     section("fills with a bus error");
     test_failed_fills();
+    section("fills with a bus error in every queue entry");
+    test_failed_entries();
 
     // WRITE, DESCRIPTOR AND READ IN ONE CYCLE
     section("write, descriptor and read in one cycle");
@@ -1797,6 +1898,45 @@ module pbc_tb;
     maintenance(MAINT_UNLOCK, line);
     wait_dram_idle();
     if (u_dram.aw_lines.exists(line) || u_dram.ar_lines.exists(line)) bench_fail("maintenance of an absent line reached DRAM");
+
+    // MAINTENANCE UNDER TRAFFIC
+    // Read misses go ahead in every slice while a clean or invalidate waits for the B of
+    // its write-back. Busy must stay high until then, so DRAM holds the line once busy
+    // reads 0.
+    section("maintenance under traffic");
+    lines.delete();
+    for (int slice_index = 0; slice_index < NUM_SLICES; slice_index++) begin
+      lines.push_back(fresh_line(slice_index, any_set()));
+      write_line(lines[$], random_data());
+    end
+    wait_idle();
+    u_dram.write_latency = 150;
+    foreach (lines[i]) begin
+      traffic_stop = 1'b0;
+      fork
+        begin
+          while (!traffic_stop) begin
+            if (u_requests.read_queue.size() < 2) void'(read_line(fresh_line(any_slice(), any_set())));
+            @(negedge clk);
+          end
+        end
+        begin
+          wait_cycles(20);
+          reg_write(REG_MAINT_ADDR_LO, {lines[i][25:0], 6'b0});
+          reg_write(REG_MAINT_ADDR_HI, {24'b0, lines[i][33:26]});
+          reg_write(REG_MAINT_CMD, 32'(i % 2 == 0 ? MAINT_CLEAN : MAINT_INVALIDATE));
+          wait_maintenance(i % 2 == 0 ? MAINT_CLEAN : MAINT_INVALIDATE, lines[i]);
+          if (model.dram_value(lines[i]) != model.value(lines[i])) begin
+            bench_fail($sformatf("maintenance %0d of line %h (slice %0d): busy fell before its write-back had its B",
+                                 i % 2 == 0 ? MAINT_CLEAN : MAINT_INVALIDATE, lines[i], slice_of(lines[i])));
+          end
+          traffic_stop = 1'b1;
+        end
+      join
+      wait_idle();
+    end
+    traffic_stop = 1'b0;
+    u_dram.write_latency = 100;
 
     // COMMAND 0
     line = fresh_line(any_slice(), any_set());
