@@ -1030,16 +1030,21 @@ the budget is split as 0.5% inside the slice and 1.5% at the top. At the power c
 Clock tree
 ----------
 
-``clk`` enters at the west end of the spine. A trunk along the spine feeds each slice's
-clock pin at the centre of its port edge and the top's registers along the way. The top's
-tree allows for the slice's clock latency as given by the slice's timing views. The SRAM
-clock pins hang on the register tree, not on a separate macro tree, so that the macros and
-the registers around them are clocked together.
+``clk`` enters at the west end of the spine. The slices' clock pins hang on a trunk of
+their own from the port, which brings the edge to all eight at once. The top's registers
+get the tree builder's tree, balanced for skew alone, behind a chain of buffers at its root
+that puts the register mean at SS where the slices' registers lie, one slice insertion delay
+(347.7 ps at SS, 210.0 ps at FF, from the slice's timing views) behind their pins. The chain
+is common to every top register, so it costs no skew among them. The clock gates drive up to
+637 registers each and are built as ICGx5. A gate whose registers lie late against the mean
+moves up the tree, and one whose registers lie early gets delay buffers ahead of it. The SRAM
+clock pins inside the slice hang on the slice's register tree, not on a separate macro tree,
+so that the macros and the registers around them are clocked together.
 
-``lite_clk`` enters beside ``clk`` at the middle of the west end, and its trunk follows the
-``clk`` trunk to the AXI4-Lite slave at the centre. Its insertion delay there is balanced
-to that of ``clk`` at the register file, because the paths between the two clocks are
-timed as synchronous, and flat timing of the whole block checks the balance. The resets
+``lite_clk`` enters beside ``clk`` at the middle of the west end, and its tree serves the
+AXI4-Lite slave at the centre. A chain of buffers after the port balances its mean arrival
+to that of ``clk``, because the paths between the two clocks are timed as synchronous, and
+flat timing of the whole block checks the balance. The resets
 enter beside the clocks.
 
 
@@ -1175,3 +1180,11 @@ testbench is written from the specification and tests the slices where they stan
 Our own scripts cover a scan shift through every chain, a four-state reset simulation in
 which no control output is unknown after reset, flat timing of the whole block, the
 withdrawn-shape check, the SLVT share, and the floorplan and scan targets.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``88616b7`` (the last change to ``rtl/``). From there on an RTL
+change needs a reason from a report, a review row or a failing test, and names it in its
+commit.

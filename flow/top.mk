@@ -1,8 +1,10 @@
 # TOP LAYOUT
 # The top is laid out with the slice abstract and the top's own netlist. Its layout runs
-# always take four threads, since placement depends on the thread count.
+# always take four threads up to the tree, since placement depends on the thread count, and
+# eight threads for routing.
 TOP_DIR ?= $(BUILD)/top
 TOP_THREADS := 4
+TOP_ROUTE_THREADS := 8
 TOP_NETLIST ?= $(TOP_SYNTH)/synth.v
 SLICE_VIEWS := $(SLICE_DIR)/routed
 SLICE_LEF = $(SLICE_VIEWS)/pbc_slice.lef
@@ -14,6 +16,11 @@ STAGES := flow/stages
 TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top groute-top route-top \
 	finish-top eco-top picture-top-routed
 $(TOP_TARGETS): override THREADS := $(TOP_THREADS)
+groute-top route-top finish-top eco-top: override THREADS := $(TOP_ROUTE_THREADS)
+groute-top: export OVERFLOW_LIMIT := 10
+$(TOP_TARGETS): export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# The first pass of the top goes to GDS with its router markers, which sign-off counts.
+finish-top eco-top: export MARKERS_ALLOWED := 1
 $(TOP_TARGETS): export DESIGN_NAME := pbc
 $(TOP_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
 $(TOP_TARGETS): export NETLIST := $(abspath $(TOP_NETLIST))

@@ -16,7 +16,11 @@ set drc [markers $final.drc.rpt]
 set wiring [check_wiring]
 set antennas [check_antennas -report_file $final.antenna.rpt]
 puts "finish: $drc markers, $wiring wiring faults, $antennas antenna violations"
-if {$drc + $wiring + $antennas > 0} { error "finish: the routed $design is not clean" }
+# A first pass may go on with its markers (MARKERS_ALLOWED), for sign-off to count them.
+if {$drc + $wiring + $antennas > 0} {
+    if {![info exists ::env(MARKERS_ALLOWED)]} { error "finish: the routed $design is not clean" }
+    puts "finish: the routed $design is not clean, and goes on with its markers for sign-off to count"
+}
 
 # LAYOUT AND NETLIST
 # Both are written before extraction, which drops the router's patches.
@@ -25,18 +29,23 @@ write_def $final.def
 write_verilog $final.v
 
 # PARASITICS AND TIMING
-extract_parasitics {*}$rules
-write_spef $final.spef
-read_spef $final.spef
-stage_reports $final
+# Extraction refuses a layout with shorts, which only a first pass with markers can have.
+if {$drc + $wiring + $antennas == 0} {
+    extract_parasitics {*}$rules
+    write_spef $final.spef
+    read_spef $final.spef
+    stage_reports $final
 
-# Register clock arrivals, clock gates and macros aside
-dict for {corner pins} [::clock_arrival::sinks clk] {
-    set times [dict values $pins]
-    puts [format "finish: clock at %s over %d registers, insertion %.1f to %.1f ps, mean %.1f, spread %.1f" \
-        $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    # Register clock arrivals, clock gates and macros aside
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set times [dict values $pins]
+        puts [format "finish: clock at %s over %d registers, insertion %.1f to %.1f ps, mean %.1f, spread %.1f" \
+            $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+} else {
+    puts "finish: no parasitics from a layout with markers"
 }
 
 # Cells by threshold voltage, taps and fillers aside

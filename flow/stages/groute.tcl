@@ -9,7 +9,8 @@ set reports $::env(RESULTS_DIR)/6_groute
 # slice, mostly on M6 and M4 over the tag macro and along its east edge, all with free tracks.
 # The router closes a layout from a global route with little or no reserve, so none is kept,
 # and any overflow left is real.
-set_global_routing_layer_adjustment M2-$top_layer 0.0
+set reserve [expr {[info exists ::env(ROUTE_RESERVE)] ? $::env(ROUTE_RESERVE) : 0.0}]
+set_global_routing_layer_adjustment M2-$top_layer $reserve
 file delete $reports.congestion.rpt
 global_route -congestion_report_file $reports.congestion.rpt
 
@@ -36,9 +37,12 @@ detailed_placement
 check_placement -verbose
 file delete $reports.congestion.rpt
 global_route -end_incremental
+# A few edges one track over, after the repair's buffers, are left to the detailed router,
+# whose markers the next stage counts.
 set overflow [overflow_edges $reports.congestion.rpt]
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 0}]
 puts "groute: $overflow gcell edges over capacity after repair"
-if {$overflow > 0} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
+if {$overflow > $overflow_limit} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -26,8 +26,26 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     lappend slice_pins $iterm
 }
+
+# The clock gates drive up to 637 registers each, and their ICGx1 spread the registers behind
+# them over 250 ps; ICGx5 brings the spread to 150 ps, most registers within 75 ps. The tree is
+# built for balance alone, since the builder's skew on purpose came back as hold misses.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "cts: $gates clock gates drive with ICGx5"
+detailed_placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 \
-    -no_inverters
+    -no_inverters -no_timing
+# A second pass rebuilds the tree above the gates, which now sees the delay of the trees
+# behind them: skew 144 ps to 123, and 48 ps less latency.
+clock_tree_synthesis -clk_nets [$clk_net getName] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
+    -max_skew 25 -no_inverters -no_timing
 
 # SLICE TRUNK
 # The slices get a tree of their own from the port, which brings the edge to all eight pins
@@ -120,6 +138,79 @@ proc tree_root {net} {
     }
     error "cts: no tree on [$net getName]"
 }
+# GATED GROUPS
+# The builder leaves the registers behind a gate up to 100 ps from the register mean, since it
+# does not see far enough behind the gates; a group of response-bank entries that lay 125 ps
+# late asked for some ten hold buffers on each path from the slices. Each gate whose
+# registers lie late moves up the tree by one buffer, and each whose registers lie early
+# gets buffers ahead of its clock pin, in rounds, until its registers meet the mean within
+# the tolerance. A sample of the registers stands for each group.
+proc gated_registers {gate} {
+    set found {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] && [llength $found] < 8} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master]} {
+                lappend found [get_pins [$inst getName]/CLK]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+proc group_offset {gate mean} {
+    set sum 0.0
+    set pins [gated_registers $gate]
+    if {![llength $pins]} { return 0.0 }
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin SS]}] }
+    expr {$sum / [llength $pins] - $mean}
+}
+set group_tolerance 15
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[catch {pin_arrival [get_pins [$inst getName]/CLK] SS}]} continue
+    lappend gates $inst
+}
+for {set round 1} {$round <= 4} {incr round} {
+    set mean [mean_clock_arrival clk SS]
+    set raised 0
+    set delayed 0
+    set worst 0.0
+    foreach gate $gates {
+        set offset [group_offset $gate $mean]
+        set worst [expr {max($worst, abs($offset))}]
+        set clock [$gate findITerm CLK]
+        if {$offset > $group_tolerance} {
+            set driver [[[$clock getNet] getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} continue
+            set step [expr {[pin_arrival [get_pins [$gate getName]/CLK] SS] - [pin_arrival [get_pins [$driver getName]/A] SS]}]
+            if {$offset - $step < -$group_tolerance} continue
+            set upper [[$driver findITerm A] getNet]
+            $clock disconnect
+            $clock connect $upper
+            incr raised
+        } elseif {$offset < -$group_tolerance} {
+            set count [expr {max(1, int(-$offset / 12.0))}]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [get_pins [$gate getName]/CLK]] \
+                    -buffer_name gate_delay -net_name gate_delay
+            }
+            incr delayed
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: gated groups, round %d: %d gates raised, %d delayed, worst offset before %.1f ps" \
+        $round $raised $delayed $worst]
+    if {$raised + $delayed == 0} break
+}
+
 set clk_root [tree_root $clk_net]
 set lite_root [tree_root [[$block findBTerm lite_clk] getNet]]
 pad_branch slice_clk [get_pins slice_clk_root/A] {expr {[mean_clock_arrival clk SS] - [slice_registers SS]}}
@@ -155,7 +246,13 @@ report_tns -min
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+# The registers of clk spread over about 100 ps, and paths between a slice and the top carry
+# the derates on some 700 ps of unshared clock, so hold repair takes far more buffers than in
+# the slice. With plain buffers of some 10 ps at FF it took 86,000 and left the spine
+# unroutable, so it may also use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's list bars with every other *xp* cell.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin 6 -max_buffer_percent 60
 repair_timing -setup -setup_margin 10
 
 # DETAILED PLACEMENT
