@@ -99,9 +99,40 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - 21,327
      - `top_placement.rst`_
+   * - top clock tree, trial 5
+     - ``pbc``
+     - detailed route
+     - -324.5
+     - -
+     - -6.1
+     - 3 edges
+     - 101,092
+     - 293,647 cells
+     - `top_route.rst`_
+   * - top clock tree, trial 6 (delay cells for hold)
+     - ``pbc``
+     - GDS with markers
+     - -415.7 (global route)
+     - -
+     - -5.8
+     - 2 edges
+     - 113,637
+     - 238,504 cells
+     - `top_route.rst`_
+   * - slice whole sign-off, second
+     - ``pbc_slice``
+     - SIGNOFF PASS
+     - +29.9
+     - 0
+     - +6.2
+     - -
+     - 0
+     - 10,576
+     - `slice_signoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _slice_placement.rst: slice_placement.rst
 .. _slice_route.rst: slice_route.rst
 .. _slice_signoff.rst: slice_signoff.rst
+.. _top_route.rst: top_route.rst

@@ -65,3 +65,16 @@ Follow-up
   changed or rerun.
 - **drc: traced, not fixed.** All 30 V1.S.2 markers lie inside FAx1 cells, where the router
   puts a V1 on the M1 pin stub 18 nm from the cell's own cut on the same net.
+
+Second whole sign-off
+---------------------
+
+After the fixes above, FAx1 barred (the V1.S.2 markers), the bench's power-up reset falling
+after time 0 and the new mutant tests, the slice was rebuilt and given the whole sign-off
+again (``signoff run signoff/pbc_slice.toml -j 6 --record``, 2026-12-23 22:06, 45 minutes,
+9.5 GB)::
+
+   SIGNOFF PASS pbc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.029933 hold_slack_ns=0.006181 power_mw=152.29 synth_cells=43364
+
+Its figures stand in runs/signoff.csv.

@@ -14,15 +14,17 @@ registers. It is built on ASAP7 for 1.35 GHz at SS, 0.63 V, 100 C.
 The routed slice: sixteen data macros in eight bit-slice columns along the top, the tag
 macro below them, and every pin on the bottom edge, which faces the spine.
 
-**The design is not signed off.** The slice is routed and passes slack, clocks, electrical,
-routing, LVS, power and IR drop; its open items and the top's stand in `signoff/pending`.
+**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst).
+The top reaches GDS with router markers and misses timing (runs/top_route.rst); its open
+items stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
+freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +16.6 ps, hold +8.4 ps at sign-off | runs/slice_route.rst |
-| core clock at SS, top | 740.7 ps | WNS -83.6 ps at global route, before the clock tree; not routed | runs/top_placement.rst |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +29.9 ps, hold +6.2 ps, whole sign-off PASS | runs/slice_signoff.rst |
+| core clock at SS, top | 740.7 ps | WNS -37.7 ps placed; -392.5 ps at sign-off on the first route, 113,637 router markers | runs/top_route.rst |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -70,7 +72,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the flow of both
-levels at full size (the slice through detailed routing, the top as far as it goes), the
+levels at full size (both through detailed routing to GDS), the
 early sign-off of each placed level, equivalence of the last netlists with the RTL, scan
 shift through every chain and the four-state reset check. `make signoff` rebuilds every
 level and runs the whole sign-off, slice first. `make model` runs the protocol models,
