@@ -90,3 +90,8 @@ set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {2 * $clock_period}] -from [get_ports lite_rst_n]
 set_false_path -hold -from [get_ports lite_rst_n]
+# In this mode test_mode closes the reset bypass of both synchronizers, so neither reset pin
+# reaches a register's data pin. The bypass is an AND-OR gate whose other input stays live,
+# and the timer keeps the arc from the pin through it (215 ps over the bound into the slices'
+# reset registers after the clock tree of the first pass); no transition can pass it here.
+set_false_path -setup -from [get_ports {rst_n lite_rst_n}] -to [all_registers -data_pins]

@@ -55,15 +55,53 @@ model = ["models/sim/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["models/sim/fakeram7_64x256.v"]
 
+# Fixed fields of the AXI4 miss port (Khatanga-PBC ports and registers, section AXI4 miss
+# port (north)): every transfer is one 64-byte beat of a whole line with INCR bursts, so
+# length, size, burst, strobes, last and the line offset are constants, and write IDs end
+# in 2'b00.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_arlen", "m_axi_arsize",
+         "m_axi_arburst", "m_axi_wstrb", "m_axi_wlast",
+         "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+         "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_awid[0]", "m_axi_awid[1]"]
+reason = "one-beat line transfers: length 0, size 6, INCR, all strobes, last high, line offset zero; write IDs are {slice, 2'b00}"
+
+# Inputs that the specification ignores (Khatanga-PBC ports and registers, sections Line
+# write request, Line read request, Descriptor request, AXI4 miss port and AXI4-Lite
+# register port): the offset inside a line, a word or a register, the low bits of write
+# IDs, which the block sets to zero, and rlast, which must be high on every one-beat read.
+[[allow]]
+what = "unread_input"
+names = ["req_wr_addr[0]", "req_wr_addr[1]", "req_wr_addr[2]", "req_wr_addr[3]", "req_wr_addr[4]", "req_wr_addr[5]",
+         "req_rd_addr[0]", "req_rd_addr[1]", "req_rd_addr[2]", "req_rd_addr[3]", "req_rd_addr[4]", "req_rd_addr[5]",
+         "req_dsc_addr[0]", "req_dsc_addr[1]", "req_dsc_addr[2]",
+         "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "m_axi_bid[0]", "m_axi_bid[1]", "m_axi_rlast"]
+reason = "line, word and register offsets are ignored; write IDs end in 2'b00 so bid[1:0] carries nothing; rlast is high on every one-beat read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+# In shift mode test_mode bypasses both synchronizers (Khatanga-PBC ports and registers,
+# section Clocks, resets and test),
+# so each reset pin drives the reset pipeline registers, and through them the slices' rst_n
+# pins, directly. The tester holds both pins still through shift and capture, so nothing
+# crosses there; that entry comes first in shift mode and is taken on its reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode; the tester holds rst_n and lite_rst_n static through shift and capture"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
 reason = "both reset pins are asserted asynchronously and pass through the reset synchronizer of their own clock"
 
 # Each build runs in one layout session, or edits a file, and then replaces the built file that

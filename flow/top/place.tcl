@@ -6,6 +6,15 @@ read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
 source flow/top/scan.tcl
 
+# NOISE CURES
+# The layout tool's repairs also buffer against crosstalk noise: every net into a slice pin
+# or over a slice gets buffers for sharper edges. No limit of the specification asks for
+# that, and on the first route of the top it put 47,700 buffers in 45,195 nets at global
+# route, many in chains of 15 to 28 buffers, which crowded the spine that the router then
+# could not finish. The slew, capacitance and fanout limits stay. The setting is kept in the
+# database, so every later stage of the top goes without the cures.
+set_signoff_parts -noise_cures 0
+
 # The layout leaves the scan enable free, so shift paths are timed and repaired with the
 # functional ones; each sign-off mode holds it by its own case analysis.
 unset_case_analysis [get_ports scan_en]
@@ -88,8 +97,16 @@ repair_timing -setup
 adopt_buffers
 
 # DETAILED PLACEMENT
+# Legalisation and the swaps after it move the cells of the worst paths: on the first pass
+# the worst path, from m_axi_awready, went from -22.6 ps at repair to -37.7 ps once placed.
+# Setup repair runs once more on the legal placement, and its new or resized cells are
+# legalised in turn.
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_timing -setup
+adopt_buffers
+detailed_placement
 check_placement -verbose
 
 # REPORTS
