@@ -33,11 +33,11 @@ export PLATFORM_DIR THREADS
 SLICE_TARGETS := picture-slice-routed floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
 	check-floorplan-slice cts-slice groute-slice route-slice finish-slice eco-slice views-slice \
 	views-slice-corners
-$(SLICE_TARGETS): export DESIGN_NAME := pbc_slice
-$(SLICE_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
-$(SLICE_TARGETS): export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
-$(SLICE_TARGETS): export SDC_FILE := $(abspath $(SLICE_SDC))
-$(SLICE_TARGETS): export RESULTS_DIR := $(abspath $(SLICE_DIR))
+$(SLICE_TARGETS): private export DESIGN_NAME := pbc_slice
+$(SLICE_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))
+$(SLICE_TARGETS): private export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
+$(SLICE_TARGETS): private export SDC_FILE := $(abspath $(SLICE_SDC))
+$(SLICE_TARGETS): private export RESULTS_DIR := $(abspath $(SLICE_DIR))
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 
@@ -60,18 +60,18 @@ synth-top: platform
 
 # SLICE LAYOUT
 floorplan-slice: synth-slice
-	@$(STAMP) $(SLICE_DIR)/1_floorplan.sha -o $(SLICE_DIR)/1_floorplan.odb -l $(SLICE_DIR)/1_floorplan.log \
+	@$(STAMP) $(SLICE_DIR)/1_floorplan.sha -k threads=$(THREADS) -o $(SLICE_DIR)/1_floorplan.odb -l $(SLICE_DIR)/1_floorplan.log \
 		$(PLATFORM_STAMP) $(SLICE_SYNTH)/synth.v $(SLICE_SDC) $(FLOW_COMMON) \
 		flow/slice/floorplan.tcl flow/slice/pins.tcl flow/slice/pin_order.txt flow/slice/pdn.tcl -- \
 		$(call layout,flow/slice/floorplan.tcl)
 
 scan-slice: floorplan-slice
-	@$(STAMP) $(SLICE_DIR)/2_scan.sha -o $(SLICE_DIR)/2_scan.odb -l $(SLICE_DIR)/2_scan.log \
+	@$(STAMP) $(SLICE_DIR)/2_scan.sha -k threads=$(THREADS) -o $(SLICE_DIR)/2_scan.odb -l $(SLICE_DIR)/2_scan.log \
 		$(SLICE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/slice/scan.tcl flow/slice/scan_swap.tcl -- \
 		$(call layout,flow/slice/scan_swap.tcl)
 
 place-slice: scan-slice
-	@$(STAMP) $(SLICE_DIR)/3_place.sha -o $(SLICE_DIR)/3_place.odb -l $(SLICE_DIR)/3_place.log \
+	@$(STAMP) $(SLICE_DIR)/3_place.sha -k threads=$(THREADS) -o $(SLICE_DIR)/3_place.odb -l $(SLICE_DIR)/3_place.log \
 		$(SLICE_DIR)/2_scan.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/scan.tcl flow/slice/place.tcl -- \
 		$(call layout,flow/slice/place.tcl)
 
@@ -90,24 +90,24 @@ abstract-slice-views:
 
 # Clock tree, scan order and repair at both corners
 cts-slice: place-slice
-	@$(STAMP) $(SLICE_DIR)/5_cts.sha -o $(SLICE_DIR)/5_cts.odb -l $(SLICE_DIR)/5_cts.log \
+	@$(STAMP) $(SLICE_DIR)/5_cts.sha -k threads=$(THREADS) -o $(SLICE_DIR)/5_cts.odb -l $(SLICE_DIR)/5_cts.log \
 		$(SLICE_DIR)/3_place.odb $(SLICE_SDC) $(FLOW_COMMON) flow/slice/cts.tcl -- \
 		$(call layout,flow/slice/cts.tcl)
 
 # Global route and repair on its wires; the stage stops on overflow.
 groute-slice: cts-slice
-	@$(STAMP) $(SLICE_DIR)/6_groute.sha -o $(SLICE_DIR)/6_groute.odb -l $(SLICE_DIR)/6_groute.log \
+	@$(STAMP) $(SLICE_DIR)/6_groute.sha -k threads=$(THREADS) -o $(SLICE_DIR)/6_groute.odb -l $(SLICE_DIR)/6_groute.log \
 		$(SLICE_DIR)/5_cts.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/groute.tcl -- \
 		$(call layout,flow/stages/groute.tcl)
 
 route-slice: groute-slice
-	@$(STAMP) $(SLICE_DIR)/7_route.sha -o $(SLICE_DIR)/7_route.odb -l $(SLICE_DIR)/7_route.log \
+	@$(STAMP) $(SLICE_DIR)/7_route.sha -k threads=$(THREADS) -o $(SLICE_DIR)/7_route.odb -l $(SLICE_DIR)/7_route.log \
 		$(SLICE_DIR)/6_groute.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/droute.tcl -- \
 		$(call layout,flow/stages/droute.tcl)
 
 # Fill, final checks, DEF, parasitics and the GDS with the cells' layouts
 finish-slice: route-slice
-	@$(STAMP) $(SLICE_DIR)/8_final.sha -o $(SLICE_DIR)/8_final.odb -o $(SLICE_DIR)/8_final.def \
+	@$(STAMP) $(SLICE_DIR)/8_final.sha -k threads=$(THREADS) -o $(SLICE_DIR)/8_final.odb -o $(SLICE_DIR)/8_final.def \
 		-o $(SLICE_DIR)/8_final.gds -l $(SLICE_DIR)/8_final.log \
 		$(PLATFORM_STAMP) $(SLICE_DIR)/7_route.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/finish.tcl -- \
 		$(call layout,flow/stages/finish.tcl)
@@ -115,7 +115,7 @@ finish-slice: route-slice
 # Last repairs on the routed slice; with nothing to mend the finished layout is kept as it is.
 # Its DEF, GDS and parasitics are the slice's hand-off.
 eco-slice: finish-slice
-	@$(STAMP) $(SLICE_DIR)/9_eco.sha -o $(SLICE_DIR)/9_eco.odb -o $(SLICE_DIR)/pbc_slice_routed.def \
+	@$(STAMP) $(SLICE_DIR)/9_eco.sha -k threads=$(THREADS) -o $(SLICE_DIR)/9_eco.odb -o $(SLICE_DIR)/pbc_slice_routed.def \
 		-o $(SLICE_DIR)/pbc_slice.gds -l $(SLICE_DIR)/9_eco.log \
 		$(PLATFORM_STAMP) $(SLICE_DIR)/8_final.odb $(SLICE_SDC) $(FLOW_COMMON) flow/stages/eco.tcl -- \
 		$(call layout,flow/stages/eco.tcl)

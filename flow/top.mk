@@ -15,22 +15,22 @@ STAGES := flow/stages
 
 TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top groute-top route-top \
 	finish-top eco-top picture-top-routed
-$(TOP_TARGETS): override THREADS := $(TOP_THREADS)
-groute-top route-top finish-top eco-top: override THREADS := $(TOP_ROUTE_THREADS)
-groute-top: export OVERFLOW_LIMIT := 10
-$(TOP_TARGETS): export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+$(TOP_TARGETS): private override THREADS := $(TOP_THREADS)
+groute-top route-top finish-top eco-top: private override THREADS := $(TOP_ROUTE_THREADS)
+groute-top: private export OVERFLOW_LIMIT := 10
+$(TOP_TARGETS): private export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # The first pass of the top goes to GDS with its router markers, which sign-off counts.
-finish-top eco-top: export MARKERS_ALLOWED := 1
-$(TOP_TARGETS): export DESIGN_NAME := pbc
-$(TOP_TARGETS): export PACKAGE_FILE := $(abspath $(PACKAGE))
-$(TOP_TARGETS): export NETLIST := $(abspath $(TOP_NETLIST))
-$(TOP_TARGETS): export SDC_FILE := $(abspath $(TOP_SDC))
-$(TOP_TARGETS): export RESULTS_DIR := $(abspath $(TOP_DIR))
-$(TOP_TARGETS): export SLICE_LEF := $(abspath $(SLICE_LEF))
-$(TOP_TARGETS): export SLICE_LIB := $(abspath $(SLICE_LIB))
-$(TOP_TARGETS): export SLICE_AREA_REPORT := $(abspath $(SLICE_DIR)/3_place.area.rpt)
-$(TOP_TARGETS): export SLICE_VIEW_DIR := $(abspath $(SLICE_VIEWS))
-$(TOP_TARGETS): export SLICE_GDS := $(abspath $(SLICE_DIR)/pbc_slice.gds)
+finish-top eco-top: private export MARKERS_ALLOWED := 1
+$(TOP_TARGETS): private export DESIGN_NAME := pbc
+$(TOP_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))
+$(TOP_TARGETS): private export NETLIST := $(abspath $(TOP_NETLIST))
+$(TOP_TARGETS): private export SDC_FILE := $(abspath $(TOP_SDC))
+$(TOP_TARGETS): private export RESULTS_DIR := $(abspath $(TOP_DIR))
+$(TOP_TARGETS): private export SLICE_LEF := $(abspath $(SLICE_LEF))
+$(TOP_TARGETS): private export SLICE_LIB := $(abspath $(SLICE_LIB))
+$(TOP_TARGETS): private export SLICE_AREA_REPORT := $(abspath $(SLICE_DIR)/3_place.area.rpt)
+$(TOP_TARGETS): private export SLICE_VIEW_DIR := $(abspath $(SLICE_VIEWS))
+$(TOP_TARGETS): private export SLICE_GDS := $(abspath $(SLICE_DIR)/pbc_slice.gds)
 
 # Floorplan, scan swap, bank regions, power grid and pins
 floorplan-top: synth-top views-slice

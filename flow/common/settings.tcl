@@ -6,6 +6,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set barred [split [string trim [read [open $::env(PLATFORM_DIR)/dont_use.txt]]] \n]
 set_dont_use [list DFFHQx4_ASAP7_75t_* {*}$barred]
 
+# Hold repair at the top may also use the kit's delay cells (HOLD_CELLS), which the list above
+# bars with every other *xp* cell. They are freed for hold repair alone: left free, setup and
+# slew repair took HB1xp67 as a plain buffer (4,700 of them on the first clean route, one
+# of them 120 ps at SS on the worst path).
+proc repair_hold {args} {
+    set cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells $::env(HOLD_CELLS)] : {}}]
+    if {[llength $cells]} { unset_dont_use $cells }
+    repair_timing -hold {*}$args
+    if {[llength $cells]} { set_dont_use $cells }
+}
+
 # ROUTING LAYERS
 # The slice routes on M2 to M6; M1 stays inside the cells and M7 and above belong to the top,
 # which routes up to M7 and leaves M8 and M9 to its grid.

@@ -5,8 +5,6 @@ read_db $::env(RESULTS_DIR)/$stage_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
-# The top's hold repair may use the kit's delay cells, which the platform's list bars.
-if {[info exists ::env(HOLD_CELLS)]} { unset_dont_use [get_lib_cells $::env(HOLD_CELLS)] }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]

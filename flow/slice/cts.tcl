@@ -61,7 +61,7 @@ foreach corner {SS FF} {
 # from estimated to extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+repair_hold -hold_margin 6 -max_buffer_percent 30
 repair_timing -setup -setup_margin 10
 
 # DETAILED PLACEMENT

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Only new and resized cells move in legalization.
 set changed {}

@@ -32,7 +32,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 6 -max_buffer_percent 30
+repair_hold -hold_margin 6 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 file delete $reports.congestion.rpt

@@ -250,9 +250,8 @@ repair_timing -setup -setup_margin 10
 # the derates on some 700 ps of unshared clock, so hold repair takes far more buffers than in
 # the slice. With plain buffers of some 10 ps at FF it took 86,000 and left the spine
 # unroutable, so it may also use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# platform's list bars with every other *xp* cell.
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 60
+# platform's list bars with every other *xp* cell (repair_hold, in the common settings).
+repair_hold -hold_margin 6 -max_buffer_percent 60
 repair_timing -setup -setup_margin 10
 
 # DETAILED PLACEMENT
