@@ -14,7 +14,7 @@ TOP_LAYOUT ?= $(TOP_DIR)/9_eco.odb
 PLACED_SLICE_NETLIST := $(CHECKS_DIR)/netlist/pbc_slice.v
 PLACED_TOP_NETLIST := $(CHECKS_DIR)/netlist/pbc.v
 
-netlist-slice netlist-top: override THREADS := $(SIM_THREADS)
+netlist-slice netlist-top: private override THREADS := $(SIM_THREADS)
 netlist-slice:
 	@test -f $(SLICE_LAYOUT) || { echo "netlist: no slice layout $(SLICE_LAYOUT)"; exit 1; }
 	mkdir -p $(dir $(PLACED_SLICE_NETLIST))
@@ -132,7 +132,7 @@ FLAT_TOP_NETLIST ?= $(TOP_DIR)/pbc_routed.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/9_eco.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/pbc_slice_routed.v
 FLAT_SLICE_SPEF ?= $(SLICE_DIR)/9_eco.spef
-flat-timing: override THREADS := $(EQUIV_THREADS)
+flat-timing: private override THREADS := $(EQUIV_THREADS)
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	@for mode in func shift; do \
