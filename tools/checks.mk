@@ -140,7 +140,7 @@ flat-timing:
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(abspath $(FLAT_DIR)) \
 			FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
 			FLAT_SLICE_NETLIST=$(abspath $(FLAT_SLICE_NETLIST)) FLAT_SLICE_SPEF=$(abspath $(FLAT_SLICE_SPEF)) \
-			DESIGN_NAME=pbc $(call layout,flow/flat_timing.tcl) > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 \
+			DESIGN_NAME=pbc $(call timer,flow/flat_timing.tcl) > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 \
 				|| { tail -5 $(FLAT_DIR)/$$mode.$$corner.log; echo "flat: FAIL ($$mode, $$corner): the session failed"; exit 1; }; \
 			cat $(FLAT_DIR)/$$mode.$$(echo $$corner | tr A-Z a-z).summary; \
 		done; \

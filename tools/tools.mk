@@ -4,6 +4,7 @@ PNR_TOOL    ?= laypnr
 SIM_TOOL    ?= poppy
 EQUIV_TOOL  ?= eqcheck
 VIEW_TOOL   ?= openroad
+TIMER_TOOL  ?= sta
 
 # SYNTHESIS
 # $(call synthesize,TOP,OUT_DIR,SDC,RTL_FILES[,BLACKBOX])
@@ -19,6 +20,12 @@ layout = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
 # $(call picture,SCRIPT): the open viewer without a screen; the script opens the view itself.
 picture = env QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
 
+# FLAT TIMING
+# $(call timer,SCRIPT): OpenSTA on both levels' netlists. The place-and-route tool's
+# read_spef -path found no slice instance once the design was linked by hierarchy
+# (STA-0276), and without the hierarchy it refused the slice's ports (STA-1644).
+timer = $(TIMER_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
+
 # VERSIONS
 tool-versions:
 	@$(SYNTH_TOOL) --version
@@ -26,4 +33,5 @@ tool-versions:
 	@$(SIM_TOOL) --version
 	@$(EQUIV_TOOL) --version
 	@$(VIEW_TOOL) -version
+	@$(TIMER_TOOL) -version
 .PHONY: tool-versions
