@@ -3,6 +3,8 @@
 # environment, each copy of the slice with its own parasitics.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+# The timer reads no physical views, so the library list's LEF lines do nothing here.
+if {![llength [info commands read_lef]]} { proc read_lef {args} {} }
 source flow/common/libraries.tcl
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
