@@ -129,6 +129,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 10,576
      - `slice_signoff.rst`_
+   * - top, second pass (noise cures off)
+     - ``pbc``
+     - GDS, clean route
+     - -101.9
+     - -20,870
+     - +0.4
+     - 0
+     - 0
+     - 180,497 cells
+     - `top_route.rst`_
+   * - top, third pass (delay cells for hold alone)
+     - ``pbc``
+     - GDS, clean route
+     - -89.0
+     - -15,652
+     - +1.1
+     - 0
+     - 0
+     - 187,750 cells
+     - `top_route.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst

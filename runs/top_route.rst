@@ -174,3 +174,110 @@ in signoff/pending.
 What the next pass needs: a spine tall enough for the routed cells, or far fewer of them, and
 a clock tree whose gated groups meet the register mean, so that hold repair no longer pads
 every transfer between a slice and the top.
+
+Second and third passes: a clean route
+--------------------------------------
+
+Both passes ran on 2026-12-24 from the same slice views (the routed slice DEF and views
+came out byte for byte the same as those of the slice's whole sign-off), with four threads
+up to the tree and eight for routing (``make eco-top``).
+
+Reading the first pass's global-route log showed where its cells came from. Repair at
+global route had inserted 47,700 buffers in 45,195 nets, while it found only 23 slew
+violations: the layout tool's crosstalk noise cures buffer every net into a slice pin or
+over a slice for sharper edges, often in chains of 15 to 28 buffers (``rst_n`` ran through 28
+in a row, ``m_axi_wdata[264]`` through 17). No limit of the specification asks for these cures.
+The second pass changed three things:
+
+- the noise cures are off for the top (``flow/top/place.tcl``); slew, capacitance and fanout
+  limits stay;
+- setup repair runs once more after legalisation, which had cost the worst placed path
+  15 ps (-22.6 ps at repair, -37.7 ps placed);
+- in functional mode the reset pins reach no register data pin, since ``test_mode`` closes the
+  synchronizers' bypass; the timer kept that arc through the AND-OR gate, and it was the
+  worst path after the tree (-215 ps), which the repair chases first (``constraints/pbc.sdc``).
+
+In the second pass's routed top, setup repair and slew repair had taken the kit's delay
+cell HB1xp67 as a plain buffer in 4,700 places (2,675 named ``rebuffer``, 1,975 ``load_slew``),
+since the tree stage had freed the delay cells for the whole session; one of them added
+120 ps at SS to the worst path, from ``m_axi_rdata`` into the capture registers. The third
+pass frees them for hold repair alone (``repair_hold`` in the common settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first pass (trial 6)
+     - second pass
+     - third pass
+   * - placement WNS, TNS (SS)
+     - -37.7, -1,746.5 ps
+     - -24.6, -210.2 ps
+     - -24.6, -210.2 ps
+   * - placed cells, SLVT share
+     - 118,263, 5.1%
+     - 127,080, 10.9%
+     - 127,080, 10.9%
+   * - tree and repair: WNS, hold
+     - -180.6, +1.6 ps
+     - -121.9, +1.5 ps
+     - -95.5, +1.5 ps
+   * - buffers from repair_design at global route
+     - 47,700
+     - 654
+     - 738
+   * - global route and repair: WNS, hold, overflow
+     - -415.7, -5.8 ps, 2 edges
+     - -108.3, +0.9 ps, 0
+     - -95.3, +1.5 ps, 0
+   * - detailed route: markers, wiring faults
+     - 113,637, 32
+     - 0, 0
+     - 0, 0
+   * - routed WNS, TNS (SS), hold (FF)
+     - not extracted
+     - -101.9 ps, -20,870 ps, +0.4 ps
+     - -89.0 ps, -15,652 ps, +1.1 ps
+   * - pins over the slew limit (SS)
+     - 87 at sign-off
+     - 5 (worst 374.6 ps)
+     - 0
+   * - cells (taps and fillers aside), SLVT share
+     - 238,504, 17.1%
+     - 180,497, 15.1%
+     - 187,750, 17.0%
+   * - register clock arrivals, SS
+     - -
+     - 762.9 to 896.8 ps, mean 832.0
+     - 768.5 to 902.0 ps, mean 836.3
+
+The third pass routes clean on the first detailed route: 0 router markers, 0 wiring faults and
+0 antenna violations, with no global-route overflow before or after repair. Hold repair still
+adds about 43,400 delay cells (34,100 after the tree, 15,100 at global route).
+
+What the routed top still misses
+--------------------------------
+
+At SS the routed top misses setup by 89.0 ps (TNS -15,652 ps). The failing paths, grouped
+by register (third pass, the layout tool's extraction):
+
+- AXI4 inputs into the capture registers and the write and read address handshakes
+  (``m_axi_rdata``, ``m_axi_awready``, ``m_axi_rid``): 400 ps of the port's budget lie outside,
+  and the pins stand on the north edge, some 280 um over the north slices from the spine;
+- slice outputs into the response and miss banks, and the ingress into the slices' request
+  pins (``wr_line``, ``rd_line``, ``dsc_valid``);
+- scan inputs into the slices in functional mode, whose pins stand on the south edge;
+- the register bus between the AXI4-Lite slave and the registers.
+
+All of these are port paths or paths between a slice and the top, and each carries the 5%
+derates on the whole clock latency with no common path to credit: the port budgets count
+from a reference register, and the slices' clock leaves the top's tree at the port. The
+registers' clock arrives about 840 ps after the port at SS: the slices' trunk takes 551 ps to
+their pins and the slices 348 ps inside, and the top's tree was padded by 13 buffers (205 ps)
+to meet them. The derates alone then take about 90 ps from each such path at SS. On the
+worst path the capture register's clock reads 122 ps earlier than the reference's (1,014 ps
+late against 892 ps early).
+
+What would close it: a faster slice trunk (551 ps for at most 850 um of spine), a shallower
+top tree above and below the clock gates (about 15 buffer levels now), or a trunk that the
+slices and the top's registers share far enough for the common part to be credited.

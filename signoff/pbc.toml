@@ -98,6 +98,18 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode; the tester holds rst_n and lite_rst_n static through shift and capture"
 
+# In functional mode rst_n reaches the slices' reset pipeline registers only through the
+# synchronizers' test bypass, an AND-OR gate that test_mode, held low, closes. The check
+# does not close it and takes each such register for the first stage of a synchronizer
+# that feeds a slice pin. The registers of the other units pass as such chains, since
+# their next stage is a flip-flop of the top.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_tree.slice_rst_n"]
+modes = ["func"]
+reason = "reached only through the test bypass of the core synchronizer, which test_mode held low closes in this mode; the synchronized reset reaches these registers through u_core_sync"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]

@@ -14,9 +14,16 @@ registers. It is built on ASAP7 for 1.35 GHz at SS, 0.63 V, 100 C.
 The routed slice: sixteen data macros in eight bit-slice columns along the top, the tag
 macro below them, and every pin on the bottom edge, which faces the spine.
 
+<img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
+
+The routed top (third pass of runs/top_route.rst): two rows of four slices around the
+spine, the AXI4 miss port's wires crossing the north row on M7, and the AXI4-Lite and scan
+wires crossing the south row.
+
 **The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst).
-The top reaches GDS with router markers and misses timing (runs/top_route.rst); its open
-items stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
+The top routes clean to GDS (no router markers, wiring faults or antenna violations) and
+misses setup at SS by 89.0 ps in the flow's extraction (runs/top_route.rst); its open items
+stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
 freeze section).
 
 ## Targets and results
@@ -24,7 +31,7 @@ freeze section).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +29.9 ps, hold +6.2 ps, whole sign-off PASS | runs/slice_signoff.rst |
-| core clock at SS, top | 740.7 ps | WNS -37.7 ps placed; -392.5 ps at sign-off on the first route, 113,637 router markers | runs/top_route.rst |
+| core clock at SS, top | 740.7 ps | WNS -24.6 ps placed (target -37 ps); routed clean, setup -89.0 ps and hold +1.1 ps in the flow's extraction | runs/top_route.rst, third pass |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -33,9 +40,9 @@ freeze section).
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 3.4% routed; top 4.7% at synthesis | runs/slice_route.rst, runs/first_synthesis.rst |
+| SLVT share | at most 35% of cells | slice 3.4% routed; top 17.0% routed | runs/slice_route.rst, runs/top_route.rst |
 | slice cells | planned 34,000 | 43,198 synthesized, 59,625 routed with tree and repair | runs/slice_signoff.rst |
-| top cells | planned 30,000 | 87,394 synthesized, 118,327 placed | runs/top_placement.rst |
+| top cells | planned 30,000 | 87,224 synthesized, 127,080 placed, 187,750 routed (43,400 of them hold delay cells) | runs/top_route.rst |
 | outline | 2:1, slices in two rows of four, channels at most 12 um | 929.88 x 464.94 um, 10.3 um channels | runs/top_placement.rst |
 | static IR drop at the top | 1.5% of the 2% per rail | 1.46% VDD, 1.42% VSS at the bumps (own analysis) | runs/top_placement.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
