@@ -152,8 +152,13 @@ check-floorplan-slice:
 check-shapes:
 	flow/shapes_check.sh $(BUILD)
 
+# Negative slack of a routed level fails unless signoff/pending lists it.
+check-slack:
+	flow/slack_check.sh pbc_slice $(SLICE_DIR)/9_eco.log
+	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log
+
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes cts-slice \
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes check-slack cts-slice \
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk

@@ -37,11 +37,27 @@ proc total {side} {
     if {![regexp {tns (?:max |min )?(-?[0-9.]+)} $text -> tns]} { error "flat: no $side total in '$text'" }
     return $tns
 }
+# Paths that start at a register, ports aside. The port budgets count from the register
+# nearest the mean clock arrival, which in the flat design may lie inside a slice, so the
+# port paths here are not those that a level's own timing sees.
+proc worst_from_registers {side} {
+    set count 2000
+    set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count $count -endpoint_path_count 1]
+    if {![llength $ends]} { error "flat: no $side path" }
+    foreach end $ends {
+        set start [get_property [get_property $end startpoint] full_name]
+        if {[get_ports -quiet $start] ne ""} continue
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack]} { error "flat: no $side slack from $start ('$slack')" }
+        return [format %.2f $slack]
+    }
+    error "flat: the $count worst $side paths all start at ports"
+}
 set prefix $::env(FLAT_DIR)/$mode.[string tolower $corner]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $prefix.hold.rpt
-set line [format "flat: %s %s setup %s ps (total %s), hold %s ps (total %s), %d slice copies" \
-    $mode $corner [worst max] [total max] [worst min] [total min] $copies]
+set line [format "flat: %s %s setup %s ps (total %s), hold %s ps (total %s); from registers setup %s ps, hold %s ps; %d slice copies" \
+    $mode $corner [worst max] [total max] [worst min] [total min] [worst_from_registers max] [worst_from_registers min] $copies]
 puts $line
 set out [open $prefix.summary w]
 puts $out $line

@@ -19,8 +19,6 @@ $(TOP_TARGETS): private override THREADS := $(TOP_THREADS)
 groute-top route-top finish-top eco-top: private override THREADS := $(TOP_ROUTE_THREADS)
 groute-top: private export OVERFLOW_LIMIT := 10
 $(TOP_TARGETS): private export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# The first pass of the top goes to GDS with its router markers, which sign-off counts.
-finish-top eco-top: private export MARKERS_ALLOWED := 1
 $(TOP_TARGETS): private export DESIGN_NAME := pbc
 $(TOP_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))
 $(TOP_TARGETS): private export NETLIST := $(abspath $(TOP_NETLIST))

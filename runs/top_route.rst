@@ -281,3 +281,8 @@ late against 892 ps early).
 What would close it: a faster slice trunk (551 ps for at most 850 um of spine), a shallower
 top tree above and below the clock gates (about 15 buffer levels now), or a trunk that the
 slices and the top's registers share far enough for the common part to be credited.
+
+A trial of the slices' trunk with BUFx16f and BUFx24, 120 um at most between its buffers
+and a non-default rule on every level came out slower at the tree (slice pins at 591 ps at
+SS against 551 ps, 15 pad buffers on the top's tree against 13), and was stopped there;
+the committed trunk is the one above.

@@ -158,3 +158,11 @@ build = "make --no-print-directory THREADS=1 --eval 'fault: ; $(call layout,test
 command = "make --no-print-directory equiv-slice EQUIV_THREADS=1"
 says = "equiv: FAIL (pbc_slice)"
 needs = ["build/slice/9_eco.odb", "build/platform/asap7/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
+
+# Top's negative slack no longer listed in the pending file
+[[fault]]
+name = "unlisted_slack"
+build = "sed -i '/^pbc:slack /d' signoff/pending"
+command = "make --no-print-directory check-slack"
+says = "slack_check: FAIL (pbc)"
+needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
