@@ -32,7 +32,7 @@ SLICE_DIR ?= $(BUILD)/slice
 export PLATFORM_DIR THREADS
 SLICE_TARGETS := picture-slice-routed floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
 	check-floorplan-slice cts-slice groute-slice route-slice finish-slice eco-slice views-slice \
-	views-slice-corners
+	views-slice-corners check-level-slice
 $(SLICE_TARGETS): private export DESIGN_NAME := pbc_slice
 $(SLICE_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))
 $(SLICE_TARGETS): private export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
@@ -152,13 +152,25 @@ check-floorplan-slice:
 check-shapes:
 	flow/shapes_check.sh $(BUILD)
 
+# SLVT share, utilization, and clock insertion and skew at every register and at the port
+# registers of each routed level, at both corners (CHECK_DB names another database).
+check-level: check-level-slice check-level-top
+check-level-slice:
+	$(call layout,flow/check_level.tcl)
+check-level-top: private export DESIGN_NAME := pbc
+check-level-top: private export RESULTS_DIR = $(abspath $(TOP_DIR))
+check-level-top: private export SDC_FILE := $(abspath $(TOP_SDC))
+check-level-top: private export SLICE_VIEW_DIR := $(abspath $(SLICE_DIR)/routed)
+check-level-top:
+	$(call layout,flow/check_level.tcl)
+
 # Negative slack of a routed level fails unless signoff/pending lists it.
 check-slack:
 	flow/slack_check.sh pbc_slice $(SLICE_DIR)/9_eco.log
 	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log
 
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes check-slack cts-slice \
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes check-slack check-level check-level-slice check-level-top cts-slice \
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk

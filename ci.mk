@@ -15,7 +15,7 @@ function-ci:
 	signoff run signoff/pbc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
 
 # The flow at full size through detailed routing and the last repairs at each level, then the
-# floorplan, shape and slack checks. A router marker, wiring fault or antenna violation stops
+# floorplan, shape, slack and level checks. A router marker, wiring fault or antenna violation stops
 # the finish stage of either level.
 flow-ci:
 	$(MAKE) --no-print-directory eco-slice
@@ -24,6 +24,7 @@ flow-ci:
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory check-shapes
 	$(MAKE) --no-print-directory check-slack
+	$(MAKE) --no-print-directory check-level
 
 # Constraints and taps of each level on its placed layout.
 early-ci: flow-ci

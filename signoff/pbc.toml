@@ -166,3 +166,11 @@ build = "sed -i '/^pbc:slack /d' signoff/pending"
 command = "make --no-print-directory check-slack"
 says = "slack_check: FAIL (pbc)"
 needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
+
+# Every LVT cell of the routed slice turned SLVT
+[[fault]]
+name = "slvt_slice"
+build = "make --no-print-directory THREADS=1 --eval 'fault: ; $(call layout,tests/faults/slvt_slice.tcl)' fault"
+command = "CHECK_DB=build/faults-level/9_eco.odb make --no-print-directory check-level-slice THREADS=1"
+says = "FAIL slvt_share"
+needs = ["build/slice/9_eco.odb", "build/slice/9_eco.spef"]

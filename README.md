@@ -40,7 +40,7 @@ freeze section).
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 3.4% routed; top 17.0% routed | runs/slice_route.rst, runs/top_route.rst |
+| SLVT share | at most 35% of cells | slice 7.5%, top 17.0% of the final netlists | `make check-level`, runs/top_route.rst |
 | slice cells | planned 34,000 | 43,198 synthesized, 59,625 routed with tree and repair | runs/slice_signoff.rst |
 | top cells | planned 30,000 | 87,224 synthesized, 127,080 placed, 187,750 routed (43,400 of them hold delay cells) | runs/top_route.rst |
 | outline | 2:1, slices in two rows of four, channels at most 12 um | 929.88 x 464.94 um, 10.3 um channels | runs/top_placement.rst |
@@ -81,6 +81,10 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench and mutant checks, the flow of both
 levels at full size (both through detailed routing to GDS), the
 early sign-off of each placed level, equivalence of the last netlists with the RTL, scan
-shift through every chain and the four-state reset check. `make signoff` rebuilds every
+shift through every chain and the four-state reset check. CI also fails on negative slack
+that `signoff/pending` does not list (`make check-slack`) and on an SLVT share over 35%
+(`make check-level`, which also gives each level's utilization and its clock insertion and
+skew at every register and at the port registers). `make flat-timing` times the routed top
+with the eight routed slices flattened into it, at SS and FF in both modes; it is not in CI. `make signoff` rebuilds every
 level and runs the whole sign-off, slice first. `make model` runs the protocol models,
 outside CI.
