@@ -286,3 +286,48 @@ A trial of the slices' trunk with BUFx16f and BUFx24, 120 um at most between its
 and a non-default rule on every level came out slower at the tree (slice pins at 591 ps at
 SS against 551 ps, 15 pad buffers on the top's tree against 13), and was stopped there;
 the committed trunk is the one above.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed the third pass's routed top with the eight routed slices
+flattened into it, each slice copy with its own parasitics, one session a corner and mode
+(OpenSTA; 2026-12-24). Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - setup from registers
+     - hold from registers
+   * - func, SS
+     - -85.85
+     - -30.39
+     - -85.85
+     - +9.14
+   * - func, FF
+     - +92.96
+     - -7.70
+     - +92.96
+     - +4.26
+   * - shift, SS
+     - +2,179.77
+     - -17.40
+     - +2,685.02
+     - +9.31
+   * - shift, FF
+     - +2,605.74
+     - +1.62
+     - +2,877.55
+     - +7.18
+
+The check fails, as it should on this layout. Setup at SS agrees with the top's own timing
+(-89.0 ps) within 4 ps. Every hold miss starts at an input port (``m_axi_rdata`` into the
+capture registers, ``m_axi_arready``, ``m_axi_wready``, ``req_wr_valid``, ``m_axi_bid``): in
+the flat design the port budgets count from the register nearest the mean clock arrival
+among all registers, slices' included, and that register lies inside a slice, whose clock
+arrives earlier than the top's reference register. Paths that start at a register, those
+between a slice and the top included, meet hold by 4.26 ps at FF, as the flow's own timing
+of the top with the slices' views foretold (+1.1 ps).
