@@ -331,3 +331,21 @@ among all registers, slices' included, and that register lies inside a slice, wh
 arrives earlier than the top's reference register. Paths that start at a register, those
 between a slice and the top included, meet hold by 4.26 ps at FF, as the flow's own timing
 of the top with the slices' views foretold (+1.1 ps).
+
+Fourth-pass trials, stopped
+---------------------------
+
+The whole sign-off of the third pass (below) found four pins over the slew limit at SS
+(worst 395.8 ps, which the flow's extraction had under 320 ps) and four AXI4-Lite address
+inputs (``s_axil_awaddr[6]`` to ``[9]``) wired into logic without a port buffer; the
+placement's setup repair had taken those buffers out. Two trials, both stopped and not
+committed:
+
+- the layout tool's setting that keeps every port buffer (``-keep_port_buffers``), with a
+  slew margin of 25% at global route: the inputs' buffers then stand at their pins, and the
+  worst path, from ``m_axi_rdata``, lost 25 ps at the tree (-120.6 ps against -95.5 ps) and
+  36 ps at global route (-131.2 ps against -95.3 ps). Stopped at global route;
+- a placement step that buffers again every input whose net reaches anything but one
+  buffer: by that test 1,223 inputs qualified, against sign-off's four (inverters and
+  several loads count otherwise there), so the step asks for the sign-off check's own
+  definition first. Stopped at the tree.
