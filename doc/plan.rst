@@ -1047,6 +1047,21 @@ to that of ``clk``, because the paths between the two clocks are timed as synchr
 flat timing of the whole block checks the balance. The resets
 enter beside the clocks.
 
+Measured on the routed top (third pass, runs/top_route.rst): the slices' trunk brings the
+edge to their pins 551 ps after the port at SS, so their registers lie near 900 ps, and the
+top's registers, padded by 13 buffers, arrive from 768.5 to 902.0 ps (mean 836.3 ps).
+``lite_clk``'s registers arrive at 905.9 ps on average, 70 ps after ``clk``'s (18 ps at
+FF), although the two met within 9 ps when the tree was built. Every port path and every
+path between a slice and the top carries the 5% derates on this whole latency, with no
+common path to credit, which costs each about 90 ps of setup at SS; the top misses setup
+there. A faster trunk, a shallower tree above and below the clock gates, or a trunk that
+the slices and the top's registers share far enough would each win part of it back.
+
+Repair at the top runs without the layout tool's crosstalk noise cures, for which no limit
+of this specification asks: at global route they had put 47,700 buffers into the nets to
+and over the slices, and the spine could not be routed. Slew, capacitance and fanout limits
+are kept. The kit's delay cells serve hold repair alone.
+
 
 Test
 ----
