@@ -98,15 +98,14 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode; the tester holds rst_n and lite_rst_n static through shift and capture"
 
-# In functional mode rst_n reaches the slices' reset pipeline registers only through the
-# synchronizers' test bypass, an AND-OR gate that test_mode, held low, closes. The check
-# does not close it and takes each such register for the first stage of a synchronizer
-# that feeds a slice pin. The registers of the other units pass as such chains, since
-# their next stage is a flip-flop of the top.
+# In functional mode rst_n reaches the reset pipeline registers of the slices and the
+# top's units only through the synchronizers' test bypass, an AND-OR gate that test_mode,
+# held low, closes. The check does not close it and takes each such register for the first
+# stage of a synchronizer that feeds a slice pin or many registers.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset_tree.slice_rst_n"]
+to = ["u_reset_tree.slice_rst_n", "u_reset_tree.unit_rst"]
 modes = ["func"]
 reason = "reached only through the test bypass of the core synchronizer, which test_mode held low closes in this mode; the synchronized reset reaches these registers through u_core_sync"
 
@@ -170,7 +169,8 @@ needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
 # Every LVT cell of the routed slice turned SLVT
 [[fault]]
 name = "slvt_slice"
-build = "make --no-print-directory THREADS=1 --eval 'fault: ; $(call layout,tests/faults/slvt_slice.tcl)' fault"
-command = "CHECK_DB=build/faults-level/9_eco.odb make --no-print-directory check-level-slice THREADS=1"
+build = "make --no-print-directory THREADS=1 --eval 'fault: ; $(call layout,tests/faults/slvt_slice.tcl)' fault && mv build/faults-level/9_eco.odb build/slice/9_eco.odb"
+command = "make --no-print-directory check-level-slice THREADS=1"
 says = "FAIL slvt_share"
-needs = ["build/slice/9_eco.odb", "build/slice/9_eco.spef"]
+needs = ["build/slice/9_eco.odb", "build/slice/9_eco.spef", "build/platform/asap7/lef/*.lef",
+         "build/platform/asap7/lib/*.lib"]
