@@ -1023,8 +1023,9 @@ the budget is split as 0.5% inside the slice and 1.5% at the top. At the power c
   straps every 8 um. Bumps stand on a 32 um grid with VDD and VSS alternating, and each
   16 um pad covers two M9 straps of its net. The sign-off takes points on those straps as
   the power sources. The eight slices' macros alone draw 560 mW (about 800 mA at 0.70 V),
-  and the measured drops are (to be recorded from the static IR-drop analysis of both
-  levels at sign-off).
+  and the top's static drop at its whole sign-off (third pass, runs/top_route.rst) is 0.95%
+  on VDD and 0.92% on VSS, against the 1.5% that the top may take (its ir check, fed over
+  the 116 M9 pin shapes of each rail).
 
 
 Clock tree
