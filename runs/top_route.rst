@@ -153,8 +153,8 @@ Own checks on this layout: the routed top netlist proves equal to the RTL with t
 as black boxes (``make equiv-top``), and all 210 chains shift in four states through the
 routed top and slice netlists, 175,580 scan flops (``make scan-top-sim``).
 
-Whole sign-off of the top
--------------------------
+Whole sign-off of the first pass (stopped)
+------------------------------------------
 
 ``signoff run signoff/pbc.toml -j 4`` was started on this layout at 22:55 and had not ended
 when this record was written (about 90 minutes in). The checks it had finished::
@@ -349,3 +349,34 @@ committed:
   buffer: by that test 1,223 inputs qualified, against sign-off's four (inverters and
   several loads count otherwise there), so the step asks for the sign-off check's own
   definition first. Stopped at the tree.
+
+Whole sign-off of the third pass
+--------------------------------
+
+``signoff run signoff/pbc.toml -j 4 --record`` on the third pass's layout, started
+2026-12-24 04:27 (the slice's views and GDS are those of its SIGNOFF PASS). The checks, in
+the order they ended (seconds from the start)::
+
+   PASS  lock, size, structure (105 constant outputs, 22 unread inputs listed),
+         design, equiv, rtl, bench, coverage                        0 to 849 s
+   FAIL  crossings    rst_n to u_reset_tree.slice_rst_n[0]: stage 1 of 2 must feed one
+                      flip-flop of its own clock and nothing else, and feeds
+                      g_slice[0].u_slice.rst_n                      1,209 s
+   PASS  gatesim, lvs, placement, grid, mutants, power              1,565 to 5,749 s
+   FAIL  electrical   slew/func/SS: 4 pins over; worst rebuffer96476/A 0.3958 ns (at
+                      most 0.32); port_buffers: 4 ports meet logic with no buffer or pad
+                      between: s_axil_awaddr[6] to [9]              6,769 s
+   PASS  parasitics, corners
+   OPEN  slack        setup/func/SS: -0.11215 ns, m_axi_rdata[315] to
+                      u_axi_master.capture_data[315]; 589 of 82129 endpoints miss
+                      output_setup/func/SS: -0.007143 ns, m_axi_wdata[105]; 2 of 1378
+                      setup/func/TT: -0.000146 ns; 1 of 82129       6,786 s
+   PASS  ir (0.95% VDD, 0.92% VSS), macros, drc (875 of 4,371 windows)
+                                                                    11,307 to 11,929 s
+
+Hold passes at every corner and in both modes. The routed top has no DRC violation in the
+windows that the deck ran, and its layout matches its netlist (lvs). The crossings entry
+that this run read did not yet describe the test bypass into the reset pipeline registers;
+with the entry as committed now, ``signoff run signoff/pbc.toml --only crossings,faults``
+passes crossings (5 of 5), and ``--only faults`` passes all seven planted faults
+(2026-12-24, 07:05 and 07:18). The slack and electrical misses stand in signoff/pending.
