@@ -149,6 +149,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 187,750 cells
      - `top_route.rst`_
+   * - top whole sign-off, third pass
+     - ``pbc``
+     - sign-off (crossings since passed alone)
+     - -112.2
+     - -
+     - met
+     - -
+     - 0 (in the windows run)
+     - 187,750 cells
+     - `top_route.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst

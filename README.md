@@ -21,9 +21,11 @@ spine, the AXI4 miss port's wires crossing the north row on M7, and the AXI4-Lit
 wires crossing the south row.
 
 **The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst).
-The top routes clean to GDS (no router markers, wiring faults or antenna violations) and
-misses setup at SS by 89.0 ps in the flow's extraction (runs/top_route.rst); its open items
-stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
+The top routes clean to GDS (no router markers, wiring faults or antenna violations). Its
+whole sign-off (runs/top_route.rst, third pass) passes DRC, LVS, equivalence, the bench at
+gate level, hold at every corner and IR drop, and misses setup at SS by 112.2 ps on port
+paths and paths between a slice and the top, and the slew limit on four pins; these open
+items stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
 freeze section).
 
 ## Targets and results
@@ -31,7 +33,8 @@ freeze section).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +29.9 ps, hold +6.2 ps, whole sign-off PASS | runs/slice_signoff.rst |
-| core clock at SS, top | 740.7 ps | WNS -24.6 ps placed (target -37 ps); routed clean, setup -89.0 ps and hold +1.1 ps in the flow's extraction | runs/top_route.rst, third pass |
+| core clock at SS, top | 740.7 ps | WNS -24.6 ps placed (target -37 ps); routed clean, setup -89.0 ps and hold +1.1 ps in the flow's extraction; sign-off setup -112.2 ps at SS, hold met | runs/top_route.rst, third pass |
+| static IR drop at the top, sign-off | 1.5% | 0.95% VDD, 0.92% VSS | runs/top_route.rst, third pass |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
