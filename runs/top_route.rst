@@ -376,7 +376,14 @@ the order they ended (seconds from the start)::
 
 Hold passes at every corner and in both modes. The routed top has no DRC violation in the
 windows that the deck ran, and its layout matches its netlist (lvs). The crossings entry
-that this run read did not yet describe the test bypass into the reset pipeline registers;
-with the entry as committed now, ``signoff run signoff/pbc.toml --only crossings,faults``
+that this run read did not yet describe the test bypass into the reset pipeline registers.
+Later checks::
+
+   PASS  exceptions, constrained, sdc                               14,414 to 14,419 s
+   FAIL  clocks       port_skew/func/SS/clk: 0.05106 ns (at most 0.037035), 3 of 2579
+                      port registers over; slew/func/TT and slew/shift/TT: 117.15 ps (at
+                      most 60), 1367 of 36456 pins over             14,416 s
+
+With the crossings entry as committed now, ``signoff run signoff/pbc.toml --only crossings,faults``
 passes crossings (5 of 5), and ``--only faults`` passes all seven planted faults
-(2026-12-24, 07:05 and 07:18). The slack and electrical misses stand in signoff/pending.
+(2026-12-24, 07:05 and 07:18). The slack, electrical and clock misses stand in signoff/pending.
