@@ -374,8 +374,10 @@ the order they ended (seconds from the start)::
    PASS  ir (0.95% VDD, 0.92% VSS), macros, drc (875 of 4,371 windows)
                                                                     11,307 to 11,929 s
 
-Hold passes at every corner and in both modes. The routed top has no DRC violation in the
-windows that the deck ran, and its layout matches its netlist (lvs). The crossings entry
+Hold passes at every corner and in both modes. The deck ran on 875 of the die's 4,371
+windows and found no violation that the check judges; 756,124 markers lie in 14 rules that
+stock blocks break too, which it does not judge. The layout's metal and vias trace to the
+netlist's pins (lvs; the kit has no LVS deck, and the slices are traced to their pins only). The crossings entry
 that this run read did not yet describe the test bypass into the reset pipeline registers.
 Later checks::
 
