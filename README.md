@@ -22,10 +22,11 @@ wires crossing the south row.
 
 **The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst).
 The top routes clean to GDS (no router markers, wiring faults or antenna violations). Its
-whole sign-off (runs/top_route.rst, third pass) passes DRC, LVS, equivalence, the bench at
-gate level, hold at every corner and IR drop, and misses setup at SS by 112.2 ps on port
-paths and paths between a slice and the top, and the slew limit on four pins; these open
-items stand in `signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
+whole sign-off (runs/top_route.rst, third pass) passes DRC (in the windows the deck ran),
+LVS, equivalence, the bench at gate level, hold at every corner and IR drop. It misses setup
+at SS by 112.2 ps on port paths and paths between a slice and the top, the slew limit on
+four pins, clock slew at TT and the skew at three port registers; these open items stand in
+`signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
 freeze section).
 
 ## Targets and results
