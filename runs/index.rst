@@ -151,7 +151,7 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - `top_route.rst`_
    * - top whole sign-off, third pass
      - ``pbc``
-     - sign-off (crossings since passed alone)
+     - SIGNOFF FAIL (crossings since passed alone)
      - -112.2
      - -
      - met

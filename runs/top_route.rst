@@ -386,6 +386,20 @@ Later checks::
                       port registers over; slew/func/TT and slew/shift/TT: 117.15 ps (at
                       most 60), 1367 of 36456 pins over             14,416 s
 
+The run ended at 08:55 after 4 h 28 min (peak about 27 GB with other jobs beside it)::
+
+   PASS  routing (6 of 6), goals (5 of 5), faults (5 of 5)
+   FAIL  levels       pbc_slice: no run of its own has judged this GDS
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL pbc (not signed off): 25 passed; failed: crossings, clocks, electrical,
+   levels; open: slack
+
+The levels check looks for the slice's own whole run in this build folder, which this
+machine no longer held; the slice's routed DEF and views rebuilt today are byte for byte
+those of its SIGNOFF PASS (runs/slice_signoff.rst), and its whole run is to be repeated
+ahead of the next top run. The run's figures (setup -0.112146 ns, hold +0.001621 ns,
+77.4 mW for the top's own cells, 87,216 synthesized cells) are in runs/signoff.csv.
+
 With the crossings entry as committed now, ``signoff run signoff/pbc.toml --only crossings,faults``
 passes crossings (5 of 5), and ``--only faults`` passes all seven planted faults
 (2026-12-24, 07:05 and 07:18). The slack, electrical and clock misses stand in signoff/pending.
