@@ -174,5 +174,6 @@ check-slack:
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk
+include flow/path_classes.mk
 include ci.mk
 include tools/checks.mk
