@@ -146,7 +146,14 @@ picture-slice-routed: eco-slice
 		$(call picture,flow/routed_picture.tcl)
 
 # CHECKS
+# The slice's floorplan targets on its placed database, then the pins of each routed level
+# against its pin-order file.
 check-floorplan-slice:
+	$(call layout,flow/check_floorplan.tcl)
+	CHECK_PINS_ONLY=1 $(call layout,flow/check_floorplan.tcl)
+check-floorplan-top: private export DESIGN_NAME := pbc
+check-floorplan-top: private export RESULTS_DIR = $(abspath $(TOP_DIR))
+check-floorplan-top:
 	$(call layout,flow/check_floorplan.tcl)
 
 check-shapes:
@@ -170,7 +177,7 @@ check-slack:
 	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log
 
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-placed abstract-slice-views check-floorplan-slice check-shapes check-slack check-level check-level-slice check-level-top cts-slice \
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-floorplan-top check-shapes check-slack check-level check-level-slice check-level-top cts-slice \
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk

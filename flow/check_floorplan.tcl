@@ -1,29 +1,150 @@
+source flow/checks.tcl
 set platform $::env(PLATFORM_DIR)
 foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
              fakeram_256x64 fakeram7_64x256} {
     read_lef $platform/lef/$lef.lef
 }
-# CHECK_DB names another database, such as a damaged copy that the check must fail.
-if {[info exists ::env(CHECK_DB)]} {
-    set database $::env(CHECK_DB)
-} else {
-    set database $::env(RESULTS_DIR)/3_place.odb
-}
+
+# The slice's floorplan targets are held on its placed database. Pins alone are held on a
+# routed database (CHECK_PINS_ONLY), and are all that is checked of the top here.
+set design $::env(DESIGN_NAME)
+set pins_only [expr {$design ne "pbc_slice" || [info exists ::env(CHECK_PINS_ONLY)]}]
+set database [checked_database $::env(RESULTS_DIR)/[expr {$pins_only ? "9_eco" : "3_place"}].odb]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-set failures 0
+set die [$block getDieArea]
 
-proc check {name ok detail} {
-    if {$ok} {
-        puts "PASS $name: $detail"
+# PIN ORDER
+# The slice's file names its port edge's groups (clock at the centre, inputs on the west
+# half, outputs on the east half), the top's gives edge, stretch, layers and pitch itself.
+set order_file [expr {$design eq "pbc_slice" ? "flow/slice/pin_order.txt" : "flow/top/pin_order.txt"}]
+set slice_groups {
+    clock   {south centre M5 -}
+    inputs  {south west_half {M3 M5} even}
+    outputs {south east_half {M3 M5} even}
+}
+set bits_of [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set base [$bterm getName]
+    set index -1
+    regexp {^(.*)\[([0-9]+)\]$} [$bterm getName] -> base index
+    dict lappend bits_of $base [list $index [$bterm getName]]
+}
+set groups [dict create]
+set group_of [dict create]
+set wrong {}
+set source [open $order_file]
+while {[gets $source line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[dict exists $slice_groups [lindex $line 0]]} {
+        lassign [dict get $slice_groups [lindex $line 0]] edge stretch layers pitch
+        set ports [lrange $line 1 end]
     } else {
-        puts "FAIL $name: $detail"
-        incr ::failures
+        lassign $line edge stretch layers pitch
+        set layers [split $layers ,]
+        set ports [lrange $line 4 end]
+    }
+    set key [list $edge $stretch]
+    dict set groups $key layers $layers
+    dict set groups $key pitch $pitch
+    foreach port $ports {
+        set low ""
+        if {[regexp {^(.*)\[([0-9]+)(?::([0-9]+))?\]$} $port -> port low high] && $high eq ""} { set high $low }
+        if {![dict exists $bits_of $port]} {
+            lappend wrong "$order_file names $port, which $design lacks"
+            continue
+        }
+        foreach bit [lsort -integer -index 0 [dict get $bits_of $port]] {
+            lassign $bit index name
+            if {$low ne "" && ($index < $low || $index > $high)} continue
+            if {[dict exists $group_of $name]} { lappend wrong "$name stands twice in $order_file" }
+            dict set group_of $name $key
+            dict update groups $key group { dict lappend group bits $name }
+        }
     }
 }
-proc microns {value} { expr {double($value) / $::dbu} }
+close $source
+dict for {base bits} $bits_of {
+    foreach bit $bits {
+        if {![dict exists $group_of [lindex $bit 1]]} { lappend wrong "$order_file leaves out [lindex $bit 1]" }
+    }
+}
+
+# Stretches that the check can find from the die and the slices' places
+set die_x0 [microns [$die xMin]]
+set die_x1 [microns [$die xMax]]
+set centre [expr {($die_x0 + $die_x1) / 2}]
+set bounds [dict create {south centre} [list [expr {$centre - 1.0}] [expr {$centre + 1.0}]] \
+    {south west_half} [list $die_x0 $centre] {south east_half} [list $centre $die_x1]]
+if {$design eq "pbc"} {
+    foreach inst [$block getInsts] {
+        if {[regexp {g_slice\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> index]} { set slice_box($index) [$inst getBBox] }
+    }
+    set channel_middle [expr {([microns [$slice_box(5) xMax]] + [microns [$slice_box(6) xMin]]) / 2}]
+    set spine_y0 [microns [$slice_box(4) yMax]]
+    set spine_y1 [microns [$slice_box(0) yMin]]
+    set middle [expr {($spine_y0 + $spine_y1) / 2}]
+    dict set bounds {south channel} [list [expr {$channel_middle - 1.0}] [expr {$channel_middle + 1.0}]]
+    dict set bounds {west upper} [list $middle $spine_y1]
+    dict set bounds {west lower} [list $spine_y0 $middle]
+    dict set bounds {east spine} [list $spine_y0 $spine_y1]
+    dict set bounds {north miss} [list [expr {$centre - 100.0}] [expr {$centre + 100.0}]]
+    dict set bounds {south whole} [list $die_x0 $die_x1]
+}
+
+# Each pin must stand on its edge, on its layer in turn, within its stretch, after the pins
+# of its group on the same layer, and at the group's pitch where the file gives one.
+set edge_of {west xMin east xMax south yMin north yMax}
+set pitches {}
+dict for {key group} $groups {
+    lassign $key edge stretch
+    set layers [dict get $group layers]
+    set pitch [dict get $group pitch]
+    set last [dict create]
+    set count 0
+    set previous ""
+    foreach name [dict get $group bits] {
+        set pins [[$block findBTerm $name] getBPins]
+        if {[llength $pins] != 1} {
+            lappend wrong "$name has [llength $pins] pins"
+            continue
+        }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        set side [dict get $edge_of $edge]
+        if {[$box $side] != [$die $side]} { lappend wrong "$name is off the $edge edge" }
+        set expected [lindex $layers [expr {$count % [llength $layers]}]]
+        if {$layer ne $expected} { lappend wrong "$name is on $layer, not $expected" }
+        set at [microns [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]]
+        set at [expr {$at / 2}]
+        if {[dict exists $bounds $key]} {
+            lassign [dict get $bounds $key] low high
+            if {$at < $low || $at > $high} { lappend wrong [format "%s at %.3f um lies outside %s %s" $name $at $edge $stretch] }
+        }
+        if {[dict exists $last $layer] && $at <= [dict get $last $layer]} { lappend wrong "$name stands before the pin ahead of it on $layer" }
+        if {[string is double -strict $pitch] && $previous ne ""} {
+            set track [microns [[[$db getTech] findLayer $layer] getPitch]]
+            if {abs($at - $previous - $pitch) > $track / 2} {
+                lappend wrong [format "%s stands %.3f um from the pin before it, not %s" $name [expr {$at - $previous}] $pitch]
+            }
+        }
+        dict set last $layer $at
+        set previous $at
+        incr count
+    }
+    lappend pitches "$edge $stretch $count"
+}
+check pin_order [expr {[llength $wrong] == 0}] \
+    [expr {[llength $wrong] ? "[llength $wrong] faults, such as [join [lrange $wrong 0 2] {; }]" :
+        "[dict size $group_of] signal pins as $order_file gives them ([join $pitches {, }])"}]
+if {$pins_only} {
+    finish_checks check_floorplan $database
+    exit
+}
 
 # TARGETS
 set start_utilization 62.0
@@ -35,7 +156,6 @@ set pin_layers {M3 M5}
 regexp {SLICE_SCAN_CHAINS\s*=\s*([0-9]+)} [read [open $::env(PACKAGE_FILE)]] -> chains_planned
 
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 
@@ -280,6 +400,4 @@ check scan_chains [expr {$chains == $chains_planned && [llength $wrong] == 0 && 
         "$chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, all $flops flops chained"}]
 check scan_enable [expr {$enable_faults == 0}] "$enable_faults scan flops whose SE is not on the scan enable"
 
-# Any failure ends the session with exit 1.
-puts "check_floorplan: $failures failed, on $database"
-if {$failures} { exit 1 }
+finish_checks check_floorplan $database

@@ -1,12 +1,12 @@
 # Figures of a routed level that sign-off does not measure: the SLVT share of the cells (at
 # most 35%, the plan's Threshold voltage section), the utilization of the rows, and the
 # registers' clock insertion delay and skew at both corners, over all registers and over
-# the port registers (those next to a port). RESULTS_DIR and DESIGN_NAME name the level;
-# CHECK_DB names another database, such as a damaged copy that the check must fail.
+# the port registers (those next to a port). RESULTS_DIR and DESIGN_NAME name the level.
+source flow/checks.tcl
 source flow/common/corners.tcl
 set results $::env(RESULTS_DIR)
 set design $::env(DESIGN_NAME)
-set layout [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/9_eco.odb"}]
+set layout [checked_database $results/9_eco.odb]
 set spef $results/9_eco.spef
 foreach needed [list $layout $spef] {
     if {![file readable $needed]} { error "level: no $needed" }
@@ -17,16 +17,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $spef
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set failed 0
-proc check {name ok detail} {
-    if {$ok} {
-        puts "PASS $name: $detail"
-    } else {
-        puts "FAIL $name: $detail"
-        incr ::failed
-    }
-}
 
 # CELLS BY THRESHOLD VOLTAGE
 # Taps, fillers and macros aside, on the final netlist.
@@ -39,7 +29,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set name [$master getName]
     if {[regexp {^(TAPCELL|FILLER)} $name]} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt } elseif {[string match *_ASAP7_75t_L $name]} { incr lvt }
 }
 set cells [expr {$lvt + $slvt}]
@@ -51,7 +41,7 @@ check slvt_share [expr {$share <= $slvt_limit}] [format "%.1f%% of %d cells (at 
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
 }
 if {$row_area <= 0} { error "level: no rows in $layout" }
 puts [format "level: utilization %.1f%% (%.1f um2 of cells in %.1f um2 of rows)" \
@@ -92,5 +82,4 @@ foreach clock [lmap c [all_clocks] {get_name $c}] {
     }
 }
 
-if {$failed} { error "level: $failed checks failed" }
-puts "level: PASS ($design)"
+finish_checks level "$design, $layout"

@@ -133,7 +133,7 @@ name = "flipped_macro"
 build = "make --no-print-directory THREADS=1 --eval 'fault: ; $(call layout,tests/faults/flipped_macro.tcl)' fault && mv build/faults-floorplan/3_place.odb build/slice/3_place.odb"
 command = "make --no-print-directory check-floorplan-slice THREADS=1"
 says = "FAIL macro_orientation"
-needs = ["build/slice/3_place.odb", "build/synth/pbc_slice/synth.v"]
+needs = ["build/slice/3_place.odb", "build/slice/9_eco.odb", "build/synth/pbc_slice/synth.v"]
 
 # Slice ready without reset
 [[fault]]
