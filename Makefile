@@ -181,5 +181,6 @@ check-slack:
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk
+include flow/handoff.mk
 include ci.mk
 include tools/checks.mk

@@ -125,7 +125,7 @@ name = "withdrawn_shape"
 build = "cat tests/cases/withdrawn_shape.v >> build/synth/pbc_slice/synth.v"
 command = "make --no-print-directory check-shapes"
 says = "shapes_check: FAIL"
-needs = ["build/synth/pbc_slice/synth.v"]
+needs = ["build/synth/pbc_slice/synth.v", "build/handoff/*/*"]
 
 # Data macro turned away from its pair
 [[fault]]
