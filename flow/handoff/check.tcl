@@ -16,6 +16,7 @@ foreach level {slice top} design {pbc_slice pbc} {
     }
     set expected [lsort $expected]
     set views [lsort [glob $out/$level/${design}_*.lib]]
+    set agree 0
     foreach view $views {
         set library [file rootname [file tail $view]]
         read_liberty $view
@@ -24,11 +25,16 @@ foreach level {slice top} design {pbc_slice pbc} {
             lappend pins [list [get_property $pin name] [get_property $pin direction]]
         }
         set pins [lsort $pins]
-        if {$pins ne $expected} {
-            puts "handoff: FAIL $view: [llength $pins] pins against [llength $expected] in the abstract"
+        set only_view [lmap pin $pins { expr {$pin in $expected ? [continue] : $pin} }]
+        set only_abstract [lmap pin $expected { expr {$pin in $pins ? [continue] : $pin} }]
+        if {[llength $only_view] || [llength $only_abstract]} {
+            puts "handoff: FAIL $view: [llength $only_view] pins not in the abstract, such as '[lindex $only_view 0]',\
+                [llength $only_abstract] of the abstract missing, such as '[lindex $only_abstract 0]'"
             incr failures
+        } else {
+            incr agree
         }
     }
-    puts "handoff: [llength $views] Liberty views of $design hold the abstract's [llength $expected] signal pins"
+    puts "handoff: $agree of [llength $views] Liberty views of $design hold the abstract's [llength $expected] signal pins"
 }
 if {$failures} { error "handoff: $failures Liberty views disagree with their abstracts" }
