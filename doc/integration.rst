@@ -1,13 +1,25 @@
 Khatanga-PBC integration notes
 ==============================
 
-Khatanga-PBC (``pbc``) is a hardened block of 866 x 433 um as planned (about 918 x 459 um
-after the first synthesis), placed twice on the chip,
-once for each traffic direction. Each copy stands alone, with its own clocks, resets, DRAM
+Khatanga-PBC (``pbc``) is a hardened block of 929.88 x 464.94 um, the die that the top's
+floorplan stage builds from the routed slice (``floorplan: die 929.880 x 464.940 um, slice
+221.778 x 162.000 um, channel 10.206 um, spine 128.52 um``). The chip places it twice, once
+for each traffic direction. Each copy stands alone, with its own clocks, resets, DRAM
 controller port, register port and scan ports. Its west edge abuts the ingress neighbor
 (the queue manager), its east edge faces the transmit pipeline, its north edge faces the
-DRAM controller and its south edge the register bus. Ports and behaviour are specified in
-``doc/interface.rst``, and the structure in ``doc/plan.rst``.
+DRAM controller, and its south edge takes the register bus, the clocks and the resets.
+Ports and behaviour are specified in *Khatanga-PBC ports and registers*, and the
+structure in *Khatanga-PBC plan*.
+
+The block is handed over as it stands, and it is not signed off. The slice passes its
+whole sign-off. The routed top misses setup at SS by 112.2 ps on port paths and paths
+between a slice and the top, the slew limit on four pins, clock slew at TT and the skew
+at three port registers (third pass of the top, runs/top_route.rst). Every figure below
+that rests on the SRAM macros' Liberty is an estimate, because the kit ships a typical
+view only, which every corner reads.
+
+We refer to the third pass of the routed top as *the routed top* and to the slice of the
+second whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the routed slice*.
 
 
 Clocks
@@ -22,11 +34,11 @@ Clocks
      - source
    * - ``clk``
      - 1.35 GHz (740.7 ps)
-     - middle of the west edge
+     - centre of the south edge
      - chip clock controller
    * - ``lite_clk``
      - 675 MHz (1481.5 ps)
-     - middle of the west edge, beside ``clk``
+     - centre of the south edge, beside ``clk``
      - the same controller, ``clk`` divided by 2
 
 ``lite_clk`` must be derived from ``clk``, with each of its rising edges on every second
@@ -35,6 +47,76 @@ and has no synchronizer on them, so the chip must bring both to the block's pins
 equal insertion delay. Any offset between them at the pins counts against those paths and
 must be given to us to time against. In scan shift both pins carry the 250 MHz shift
 clock.
+
+Both clocks and both resets enter on M7 in the middle of the channel between slices 5 and
+6, which the block's clock trunk runs up from the pin to the spine. The pins stand 0.256 um
+apart, between AXI4-Lite pins, and clear of the M7 straps at x = 461.27 and 466.67 um
+(positions from ``make floorplan-top``, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - x (um)
+     - y (um)
+     - layer
+   * - ``rst_n``
+     - 464.528
+     - 0
+     - M7
+   * - ``clk``
+     - 464.784
+     - 0
+     - M7
+   * - ``lite_clk``
+     - 465.040
+     - 0
+     - M7
+   * - ``lite_rst_n``
+     - 465.296
+     - 0
+     - M7
+
+Note that the routed top still has these four pins at the middle of the west edge on M6
+(x = 0, y = 231.50 to 233.42 um), where the first passes brought the clock in. Its GDS,
+abstract and timing views in the hand-off are that layout's, so they show the west pins,
+while the top's pin-order file gives the south ones. The next top run takes the south
+pins, and ``make check-floorplan-top`` fails on the routed top until then (18 faults, all
+on these four pins).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's registers take the clock well after its pin, and the port budgets below count
+from their mean arrival. The chip's tree must treat each clock pin as a sink with the
+insertion delay below, so that the registers on the far side of every port are clocked at
+the block's register mean. Figures of the routed top (``make check-level-top``,
+2026-12-24, extracted parasitics), with the clock still entering at the west end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS, mean (range)
+     - FF, mean (range)
+     - port registers, SS and FF mean
+   * - ``clk``
+     - 36,302
+     - 836.3 ps (768.5 to 902.0)
+     - 505.1 ps (464.3 to 576.7)
+     - 832.6 ps, 509.0 ps
+   * - ``lite_clk``
+     - 154
+     - 905.9 ps (904.0 to 909.0)
+     - 523.5 ps (521.1 to 526.2)
+     - 905.2 ps, 524.1 ps
+
+These are today's figures and will change. The slices' clock trunk takes 551 ps of the
+836 ps at SS and the slices' own trees 348 ps. The plan's tree from the south entry aims
+at about 450 ps at SS for both levels, and the figures will be given again from that run.
+The slices' timing views carry their own insertion delay (``max_clock_tree_path``,
+347.7 ps at SS, 210.0 ps at FF).
 
 
 Resets
@@ -61,7 +143,8 @@ other.
   same source and at the same time. AXI4 resets both ends of an interface together, and
   the block keeps no record of transactions across a core reset.
 - The outputs take their reset values once the reset has passed its synchronizer, a few
-  cycles after the fall of the pin. The interface specification gives the edges.
+  cycles after the fall of the pin. *Khatanga-PBC ports and registers*, section Resets,
+  gives the edges.
 - A core reset loses every cache line, dirty lines included. Software cleans the lines it
   needs before it resets the core.
 - The west ready outputs rise 75 ``clk`` cycles after ``rst_n`` is released, once every
@@ -72,46 +155,68 @@ other.
   the pins without synchronization.
 
 
-Port budgets and pin sides
---------------------------
+Port budgets and pins
+---------------------
 
-Each edge's delay holds for inputs and outputs alike, measured outside the block against
-the clock at the block's pin.
+Each edge's outside delay holds for inputs and outputs alike. It counts from the clock
+edge at the block's mean register clock arrival (the insertion delay above), not from the
+edge at the pin, so a chip register on the far side of a port must be clocked at that
+mean. The budgets assume a ``BUFx2`` driver and a 4 fF load at each pin. The block drives
+every output from a register next to the point where its wire enters the spine, and takes
+every input into one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 12 12 32
+   :widths: 8 30 10 10 42
 
    * - edge
      - ports
      - clock
-     - budget
+     - outside delay
      - pins
    * - west
-     - ``req_wr_*``, ``req_rd_*``, ``req_dsc_*``, ``clk``, ``lite_clk``, ``rst_n``,
-       ``lite_rst_n``
+     - ``req_wr_*``, ``req_rd_*``, ``req_dsc_*``
      - ``clk``
      - 300 ps
-     - within the spine's 124 um at the middle of the edge, M4 and M6
+     - 863 pins on M4 and M6 within the spine's height (170.3 to 294.6 um), clear of its
+       middle, about 0.28 um apart on each layer
    * - east
      - ``rsp_*``
      - ``clk``
      - 330 ps
-     - within the spine's 124 um at the middle of the edge, M4 and M6
+     - 532 pins on M4 and M6 within the spine's height
    * - north
      - ``m_axi_*``
      - ``clk``
      - 400 ps
-     - over the two central slices, M7
+     - 1,230 pins on M7, 100 um each side of the centre, over slices 1 and 2
    * - south
-     - ``s_axil_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``lite_clk`` (``s_axil_*``)
+     - ``s_axil_*``
+     - ``lite_clk``
      - 670 ps
-     - over the two central slices, M7
+     - on M7 around the centre, beside the clocks and resets
+   * - south
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 10 ps in ``func``, 800 ps in ``shift``
+     - on M7 along the whole edge, each chain's pair above what the chain reaches
+   * - south
+     - ``scan_en``, ``test_mode``
+     - -
+     - held in each mode
+     - on M7 around the centre
 
-The block drives every output from a register next to its pin and takes every input into
-one. The budgets assume a ``BUFx2`` driver and a 4 fF load at each pin. The pin order is
-written by the flow to the pin-order file that comes with the hand-off.
+The clock and reset pins carry no port budget. Both resets are bounded to one period of
+their own clock from the pin to their synchronizers.
+
+The pin order of each level stands in its pin-order file, which the layout reads and the
+floorplan check holds the routed databases to (``make check-floorplan-slice`` and
+``make check-floorplan-top``):
+
+- ``flow/slice/pin_order.txt``: the slice's port edge, inputs from the west end of its west
+  half, outputs on its east half, the clock at its centre, M3 and M5 alternating;
+- ``flow/top/pin_order.txt``: every port group of the top with its edge, stretch, layers,
+  pitch and order, the clocks and resets and every scan pin included.
 
 
 AXI4 miss port
@@ -160,23 +265,55 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh over the whole block.
-The chip feeds the mesh from its bumps, and the block's sign-off takes those bump
-positions as its power sources. The block's static drop is at most 2% per rail from those
-points, split as 1.5% at the top and 0.5% inside each slice. The chip's own drop ahead of
-the bumps comes on top of it.
+Its supply pins are the M9 straps. The block's static drop is at most 2% per rail, split as
+1.5% at the top and 0.5% inside each slice, and the chip's own drop ahead of the bumps comes
+on top of it.
+
+The IR analysis of both our check and the sign-off assumed this mesh and these bumps, which
+the chip's bump plan must match or improve on:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
-   * - macros, 8 x (16 x 4 mW + 6 mW)
-     - 560 mW
-   * - cells, at the workload's activity
-     - (to be recorded from the power analysis of both levels at sign-off)
+     - as analysed
+   * - mesh
+     - M8 and M9 straps of 1.6 um, a VDD and VSS pair every 8 um
+   * - bumps
+     - 29 x 15 on a square 32 um grid centred on the die, VDD and VSS alternating along
+       each row and column (218 VDD, 217 VSS); the first row at y = 8.47 um, with its
+       first VDD bump at x = 19.47 um and its first VSS bump at x = 51.47 um
+   * - pads
+     - 16 um, each covering two M9 straps of its own net
+   * - sources
+     - three points along each covered M9 strap: 1,308 for VDD, 1,302 for VSS
+       (``power_sources.toml`` of the floorplan stage)
 
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no layer is left
-free for chip wiring over it.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - top's own cells, workload activity
+     - 77.4 mW
+     - the top's whole sign-off, third pass
+   * - each slice, macros at 4 mW and 6 mW included
+     - 152.3 mW
+     - the slice's whole sign-off, SIGNOFF PASS
+   * - one copy of the block
+     - about 1,296 mW
+     - 77.4 + 8 x 152.3
+   * - static drop at the top
+     - 0.95% on VDD, 0.92% on VSS (limit 1.5%)
+     - the top's whole sign-off, third pass
+   * - static drop in a slice
+     - within 0.5%
+     - the slice's whole sign-off
+
+The macro power is the specification's figure, not a measurement, so the slice's power
+and every drop figure are estimates. The block uses M1 to M7 for signals and M8 and M9 for
+its power mesh, so no layer is left free for chip wiring over it.
 
 
 Scan
@@ -203,47 +340,147 @@ Scan
      - both at the shift clock
 
 ``scan_in`` and ``scan_out`` are ``SCAN_PORTS`` = ``NUM_SLICES * 20 + 48 + 2`` bits wide
-(210). Bit ``20s + j`` is chain j of slice s, bits 160 to 207 are the top's ``clk`` chains
-and bits 208 and 209 the ``lite_clk`` chains. Each chain stays in one clock domain and
-inverts, because the ASAP7 scan flop has only a QN output. Every chain holds at most 1,000
-flops, a slice's about 870, so a load takes at most 1,000 shift cycles (4 us at 250 MHz).
-Clock gates open while ``scan_en`` is high. In test mode the internal resets follow
-``rst_n`` and ``lite_rst_n`` directly.
+(210). Each chain stays in one clock domain and inverts, because the ASAP7 scan flop has
+only a QN output. Clock gates open while ``scan_en`` is high. In test mode the internal
+resets follow ``rst_n`` and ``lite_rst_n`` directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - length (flops)
+     - run
+   * - ``20s + j``
+     - chain j of slice s, 20 a slice
+     - 869 to 870 (17,391 a slice)
+     - ``make check-floorplan-slice``, 2026-12-24
+   * - 160 to 207
+     - the top's ``clk`` chains
+     - 756 to 757
+     - top placement, third pass
+   * - 208, 209
+     - the ``lite_clk`` chains
+     - 76
+     - top placement, third pass
+
+The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
+the routed top and slice netlists in four states (``make scan-top-sim``, runs/top_route.rst).
 
 
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout:
+``make handoff`` builds the views into ``build/handoff/slice`` and ``build/handoff/top``
+from each level's last routed database, the ECO stage's, and fails if a view cannot be
+built or fails its check. Sizes are those of the last build of 2026-12-24 (2 min 30 s,
+four threads). Every timing view is written in a session of its own corner, from the mode's SDC
+without its driving cells, so that the driver's delay is not counted into the arcs. The
+functional views leave ``scan_en`` free, as the slice's own views do, so they keep the scan
+arcs.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 8 16 26 28
 
-   * - view
-     - top
+   * - file
+     - level
+     - corner, mode
+     - built by
+     - checked against
+   * - ``pbc_slice.gds`` (96.6 MB)
      - slice
-   * - GDS, routed
-     - yes
-     - yes
-   * - LEF abstract
-     - yes
-     - yes
-   * - Liberty, each sign-off corner
-     - yes
-     - yes
-   * - netlist, final
-     - yes
-     - yes
-   * - SPEF, each corner
-     - yes
-     - yes
-   * - SDC, ``func`` and ``shift`` modes
-     - yes
-     - yes
-   * - pin-order file
-     - yes
-     - yes
+     - -
+     - the slice's ECO stage, copied
+     - its top cell and outline against the abstract; no empty cell but the fakeram macros
+   * - ``pbc.gds`` (464.9 MB)
+     - top
+     - -
+     - the top's ECO stage, with the slice's GDS merged, copied
+     - the same, and the slice's layout in it eight times at the abstract's size
+   * - ``pbc_slice.lef`` (0.3 MB)
+     - slice
+     - -
+     - the slice's views stage, copied (the abstract the top was laid out with)
+     - the die's size and a pin for each of its 2,122 ports
+   * - ``pbc.lef`` (0.5 MB)
+     - top
+     - -
+     - abstract of the top's ECO database, every used layer closed
+     - the die's size and a pin for each of its 3,159 ports
+   * - ``pbc_slice_ss.lib``, ``_tt``, ``_ff`` (5.9 to 6.0 MB)
+     - slice
+     - SS, TT, FF, ``func``
+     - the slice's views stage, copied (the top's sign-off reads them)
+     - the abstract's 2,120 signal pins and directions
+   * - ``pbc_slice_shift_ss.lib``, ``_tt``, ``_ff`` (5.9 to 6.0 MB)
+     - slice
+     - SS, TT, FF, ``shift``
+     - timing model of the slice's ECO database and parasitics
+     - the same
+   * - ``pbc_ss.lib``, ``_tt``, ``_ff`` (7.5 to 7.6 MB)
+     - top
+     - SS, TT, FF, ``func``
+     - timing model of the top's ECO database and parasitics, slices by their views
+     - the abstract's 3,157 signal pins and directions
+   * - ``pbc_shift_ss.lib``, ``_tt``, ``_ff`` (7.5 to 7.6 MB)
+     - top
+     - SS, TT, FF, ``shift``
+     - the same
+     - the same
+   * - ``pbc_slice.v`` (22.5 MB), ``pbc_slice_power.v`` (33.1 MB)
+     - slice
+     - -
+     - the slice's ECO database, without and with supply pins
+     - its 425,994 instances, fill and taps included
+   * - ``pbc.v`` (146.1 MB), ``pbc_power.v`` (224.9 MB)
+     - top
+     - -
+     - the top's ECO database, without and with supply pins
+     - its 3,239,109 instances
+   * - ``pbc_slice.spef`` (130.8 MB)
+     - slice
+     - the kit's one extraction corner
+     - the slice's ECO stage, copied
+     - every driver with a load annotated
+   * - ``pbc.spef`` (563.9 MB)
+     - top
+     - the kit's one extraction corner
+     - the top's ECO stage, copied
+     - every driver with a load annotated
+   * - ``pbc_slice_func.sdc``, ``pbc_slice_shift.sdc`` (0.9 MB each)
+     - slice
+     - ``func``, ``shift``
+     - the project's constraints as read on the routed slice at SS, written out
+     - timing the slice again with the written file gives the same worst setup and hold
+       slack (+23.1 and +14.4 ps in ``func``)
+   * - ``pbc_func.sdc`` (11.9 MB), ``pbc_shift.sdc`` (1.6 MB)
+     - top
+     - ``func``, ``shift``
+     - the same, on the routed top
+     - the same (-90.2 and +4.3 ps in ``func``)
+   * - ``pbc_slice_pin_order.txt``, ``pbc_pin_order.txt``
+     - both
+     - -
+     - copies of the two pin-order files
+     - ``make check-floorplan-slice``, ``make check-floorplan-top``
 
-The SRAM Liberty views of the kit are typical only, so the macros' timing in every view is
-an estimate. The withdrawn ``fakeram_256x128`` appears in none of the views, and a script
-of the project checks every netlist, LEF reference and GDS for it.
+Note these limits of the views:
+
+- ASAP7 has one set of extraction rules, so each level has one SPEF, which every timing
+  corner reads.
+- The written SDC resolves each port budget to a reference register of the routed layout
+  at SS, so it holds for this layout only. The project's own constraints stay in
+  ``constraints/``.
+- The top's timing model leaves out its exceptions with ``-to`` (the reset pins' false
+  paths to register data pins), so the reset arcs in it are tighter than the layout.
+- The slice's ``shift`` views differ from its ``func`` views by 0.31 ps at most (the clock
+  insertion through the clock gates, which ``scan_en`` opens).
+- The fakeram macros ship no layout, so they stay empty cells of their abstract's size in
+  both GDS files.
+- The top's views are those of the routed top, with the clock and reset pins still at the
+  west end (see Clocks).
+
+The withdrawn ``fakeram_256x128`` appears in none of the views. ``make check-shapes``
+searches every netlist, LEF, DEF, Liberty file, layout database and GDS of the build, the
+hand-off views of both levels included, and fails when any of them is missing.

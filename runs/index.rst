@@ -159,8 +159,19 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0 (in the windows run)
      - 187,750 cells
      - `top_route.rst`_
+   * - hand-off views, clocks moved south
+     - both
+     - floorplan (top) and hand-off views
+     - -90.2 (top, SDC check at SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
+.. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _slice_placement.rst: slice_placement.rst
 .. _slice_route.rst: slice_route.rst

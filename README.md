@@ -83,12 +83,16 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the flow of both
-levels at full size (both through detailed routing to GDS), the
+levels at full size (both through detailed routing to GDS), the hand-off views, the
 early sign-off of each placed level, equivalence of the last netlists with the RTL, scan
 shift through every chain and the four-state reset check. CI also fails on negative slack
 that `signoff/pending` does not list (`make check-slack`) and on an SLVT share over 35%
 (`make check-level`, which also gives each level's utilization and its clock insertion and
-skew at every register and at the port registers). `make flat-timing` times the routed top
+skew at every register and at the port registers), and on a pin of either routed level
+that stands apart from its pin-order file (`make check-floorplan-slice`,
+`make check-floorplan-top`). `make handoff` builds the views that chip integration takes
+(GDS, LEF, Liberty, netlists, SPEF and SDC of both levels) into `build/handoff/`, and the
+integration notes list them. `make flat-timing` times the routed top
 with the eight routed slices flattened into it, at SS and FF in both modes; it is not in CI. `make signoff` rebuilds every
 level and runs the whole sign-off, slice first. `make model` runs the protocol models,
 outside CI.
