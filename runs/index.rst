@@ -169,8 +169,19 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - -
      - `top_path_classes.rst`_
+   * - hand-off views, clocks moved south
+     - both
+     - floorplan (top) and hand-off views
+     - -90.2 (top, SDC check at SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `handoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
+.. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
 .. _slice_placement.rst: slice_placement.rst
 .. _slice_route.rst: slice_route.rst
