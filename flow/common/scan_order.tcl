@@ -21,8 +21,9 @@ proc scan_source {net} {
     }
 }
 
-# Every input but a scan input is traced back through buffers and inverters to its logic
-# driver, before and after the relinking. The two must agree, since only scan pins move.
+# Every input but a scan input is traced back through buffers, inverters and delay cells to
+# its logic driver, before and after the relinking. The two must agree, since only scan pins
+# move. Repair also takes the clock inverters (CKINVDC) as data inverters.
 proc logic_driver {net} {
     set inverted 0
     while 1 {
@@ -30,10 +31,10 @@ proc logic_driver {net} {
         if {$driver eq "NULL"} { return "[$net getName] $inverted" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)} $master]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
             return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
         }
-        if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+        if {[regexp {^(INV|CKINV)} $master]} { set inverted [expr {!$inverted}] }
         set net ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
@@ -46,7 +47,7 @@ proc logic_drivers {block} {
     set drivers [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} continue
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             set pin [[$iterm getMTerm] getName]
@@ -132,7 +133,7 @@ proc reorder_scan_chains {} {
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
