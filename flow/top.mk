@@ -35,7 +35,7 @@ floorplan-top: synth-top views-slice
 	@$(STAMP) $(TOP_DIR)/1_floorplan.sha -k threads=$(THREADS) -o $(TOP_DIR)/1_floorplan.odb \
 		-l $(TOP_DIR)/1_floorplan.log \
 		$(PLATFORM_STAMP) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(FLOW_COMMON) \
-		flow/slice/scan.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl \
+		flow/slice/scan.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_order.txt \
 		$(TOP_FLOW)/pdn.tcl -- \
 		$(call layout,$(TOP_FLOW)/floorplan.tcl)
 

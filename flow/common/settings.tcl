@@ -20,5 +20,8 @@ proc repair_hold {args} {
 # ROUTING LAYERS
 # The slice routes on M2 to M6; M1 stays inside the cells and M7 and above belong to the top,
 # which routes up to M7 and leaves M8 and M9 to its grid.
+# The top's clock trunk and the upper levels of its trees, the clock nets that reach no
+# register or macro, take the two top layers, whose wires are the least resistive.
 set top_layer [expr {$::env(DESIGN_NAME) eq "pbc" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set clock_bottom [expr {$::env(DESIGN_NAME) eq "pbc" ? "M6" : "M2"}]
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer

@@ -9,28 +9,25 @@ source flow/common/settings.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
 
-# CLK TREE
-# Built with the slices' clock pins taken off the net. Balanced together with the slices'
-# insertion delay, the top's registers were padded by chains up to 27 buffers deep, whose
-# branches spread them over 210 ps and asked for 39,000 hold buffers.
-set_wire_rc -clock -layer M5
-set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clk_net [[$block findBTerm clk] getNet]
-set slice_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pbc_slice"} continue
-    set iterm [$inst findITerm clk]
-    $iterm disconnect
-    lappend slice_pins $iterm
+# REGIONS
+# The bank and port regions have placed their cells. From here on they would be fences that
+# keep every new tree, repair and hold buffer out: the tree of the AXI4 port registers had
+# its buffers legalised into the spine, 170 um away, with 173 ps of slew at the registers.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
 
-# The clock gates drive up to 637 registers each, and their ICGx1 spread the registers behind
-# them over 250 ps; ICGx5 brings the spread to 150 ps, most registers within 75 ps. The tree is
-# built for balance alone, since the builder's skew on purpose came back as hold misses.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+# CLOCK GATES
+# The clock gates drive up to 637 registers each through the trees below them; ICGx5 keeps
+# the edge at their outputs sharp.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
@@ -39,30 +36,188 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $gates clock gates drive with ICGx5"
-detailed_placement
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 \
-    -no_inverters -no_timing
-# A second pass rebuilds the tree above the gates, which now sees the delay of the trees
-# behind them: skew 144 ps to 123, and 48 ps less latency.
-clock_tree_synthesis -clk_nets [$clk_net getName] -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew 25 -no_inverters -no_timing
 
-# SLICE TRUNK
-# The slices get a tree of their own from the port, which brings the edge to all eight pins
-# at once.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {double([$port_box xMax]) / $dbu + 3.0}]
-set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
-set slice_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] slice_clk_root]
-$slice_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y + 1.0) * $dbu)}]
-$slice_root setPlacementStatus PLACED
-[$slice_root findITerm A] connect $clk_net
-set slice_net [odb::dbNet_create $block slice_clk]
-$slice_net setSigType CLOCK
-[$slice_root findITerm Y] connect $slice_net
-foreach iterm $slice_pins { $iterm connect $slice_net }
-clock_tree_synthesis -clk_nets slice_clk -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -max_skew 15 -no_inverters
+# FLOORPLAN FIGURES
+# Slice columns, the spine and the north margin band, found from the placed slices and rows.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pbc_slice"} { lappend slices $inst }
+}
+set column_x {}
+foreach inst $slices {
+    set box [$inst getBBox]
+    lappend column_x [microns [$box xMin]]
+    lappend column_y [microns [$box yMin]] [microns [$box yMax]]
+}
+set column_x [lsort -real -unique $column_x]
+if {[llength $column_x] != 4} { error "cts: slices stand in [llength $column_x] columns, not 4" }
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set column_y [lsort -real -unique $column_y]
+if {[llength $column_y] != 4} { error "cts: slice rows at [llength $column_y] heights, not 2" }
+set die_width [microns [[$block getDieArea] xMax]]
+set centre_x [expr {$die_width / 2}]
+set spine_y0 [lindex $column_y 1]
+set spine_y1 [lindex $column_y 2]
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+set margin_y0 [lindex $column_y end]
+set margin_y1 [microns [[$block getCoreArea] yMax]]
+set margin_mid [expr {($margin_y0 + $margin_y1) / 2}]
+set core_y0 [microns [[$block getCoreArea] yMin]]
+for {set column 0} {$column < 4} {incr column} {
+    set column_centre($column) [expr {[lindex $column_x $column] + $slice_width / 2}]
+}
+# Sinks go to the column whose slices stand over them; the borders lie in the channels.
+proc column_of {x} {
+    for {set column 0} {$column < 3} {incr column} {
+        if {$x < ([lindex $::column_x $column] + $::slice_width + [lindex $::column_x [expr {$column + 1}]]) / 2} {
+            return $column
+        }
+    }
+    return 3
+}
+
+# TRUNK
+# The clock enters at the centre of the south edge. The trunk climbs the central south
+# channel to the middle of the spine on M7, splits there on M6 into an H-tree with one tap
+# in each column, and sends a branch up the central north channel to the north margin,
+# where the AXI4 port registers stand. Its buffers are placed here by position; its wires
+# are twice as wide and twice as spaced as the layers' own, on M6 and M7 alone, so that the
+# edge travels at about 0.3 ps/um. Each column tap drives that column's spine registers and,
+# through a buffer of its own, both slices' clock pins, so a path between a slice and the
+# spine shares its clock down to the tap.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+set trunk_cell BUFx16f_ASAP7_75t_L
+set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
+set trunk_nets {}
+set trunk_cells {}
+proc trunk_buffer {name x y input_net {cell ""}} {
+    if {$cell eq ""} { set cell $::trunk_cell }
+    set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+    set x [expr {round($x * $::dbu / 54) * 54}]
+    set y [expr {round(($y - $::core_y0) / $::row_height) * round($::row_height * $::dbu) + round($::core_y0 * $::dbu)}]
+    set row_found ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + [[$inst getMaster] getWidth]} { set row_found $row }
+    }
+    if {$row_found eq ""} { error "cts: no row takes $name at [microns $x] [microns $y]" }
+    $inst setOrient [$row_found getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    [$inst findITerm A] connect $input_net
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_nets $net
+    lappend ::trunk_cells $inst
+    return $net
+}
+proc port_x {port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+}
+set clk_net [[$block findBTerm clk] getNet]
+set lite_net [[$block findBTerm lite_clk] getNet]
+
+# Sinks of each clock before the trunk takes the net over: register and gate clock pins,
+# and the slices' clock pins. The placed net has no driver but its port.
+proc clock_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { error "cts: [$net getName] has a driver inside, [[$iterm getInst] getName]" }
+        lappend found $iterm
+    }
+    return $found
+}
+set clk_sinks [clock_sinks $clk_net]
+set lite_sinks [clock_sinks $lite_net]
+foreach iterm [concat $clk_sinks $lite_sinks] { $iterm disconnect }
+
+set clk_x [port_x clk]
+set lite_x [port_x lite_clk]
+set channel_mid [expr {($core_y0 + $spine_mid) / 2}]
+set up [trunk_buffer trunk_entry $clk_x [expr {$core_y0}] $clk_net]
+set up [trunk_buffer trunk_channel $clk_x $channel_mid $up]
+set west [trunk_buffer trunk_west [expr {$centre_x - 3.0}] $spine_mid $up]
+set east [trunk_buffer trunk_east [expr {$centre_x + 3.0}] $spine_mid $up]
+set north [trunk_buffer trunk_north $centre_x [expr {$spine_mid + 2 * $row_height}] $up]
+set half(0) [trunk_buffer trunk_half_west [expr {($column_centre(0) + $column_centre(1)) / 2}] $spine_mid $west]
+set half(1) $half(0)
+set half(2) [trunk_buffer trunk_half_east [expr {($column_centre(2) + $column_centre(3)) / 2}] $spine_mid $east]
+set half(3) $half(2)
+for {set column 0} {$column < 4} {incr column} {
+    set tap($column) [trunk_buffer column_tap$column $column_centre($column) $spine_mid $half($column)]
+    # Hangs from its half tap while the trees are built, and from the column tap after.
+    set slice_tap($column) [trunk_buffer slice_tap$column $column_centre($column) [expr {$spine_mid + 2 * $row_height}] $half($column)]
+}
+set margin_tap [trunk_buffer margin_tap $centre_x $margin_mid $north]
+
+# lite_clk takes a path of the same cells and about the same wire, climbing beside clk and
+# running out along the spine and back to a tap near the AXI4-Lite slave, so that the two
+# clocks' arrivals track across corners. Balanced by a chain of cells alone, the first pass
+# had lite_clk 70 ps late at SS and 18 ps at FF.
+set lite_up [trunk_buffer lite_entry $lite_x [expr {$core_y0 + 2 * $row_height}] $lite_net]
+set lite_up [trunk_buffer lite_channel $lite_x [expr {$channel_mid + $row_height}] $lite_up]
+set lite_out [trunk_buffer lite_spine $centre_x [expr {$spine_mid - 2 * $row_height}] $lite_up]
+set lite_back [trunk_buffer lite_turn [expr {$centre_x + ($column_centre(2) - $column_centre(1))}] \
+    [expr {$spine_mid - 2 * $row_height}] $lite_out]
+set lite_tap [trunk_buffer lite_tap [expr {$centre_x + ($column_centre(2) - $column_centre(1)) / 2}] \
+    [expr {$spine_mid - 2 * $row_height}] $lite_back]
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# Sinks move to their tap: the AXI4 port registers in the north margin to the margin tap,
+# the slices to their column's slice tap, every other register and gate to its column's tap.
+set moved [dict create]
+foreach iterm $clk_sinks {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[[$inst getMaster] getName] eq "pbc_slice"} {
+        set net $slice_tap([column_of $x])
+    } elseif {[microns [$box yMin]] > $margin_y0} {
+        set net $margin_tap
+    } else {
+        set net $tap([column_of $x])
+    }
+    $iterm connect $net
+    dict incr moved [$net getName]
+}
+foreach iterm $lite_sinks {
+    $iterm connect $lite_tap
+    dict incr moved [$lite_tap getName]
+}
+puts "cts: trunk of [llength $trunk_nets] nets; sinks by tap: $moved"
+
+# TREES BELOW THE TAPS
+# The tree builder runs below the taps and the gates alone, so the trunk stays as placed:
+# first every tree, then the trees above the gates once more, which then see the delay
+# behind the gates. The slew aim keeps register clock pins well under the 60 ps that
+# sign-off allows at TT. Clock wires are estimated as M6, where the trunk and the trees'
+# upper levels run; the platform's default clock wire is four times as resistive.
+set_wire_rc -clock -layer M6
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tap_nets {}
+for {set column 0} {$column < 4} {incr column} { lappend tap_nets [$tap($column) getName] }
+lappend tap_nets [$margin_tap getName] [$lite_tap getName]
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set tree_options [list -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 \
+    -max_sink_slew 70 -no_inverters -no_timing]
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] {*}$tree_options
+clock_tree_synthesis -clk_nets $tap_nets {*}$tree_options
+
+# Each column's slice tap now hangs from the column tap, below which the tree builder has
+# placed the spine registers' tree.
+for {set column 0} {$column < 4} {incr column} {
+    set input [[$block findInst slice_tap$column] findITerm A]
+    $input disconnect
+    $input connect $tap($column)
+}
+write_db $::env(RESULTS_DIR)/5_cts_trees.odb
 
 # SCAN ORDER
 source flow/common/scan_order.tcl
@@ -76,33 +231,42 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# BRANCH DELAYS
-# The branch that comes early gets a chain of buffers ahead of its root until its mean
-# arrival at SS meets the other's: one buffer first, a second to measure a step (the first
-# also takes a long wire off a weak driver), then as many as the gap asks. The chain is
-# common to every register of its branch, so it costs no skew among them.
-proc pad_branch {name pin gap_command} {
-    set cell BUFx4f_ASAP7_75t_L
-    set gap_before [{*}$gap_command]
-    set added 0
-    if {$gap_before > 10} {
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
-        estimate_parasitics -placement
-        set gap_one [{*}$gap_command]
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
-        estimate_parasitics -placement
-        set step [expr {$gap_one - [{*}$gap_command]}]
-        if {$step <= 0} { error "cts: a buffer ahead of $pin adds no latency ($step ps)" }
-        set added [expr {2 + int(round([{*}$gap_command] / $step))}]
-        for {set index 2} {$index < $added} {incr index} {
-            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name ${name}_delay -net_name ${name}_delay
-        }
-        estimate_parasitics -placement
+# ARRIVALS
+proc pin_arrival {pin corner} {
+    with_output_to_variable report [list report_arrival -scene $corner -digits 2 $pin]
+    if {![regexp {\((?:lite_)?clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
+        error "cts: no clock arrives at [get_full_name $pin]"
     }
-    puts [format "cts: %s %d buffers, gap at SS %.1f ps before, %.1f ps after" \
-        $name $added $gap_before [{*}$gap_command]]
+    expr {($early + $late) / 2}
 }
-
+# Register clock pins below a net, through buffers, delay cells and gates; every step-th one.
+proc tree_registers {net {step 1}} {
+    set found {}
+    set count 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master]} {
+                if {[incr count] % $step == 0} { lappend found [get_pins [$inst getName]/CLK] }
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^ICG} $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $corner]}] }
+    expr {$sum / [llength $pins]}
+}
 # The slices' registers lie later than their pins by the insertion delay of their view.
 proc slice_inside {corner} {
     set view [open $::env(SLICE_VIEW_DIR)/pbc_slice_[string tolower $corner].lib]
@@ -113,65 +277,92 @@ proc slice_inside {corner} {
     }
     return $inside
 }
-proc pin_arrival {pin corner} {
-    with_output_to_variable report [list report_arrival -scene $corner -digits 2 $pin]
-    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
-        error "cts: no clock arrives at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-proc slice_registers {corner} {
+proc slice_registers {net corner} {
     set sum 0.0
     set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "pbc_slice"} continue
-        set sum [expr {$sum + [pin_arrival [get_pins [$inst getName]/clk] $corner]}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] ne "pbc_slice"} continue
+        set sum [expr {$sum + [pin_arrival [get_pins [[$iterm getInst] getName]/clk] $corner]}]
         incr count
     }
     expr {$sum / $count + [slice_inside $corner]}
 }
-# The input that a net's tree starts from, the slice trunk's root aside
-proc tree_root {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "slice_clk_root"} continue
-        return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+# BRANCH DELAYS
+# In each column the slices' registers, one slice insertion delay behind their pins, and the
+# spine registers meet first: the earlier of the two gets a chain of buffers below the column
+# tap. Then every branch meets the latest at SS with a chain ahead of its tap, which also
+# carries the column's slices. A chain is common to all of its registers, so it costs no skew
+# among them. Buffers go in one at a time until the gap is under half a step (about 18 ps
+# for the first).
+proc pad_branch {name pins gap_command} {
+    set cell BUFx4f_ASAP7_75t_L
+    set gap_before [{*}$gap_command]
+    set gap $gap_before
+    set step 18.0
+    set added 0
+    while {$gap > $step / 2} {
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${name}_delay -net_name ${name}_delay
+        estimate_parasitics -placement
+        set now [{*}$gap_command]
+        set step [expr {$gap - $now}]
+        if {$step <= 0} { error "cts: a buffer ahead of [get_full_name [lindex $pins 0]] adds no latency ($step ps)" }
+        set gap $now
+        if {[incr added] > 40} { error "cts: $name needs more than 40 buffers" }
     }
-    error "cts: no tree on [$net getName]"
+    puts [format "cts: %s %d buffers, gap at SS %.1f ps before, %.1f ps after" $name $added $gap_before $gap]
 }
+set sample 20
+set branches {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend branches column$column column_tap$column [tree_registers $tap($column) $sample]
+}
+lappend branches margin margin_tap [tree_registers $margin_tap 4]
+lappend branches lite lite_tap [tree_registers $lite_tap 1]
+proc branch_report {} {
+    set latest 0.0
+    foreach {name buffer pins} $::branches {
+        set mean($name) [mean_arrival $pins SS]
+        set latest [expr {max($latest, $mean($name))}]
+    }
+    for {set column 0} {$column < 4} {incr column} {
+        set mean(slices$column) [slice_registers $::slice_tap($column) SS]
+        set latest [expr {max($latest, $mean(slices$column))}]
+    }
+    foreach name [lsort [array names mean]] {
+        puts [format "cts: %-9s registers at %.1f ps (SS), %.1f ps before the latest" $name $mean($name) [expr {$latest - $mean($name)}]]
+    }
+    return $latest
+}
+branch_report
+foreach {name buffer pins} $branches {
+    if {![string match column* $name]} continue
+    set column [string index $name end]
+    set spine_side [lmap iterm [$tap($column) getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "slice_tap$column"} continue
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    pad_branch spine$column $spine_side \
+        [list apply {{pins net} { expr {[slice_registers $net SS] - [mean_arrival $pins SS]} }} $pins $slice_tap($column)]
+    pad_branch slices$column [get_pins slice_tap$column/A] \
+        [list apply {{pins net} { expr {[mean_arrival $pins SS] - [slice_registers $net SS]} }} $pins $slice_tap($column)]
+}
+set latest [branch_report]
+foreach {name buffer pins} $branches {
+    pad_branch $name [get_pins $buffer/A] [list apply {{pins latest} { expr {$latest - [mean_arrival $pins SS]} }} $pins $latest]
+}
+
 # GATED GROUPS
-# The builder leaves the registers behind a gate up to 100 ps from the register mean, since it
-# does not see far enough behind the gates; a group of response-bank entries that lay 125 ps
-# late asked for some ten hold buffers on each path from the slices. Each gate whose
-# registers lie late moves up the tree by one buffer, and each whose registers lie early
-# gets buffers ahead of its clock pin, in rounds, until its registers meet the mean within
-# the tolerance. A sample of the registers stands for each group.
-proc gated_registers {gate} {
-    set found {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets] && [llength $found] < 8} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF)} $master]} {
-                lappend found [get_pins [$inst getName]/CLK]
-            } elseif {[regexp {^BUF} $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    return $found
-}
+# The builder leaves the registers behind a gate up to some tens of ps from the register
+# mean. Each gate whose registers lie late moves up the tree by one buffer, and each whose
+# registers lie early gets buffers ahead of its clock pin, in rounds, until its registers
+# meet the mean within the tolerance. A sample of the registers stands for each group.
 proc group_offset {gate mean} {
-    set sum 0.0
-    set pins [gated_registers $gate]
+    set pins [lrange [tree_registers [[$gate findITerm GCLK] getNet]] 0 7]
     if {![llength $pins]} { return 0.0 }
-    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin SS]}] }
-    expr {$sum / [llength $pins] - $mean}
+    expr {[mean_arrival $pins SS] - $mean}
 }
-set group_tolerance 15
+set group_tolerance 12
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -189,7 +380,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set clock [$gate findITerm CLK]
         if {$offset > $group_tolerance} {
             set driver [[[$clock getNet] getFirstOutput] getInst]
-            if {![string match BUF* [[$driver getMaster] getName]]} continue
+            if {![string match BUF* [[$driver getMaster] getName]] || [lsearch -exact $trunk_nets [[$driver findITerm Y] getNet]] >= 0} continue
             set step [expr {[pin_arrival [get_pins [$gate getName]/CLK] SS] - [pin_arrival [get_pins [$driver getName]/A] SS]}]
             if {$offset - $step < -$group_tolerance} continue
             set upper [[$driver findITerm A] getNet]
@@ -210,22 +401,29 @@ for {set round 1} {$round <= 4} {incr round} {
         $round $raised $delayed $worst]
     if {$raised + $delayed == 0} break
 }
+branch_report
+# Repair may not resize or remove the trunk and the delays that balance it.
+set pads [get_cells -quiet {column?_delay* spine?_delay* margin_delay* lite_delay* slices?_delay* gate_delay*}]
+set_dont_touch [concat [get_cells [lmap inst $trunk_cells { $inst getName }]] $pads]
 
-set clk_root [tree_root $clk_net]
-set lite_root [tree_root [[$block findBTerm lite_clk] getNet]]
-pad_branch slice_clk [get_pins slice_clk_root/A] {expr {[mean_clock_arrival clk SS] - [slice_registers SS]}}
-pad_branch clk_top $clk_root {expr {[slice_registers SS] - [mean_clock_arrival clk SS]}}
-pad_branch lite_clk $lite_root {expr {[mean_clock_arrival clk SS] - [mean_clock_arrival lite_clk SS]}}
+# TRUNK STAGES
+# Arrival at SS and FF at the input of every trunk buffer and tap.
+foreach corner {SS FF} {
+    foreach name {trunk_entry trunk_channel trunk_west trunk_east trunk_north trunk_half_west trunk_half_east
+                  column_tap0 column_tap1 column_tap2 column_tap3 slice_tap0 slice_tap1 slice_tap2 slice_tap3
+                  margin_tap lite_entry lite_channel lite_spine lite_turn lite_tap} {
+        puts [format "cts: %s %-16s input at %.1f ps" $corner $name [pin_arrival [get_pins $name/A] $corner]]
+    }
+}
 
 # SLICE CLOCK PINS
 # Each slice's registers should meet the top's register mean; a slice off by more than the
 # limit would turn that difference into skew on every spine path of its column.
-set slice_skew_limit 40
+set slice_skew_limit 25
 foreach corner {SS FF} {
     set mean [mean_clock_arrival clk $corner]
     set inside [slice_inside $corner]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "pbc_slice"} continue
+    foreach inst $slices {
         set pin [pin_arrival [get_pins [$inst getName]/clk] $corner]
         set offset [expr {$pin + $inside - $mean}]
         puts [format "cts: %s %s pin %.1f ps, inside %.1f ps, %.1f ps from the register mean of %.1f ps" \
@@ -234,6 +432,8 @@ foreach corner {SS FF} {
             error "cts: the registers of [$inst getName] are clocked $offset ps from the top's at $corner"
         }
     }
+    puts [format "cts: %s lite_clk registers %.1f ps from clk's" $corner \
+        [expr {[mean_clock_arrival lite_clk $corner] - $mean}]]
 }
 
 # The tree as built, before repair
@@ -246,11 +446,10 @@ report_tns -min
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 10
-# The registers of clk spread over about 100 ps, and paths between a slice and the top carry
-# the derates on some 700 ps of unshared clock, so hold repair takes far more buffers than in
-# the slice. With plain buffers of some 10 ps at FF it took 86,000 and left the spine
-# unroutable, so it may also use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# platform's list bars with every other *xp* cell (repair_hold, in the common settings).
+# Paths between a slice and the top carry the derates on the clock below their column tap,
+# so hold repair takes more buffers than in the slice. It may also use the kit's delay cells
+# (HB1xp67 to HB4xp67), which the platform's list bars with every other *xp* cell
+# (repair_hold, in the common settings).
 repair_hold -hold_margin 6 -max_buffer_percent 60
 repair_timing -setup -setup_margin 10
 

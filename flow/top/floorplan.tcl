@@ -73,6 +73,11 @@ if {$die_width < $columns_width + 2 * $edge_least} {
     set die_height [expr {$die_width / 2}]
 }
 set spine [expr {$die_height - 2 * $slice_height - 2 * $edge_y}]
+# The spine keeps the height that its wires need, in whole rows, and gives the rest to the
+# north margin, where the AXI4 port registers stand.
+set spine_kept [up_to $spine_least $row_height]
+set north_extra [expr {$spine - $spine_kept}]
+set spine $spine_kept
 set edge_x [expr {floor(($die_width - $columns_width) / 2 / $slice_step) * $slice_step}]
 
 # The core is the die less one row at every edge; rows stay only in the spine.
@@ -85,8 +90,8 @@ source flow/common/settings.tcl
 
 set spine_y0 [expr {$edge_y + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine}]
-puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.2f um (%.2f needed), ends %.3f um" \
-    $die_width $die_height $slice_width $slice_height $channel $spine $spine_least $edge_x]
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.2f um (%.2f needed), ends %.3f um, north margin %.2f um" \
+    $die_width $die_height $slice_width $slice_height $channel $spine $spine_least $edge_x [expr {$edge_y + $north_extra}]]
 
 # SLICES
 # Slice s stands in column s % 4, west to east, and row s / 4, north first. The north row
@@ -111,19 +116,47 @@ foreach inst $slices {
 if {[array size slice_x] != 4} { error "floorplan: slices fill [array size slice_x] columns, not 4" }
 
 # ROWS
-# Cells live in the spine alone. Rows over the slices, in the channels and at the north and
-# south edges go, which leaves the channels plain and every row long enough for its taps.
+# Cells live in the spine, in a band of the north margin over the central slices, which holds
+# the AXI4 port registers next to their pins, and in the central south channel, which holds
+# the clock trunk's buffers from the south pins up to the spine. Rows over the slices, in the
+# other channels and along the rest of the edges go, which leaves those channels plain.
 set halo 2.16
 set keep_y0 [expr {$spine_y0 + $halo}]
 set keep_y1 [expr {$spine_y1 - $halo}]
+set core_y1 [microns [[$block getCoreArea] yMax]]
+set core_y0 [microns [[$block getCoreArea] yMin]]
+set side_halo 1.08
+set margin_half 150.12
+set margin_x0 [expr {floor(($die_width / 2 - $margin_half) / $site_width) * $site_width}]
+set margin_x1 [expr {ceil(($die_width / 2 + $margin_half) / $site_width) * $site_width}]
+set margin_y0 [expr {$spine_y1 + $slice_height + $side_halo}]
+set channel_x0 [expr {ceil(($slice_x(1) + $slice_width + $side_halo) / $site_width) * $site_width}]
+set channel_x1 [expr {floor(($slice_x(2) - $side_halo) / $site_width) * $site_width}]
+proc cut_row {row x0 x1} {
+    set site [$row getSite]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set step [$site getWidth]
+    set first [expr {round($x0 * $::dbu / $step) * $step}]
+    set count [expr {int(round(($x1 - $x0) * $::dbu / $step))}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $::block $name $site $first $origin_y $orient HORIZONTAL $count $step
+}
 foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[microns [$box yMin]] < $keep_y0 - 1e-6 || [microns [$box yMax]] > $keep_y1 + 1e-6} {
+    set y0 [microns [[$row getBBox] yMin]]
+    set y1 [microns [[$row getBBox] yMax]]
+    if {$y0 >= $keep_y0 - 1e-6 && $y1 <= $keep_y1 + 1e-6} continue
+    if {$y0 >= $margin_y0 - 1e-6} {
+        cut_row $row $margin_x0 $margin_x1
+    } elseif {$y1 <= $keep_y0 + 1e-6} {
+        cut_row $row $channel_x0 $channel_x1
+    } else {
         odb::dbRow_destroy $row
     }
 }
-set spine_rows [llength [$block getRows]]
-puts "floorplan: $spine_rows rows in the spine"
+puts [format "floorplan: %d rows, north margin band x %.2f to %.2f um from y %.2f um, south channel x %.2f to %.2f um" \
+    [llength [$block getRows]] $margin_x0 $margin_x1 $margin_y0 $channel_x0 $channel_x1]
 
 tapcell -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -distance 25
 
@@ -138,7 +171,9 @@ scan_swap
 # is the route register of the ingress, which takes the west end with the lock-range table;
 # column 3's response bank is the east port register and reaches the east end. The fill
 # and miss banks stay free: in the column's regions they crowded the ingress and doubled
-# the wire delay of its credit and valid paths.
+# the wire delay of its credit and valid paths. The AXI4 port registers (R capture, RREADY,
+# B, and the AW, W and AR output registers with their valid bits) take the band of the north
+# margin, next to their pins, so the port's outside budget leaves them a short wire.
 set groups {
     ingress   {^(u_ingress|u_lock_table)\.}  west 0
     request1  {^g_request_bank\[1\]\.}        west 1
@@ -148,6 +183,7 @@ set groups {
     response1 {^g_response_bank\[1\]\.}       east 1
     response2 {^g_response_bank\[2\]\.}       east 2
     response3 {^g_response_bank\[3\]\.}       east 3
+    axi_ports {^u_axi_master\.(capture_|m_axi_|ar_data|aw_data|b_valid|b_slice|b_error|u_(capture|ar|aw|w)_gate\.)} north 0
 }
 set member_of [dict create]
 foreach inst [$block getInsts] {
@@ -160,7 +196,9 @@ foreach inst [$block getInsts] {
 
 # Synthesis keeps module names on registers but not on most gates, so a gate joins the
 # group of the registers that its outputs reach, where all of them lie in one group.
-# Gates that feed several groups, the slices or the ports stay free.
+# Gates that feed several groups, the slices or the ports stay free, and so do the gates
+# ahead of the AXI4 port registers, whose inputs mostly come from the spine: kept in the
+# margin, the read arbiter's gates crossed the north slices three times on one path.
 proc sequential {inst} { regexp {^(SDFH|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName] }
 proc sink_groups {inst} {
     if {[info exists ::sinks($inst)]} { return $::sinks($inst) }
@@ -191,12 +229,43 @@ foreach inst [$block getInsts] {
     if {[dict exists $member_of [$inst getName]] || [[$inst getMaster] isBlock] || [sequential $inst]} continue
     if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
     set found [sink_groups $inst]
-    if {[llength $found] == 1 && $found ne "free"} {
+    if {[llength $found] == 1 && $found ni {free axi_ports}} {
         dict set member_of [$inst getName] $found
         incr gates
     }
 }
 puts "floorplan: $gates gates join the group of the registers they feed"
+
+# The gates between a north input and the AXI4 port registers join them in the margin, so
+# that no input crosses the north slices before its register. The region is a fence for
+# the cells that are not in it.
+set north_fed [dict create]
+set frontier {}
+foreach bterm [$block getBTerms] {
+    if {![string match m_axi_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    lappend frontier [$bterm getNet]
+}
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [sequential $inst] || [dict exists $north_fed [$inst getName]]} continue
+        dict set north_fed [$inst getName] 1
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+        }
+    }
+}
+set north_gates 0
+foreach name [dict keys $north_fed] {
+    if {[sink_groups [$block findInst $name]] eq "axi_ports"} {
+        dict set member_of $name axi_ports
+        incr north_gates
+    }
+}
+puts "floorplan: $north_gates gates between north inputs and the AXI4 port registers join them"
 
 # A region is as wide as its cells need at 20% density, and at least 16 um, over the full
 # height of the rows. Denser regions crowded the tracks inside them, and regions over whole
@@ -219,6 +288,16 @@ dict for {name group} $member_of {
 foreach {group pattern side column} $groups {
     if {[llength $members($group)] == 0} { error "floorplan: no cells match $pattern for $group" }
     set width [up_to [expr {max($region_least, $area($group) / $region_density / $band)}] $site_width]
+    if {$side eq "north"} {
+        set region [odb::dbRegion_create $block $group]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($margin_x0 * $dbu)}] [expr {round($margin_y0 * $dbu)}] \
+            [expr {round($margin_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+        set cluster [odb::dbGroup_create $region $group]
+        foreach inst $members($group) { $cluster addInst $inst }
+        puts [format "floorplan: region %-9s %6d cells %8.1f um2, north margin" $group [llength $members($group)] $area($group)]
+        continue
+    }
     if {$side eq "west"} {
         set x0 [expr {$column == 0 ? $row_x0 : $slice_x($column)}]
         set x1 [expr {$x0 + $width}]

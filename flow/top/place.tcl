@@ -27,12 +27,13 @@ set_false_path -from [get_ports scan_en]
 # regions where their nets lie. Buffers that join one another form a tree; a tree whose
 # other cells all lie in one region joins it. A tree that also reaches another region, a
 # slice or a port stays free, since it carries a long wire: one that joined its driver's
-# region pulled the whole chain of a long wire into it.
+# region pulled the whole chain of a long wire into it. The AXI4 pins count as the margin's
+# region, where their registers stand.
 proc adopt_buffers {} {
     set block [ord::get_db_block]
     set free_buffers {}
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[$inst getGroup] eq "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             dict set free_buffers [$inst getName] $inst
         }
     }
@@ -48,7 +49,13 @@ proc adopt_buffers {} {
             foreach iterm [[lindex $tree $index] getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[llength [$net getBTerms]]} { set outside 1 }
+                foreach bterm [$net getBTerms] {
+                    if {[string match m_axi_* [$bterm getName]]} {
+                        dict set groups axi_ports [$block findGroup axi_ports]
+                    } else {
+                        set outside 1
+                    }
+                }
                 foreach other [$net getITerms] {
                     set inst [$other getInst]
                     set other_name [$inst getName]
@@ -87,8 +94,33 @@ set scan_report [scan_stitch_top]
 
 # REPAIR
 estimate_parasitics -placement
-# Every port that switches gets a buffer of its own, in LVT to spare the SLVT share.
+# Every port that switches gets a buffer of its own, in LVT to spare the SLVT share. Repair
+# may not take one out: on the first pass setup repair wired four AXI4-Lite inputs straight
+# into logic, which the port-buffer rule of sign-off fails.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} { lappend port_buffers [$buffer getName] }
+}
+puts "place: [llength $port_buffers] port buffers kept"
+set_dont_touch [get_cells $port_buffers]
+# The AXI4 port's buffers stand in the margin with its registers.
+set margin_group [[ord::get_db_block] findGroup axi_ports]
+foreach name $port_buffers {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {[string match m_axi_* [$bterm getName]]} { $margin_group addInst $inst }
+        }
+    }
+}
 repair_design
 adopt_buffers
 global_placement -incremental -timing_driven -virtual_cts -density $density
