@@ -130,7 +130,7 @@ set_net_routing -layers M5-M6 [get_nets [$trunk_net getName]]
 # TREE
 # M5 carries the tree's long wires; the platform's default clock wire is three times as
 # resistive. SLVT buffers take about a sixth off every level. The leaves aim at 55 ps of
-# slew at SS, which comes to about 40 ps at TT against the sign-off's 60. The top budgets
+# slew at SS, which came to 44 ps at TT against the sign-off's 60. The top budgets
 # about 30 ps between its own port registers and the slice's, and the tree keeps its skew
 # under that.
 set_wire_rc -clock -layer M5
