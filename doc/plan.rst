@@ -1035,12 +1035,10 @@ Clock tree
 their own from the port, which brings the edge to all eight at once. The top's registers
 get the tree builder's tree, balanced for skew alone, behind a chain of buffers at its root
 that puts the register mean at SS where the slices' registers lie, one slice insertion delay
-(347.7 ps at SS, 210.0 ps at FF, from the slice's timing views) behind their pins. The chain
-is common to every top register, so it costs no skew among them. The clock gates drive up to
-637 registers each and are built as ICGx5. A gate whose registers lie late against the mean
-moves up the tree, and one whose registers lie early gets delay buffers ahead of it. The SRAM
-clock pins inside the slice hang on the slice's register tree, not on a separate macro tree,
-so that the macros and the registers around them are clocked together.
+(347.7 ps at SS, 210.0 ps at FF, from the first slice's timing views) behind their pins. The
+chain is common to every top register, so it costs no skew among them. The clock gates drive
+up to 637 registers each and are built as ICGx5. A gate whose registers lie late against the
+mean moves up the tree, and one whose registers lie early gets delay buffers ahead of it.
 
 ``lite_clk`` enters beside ``clk`` at the middle of the west end, and its tree serves the
 AXI4-Lite slave at the centre. A chain of buffers after the port balances its mean arrival
@@ -1062,6 +1060,55 @@ Repair at the top runs without the layout tool's crosstalk noise cures, for whic
 of this specification asks: at global route they had put 47,700 buffers into the nets to
 and over the slices, and the spine could not be routed. Slew, capacitance and fanout limits
 are kept. The kit's delay cells serve hold repair alone.
+
+
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+A path between a slice and the spine carries the 5% derates on the slice's tree, which it
+shares with nothing, so every picosecond of the slice's insertion delay also costs the top.
+The first tree was the tree builder's own from the pin and took 347.7 ps at SS. We now build
+a trunk first:
+
+- A BUFx16f at the clock pin, in the centre of the port edge, drives a trunk of double
+  width and double spacing on M5 and M6 straight up the slice's axis, over the tag macro.
+- The trunk has two taps, BUFx16f as well: one just below the tag macro for the logic along
+  the port edge, and one in the gap between the tag macro and the data macros for the
+  array. Every clock sink goes to the tap nearer to it in height, and a clock gate counts
+  at the mean height of its registers.
+- Every clock gate is an ICGx4. A gate of up to 16 registers starts at their centre, a
+  larger one beside its tap, and the tree builder may move it along its branch.
+- The tree builder works below the taps, with a skew limit of 25 ps and leaves aimed at
+  55 ps of slew at SS.
+- Trunk, taps, gates and tree buffers are SLVT, about 1,060 cells or 1.8% of the slice.
+- The clock port's driving cell is not buffered inside the slice, since the top's column
+  tap drives the pin.
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree, so that the
+macros and the registers around them are clocked together, and the tree stage stops when
+one is more than 25 ps from the register mean.
+
+The routed slice's timing views give these clock tree paths (runs/slice_clock.rst), which
+the top's tree is balanced to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - shortest
+     - longest
+   * - SS
+     - 174.5 ps
+     - 218.7 ps
+   * - TT
+     - 136.8 ps
+     - 172.3 ps
+   * - FF
+     - 116.7 ps
+     - 149.3 ps
+
+Registers at SS arrive from 191.1 to 225.3 ps in the layout tool's extraction (mean
+205.9 ps), and the port registers from 193.8 to 216.3 ps.
 
 
 Test

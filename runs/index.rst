@@ -159,6 +159,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0 (in the windows run)
      - 187,750 cells
      - `top_route.rst`_
+   * - slice clock tree, redesigned
+     - ``pbc_slice``
+     - detailed route, GDS, views
+     - +22.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 23,193
+     - `slice_clock.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _first_synthesis.rst: first_synthesis.rst
@@ -166,3 +176,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _slice_route.rst: slice_route.rst
 .. _slice_signoff.rst: slice_signoff.rst
 .. _top_route.rst: top_route.rst
+.. _slice_clock.rst: slice_clock.rst
