@@ -179,6 +179,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - -
      - `handoff.rst`_
+   * - slice clock tree, redesigned
+     - ``pbc_slice``
+     - detailed route, GDS, views
+     - +22.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 23,193
+     - `slice_clock.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -188,3 +198,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _slice_signoff.rst: slice_signoff.rst
 .. _top_route.rst: top_route.rst
 .. _top_path_classes.rst: top_path_classes.rst
+.. _slice_clock.rst: slice_clock.rst
