@@ -16,6 +16,11 @@ SYNTH_INPUTS = tools/synth.tcl
 # $(call layout,SCRIPT): one session that runs an OpenROAD-command script and exits.
 layout = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
 
+# LAYOUT HOOKS
+# The layout scripts reach the place-and-route tool's own commands through these procs.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # PICTURES
 # $(call picture,SCRIPT): the open viewer without a screen; the script opens the view itself.
 picture = env QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
