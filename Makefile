@@ -39,7 +39,7 @@ $(SLICE_TARGETS): private export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
 $(SLICE_TARGETS): private export SDC_FILE := $(abspath $(SLICE_SDC))
 $(SLICE_TARGETS): private export RESULTS_DIR := $(abspath $(SLICE_DIR))
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS)
 
 # PLATFORM
 platform:

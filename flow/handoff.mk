@@ -8,7 +8,7 @@ HANDOFF_SCRIPTS := flow/handoff/layout.tcl flow/handoff/timing.tcl flow/handoff/
 HANDOFF_INPUTS = $(PLATFORM_STAMP) $(SLICE_DIR)/9_eco.odb $(SLICE_DIR)/9_eco.spef $(SLICE_DIR)/pbc_slice.gds \
 	$(SLICE_VIEWS) $(TOP_DIR)/9_eco.odb $(TOP_DIR)/9_eco.spef $(TOP_DIR)/pbc.gds \
 	$(SLICE_SDC) $(SLICE_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/slice/pin_order.txt flow/top/pin_order.txt \
-	flow/common/libraries.tcl flow/common/settings.tcl $(HANDOFF_SCRIPTS)
+	flow/common/libraries.tcl flow/common/settings.tcl $(LAYOUT_HOOKS) $(HANDOFF_SCRIPTS)
 
 handoff handoff-views: private override THREADS := $(HANDOFF_THREADS)
 handoff: views-slice eco-top

@@ -1,3 +1,6 @@
+# LAYOUT HOOKS
+source $::env(LAYOUT_HOOKS)
+
 # Both corners at once, so that repair pads hold where sign-off checks it. The top reads the
 # slice's abstract and its timing view of each corner.
 define_corners SS FF

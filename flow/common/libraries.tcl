@@ -1,3 +1,6 @@
+# LAYOUT HOOKS
+source $::env(LAYOUT_HOOKS)
+
 # PHYSICAL VIEWS
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -8,7 +8,7 @@ source flow/common/settings.tcl
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 set rules [list -ext_model_file $platform/rcx_patterns.rules]
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)

@@ -7,7 +7,7 @@ read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
 # With the extraction rules read, estimates foretell the extracted wires; without them a
 # global route read 45 ps worse than the same layout extracted.
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
@@ -125,7 +125,7 @@ foreach cell $trunk_cells {
 # Twice the width and spacing on M5 and M6, the only layers the trunk takes
 create_ndr -name clock_trunk -width {M5 *2 M6 *2} -spacing {M5 *2 M6 *2}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
-set_net_routing -layers M5-M6 [get_nets [$trunk_net getName]]
+keep_net_layers M5-M6 [get_nets [$trunk_net getName]]
 
 # TREE
 # M5 carries the tree's long wires; the platform's default clock wire is three times as

@@ -59,7 +59,7 @@ set rows [expr {int(ceil($core_height / $row_height))}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-align_tracks
+fit_tracks_to_rows
 source flow/common/settings.tcl
 
 set core [$block getCoreArea]

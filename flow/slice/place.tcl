@@ -51,7 +51,7 @@ report_wns > $reports.wns.rpt
 report_tns > $reports.tns.rpt
 report_worst_slack -max > $reports.setup_ws.rpt
 report_worst_slack -min > $reports.hold_ws.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports.failing.tsv
+write_failing_paths $reports.failing.tsv 200
 report_wns
 report_tns
 report_worst_slack -max
@@ -82,7 +82,7 @@ analyze_power_grid -net VSS -source_type STRAPS
 
 # CONGESTION
 # A global route of a copy tells whether the placement will route; the database keeps no wires.
-set routable [check_routability -allow_congestion -report_file $reports.congestion.rpt]
+set routable [predict_routability $reports.congestion.rpt]
 puts "routable $routable"
 
 write_db $::env(RESULTS_DIR)/3_place.odb

@@ -8,14 +8,13 @@ detailed_route -output_drc $reports.drc.rpt -droute_time_limit 7200 -verbose 1
 puts "droute: [markers $reports.drc.rpt] markers after detailed routing"
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin 3 -hold_margin 4 -extract_args $rules \
-    -route_args [list -output_drc $reports.drc.rpt]
+repair_extracted_timing 3 4 $rules [list -output_drc $reports.drc.rpt]
 
 # CHECKS
 detailed_route -check_only -output_drc $reports.drc.rpt
 set drc [markers $reports.drc.rpt]
 puts "droute: $drc markers"
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 puts "droute: $wiring wiring faults"
 set antennas [check_antennas -report_file $reports.antenna.rpt]
 puts "droute: $antennas antenna violations"

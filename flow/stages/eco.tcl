@@ -110,7 +110,7 @@ global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $eco.drc.rpt
 set drc [markers $eco.drc.rpt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 set antennas [check_antennas -report_file $eco.antenna.rpt]
 puts "eco: $drc markers, $wiring wiring faults, $antennas antenna violations"
 if {$drc + $wiring + $antennas > 0 && ![info exists ::env(MARKERS_ALLOWED)]} {

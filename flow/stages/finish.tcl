@@ -13,7 +13,7 @@ check_placement -verbose
 # Each check stops the stage, so nothing unchecked leaves it.
 detailed_route -check_only -output_drc $final.drc.rpt
 set drc [markers $final.drc.rpt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 set antennas [check_antennas -report_file $final.antenna.rpt]
 puts "finish: $drc markers, $wiring wiring faults, $antennas antenna violations"
 # A first pass may go on with its markers (MARKERS_ALLOWED), for sign-off to count them.

@@ -85,7 +85,7 @@ set core_margin $row_height
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-align_tracks
+fit_tracks_to_rows
 source flow/common/settings.tcl
 
 set spine_y0 [expr {$edge_y + $slice_height}]

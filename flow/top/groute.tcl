@@ -16,7 +16,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports.congest
 
 # The router's estimate of detailed routing marks the places that ask for more tracks than
 # it fills with ease; the picture of the spine shows them.
-check_routability -allow_congestion -report_file $reports.crowded.rpt
+predict_routability $reports.crowded.rpt
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -13,7 +13,7 @@ source flow/top/scan.tcl
 # route, many in chains of 15 to 28 buffers, which crowded the spine that the router then
 # could not finish. The slew, capacitance and fanout limits stay. The setting is kept in the
 # database, so every later stage of the top goes without the cures.
-set_signoff_parts -noise_cures 0
+disable_noise_repair
 
 # The layout leaves the scan enable free, so shift paths are timed and repaired with the
 # functional ones; each sign-off mode holds it by its own case analysis.
@@ -151,7 +151,7 @@ report_design_area > $reports.area.rpt
 report_wns > $reports.wns.rpt
 report_tns > $reports.tns.rpt
 report_worst_slack -min > $reports.hold_wns.rpt
-report_failing_paths -format tsv -max_count 200 -file $reports.failing.tsv
+write_failing_paths $reports.failing.tsv 200
 report_wns
 report_tns
 report_worst_slack -min
