@@ -1,4 +1,8 @@
 # FLOORPLAN
+proc floorplan_by_rows {site rows sites core_space} {
+    initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_space
+}
+
 proc fit_tracks_to_rows {} {
     align_tracks
 }
@@ -8,7 +12,15 @@ proc use_extraction_rules {rules_file} {
     set_extraction_rules_file $rules_file
 }
 
+proc extract_for_timing {args} {
+    extract_parasitics {*}$args -for_timing
+}
+
 # PLACEMENT
+proc place_timing_driven {density args} {
+    global_placement {*}$args -timing_driven -virtual_cts -density $density
+}
+
 proc disable_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
@@ -23,11 +35,24 @@ proc predict_routability {report} {
 }
 
 # CLOCK TREE
+proc build_clock_tree {buffers root_buffer max_skew max_slew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew \
+        -max_slew $max_slew -no_inverters
+}
+
 proc keep_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
 # ROUTING
+proc route_within {drc_report seconds} {
+    detailed_route -output_drc $drc_report -droute_time_limit $seconds -verbose 1
+}
+
+proc check_routed_rules {drc_report} {
+    detailed_route -check_only -output_drc $drc_report
+}
+
 proc repair_extracted_timing {setup_margin hold_margin extract_args route_args} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args \
         -route_args $route_args
