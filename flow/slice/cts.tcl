@@ -135,8 +135,7 @@ keep_net_layers M5-M6 [get_nets [$trunk_net getName]]
 # under that.
 set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 25 \
-    -max_slew 55 -no_inverters
+build_clock_tree $tree_buffers BUFx12f_ASAP7_75t_SL 25 55
 
 # SCAN ORDER
 source flow/common/scan_order.tcl

@@ -57,7 +57,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set margin 1.08
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+floorplan_by_rows asap7sc7p5t $rows $sites $margin
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 fit_tracks_to_rows
 source flow/common/settings.tcl

@@ -17,12 +17,12 @@ set_false_path -from [get_ports scan_en]
 # trees of the data-macro inputs. Without setup repair, one draw in three missed the clock by
 # 15 to 38 ps at 0.7 and 0.65, and by at most 32 ps at 0.6.
 set density 0.60
-global_placement -timing_driven -virtual_cts -density $density
+place_timing_driven $density
 
 # SCAN CHAINS
 # The chains are stitched by location, and the cells are placed again for their new wires.
 scan_stitch
-global_placement -incremental -timing_driven -virtual_cts -density $density
+place_timing_driven $density -incremental
 
 # REPAIR
 estimate_parasitics -placement

@@ -4,14 +4,14 @@ set reports $::env(RESULTS_DIR)/7_route
 
 # DETAILED ROUTE
 # Two hours are far beyond what a level takes; a route still open then does not converge.
-detailed_route -output_drc $reports.drc.rpt -droute_time_limit 7200 -verbose 1
+route_within $reports.drc.rpt 7200
 puts "droute: [markers $reports.drc.rpt] markers after detailed routing"
 
 # REPAIR ON EXTRACTED WIRES
 repair_extracted_timing 3 4 $rules [list -output_drc $reports.drc.rpt]
 
 # CHECKS
-detailed_route -check_only -output_drc $reports.drc.rpt
+check_routed_rules $reports.drc.rpt
 set drc [markers $reports.drc.rpt]
 puts "droute: $drc markers"
 set wiring [count_wiring_faults]
@@ -20,7 +20,7 @@ set antennas [check_antennas -report_file $reports.antenna.rpt]
 puts "droute: $antennas antenna violations"
 
 # REPORTS
-extract_parasitics {*}$rules -for_timing
+extract_for_timing {*}$rules
 stage_reports $reports
 
 write_db $::env(RESULTS_DIR)/7_route.odb

@@ -27,7 +27,7 @@ if {[markers $final.drc.rpt] > 0} {
 # Sign-off reads the layout a few ps apart from this extraction, so the ECO aims past zero.
 set setup_margin 3
 set hold_margin 4
-extract_parasitics {*}$rules -for_timing
+extract_for_timing {*}$rules
 set setup [worst max]
 set hold [worst min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -108,7 +108,7 @@ detailed_route -output_drc $eco.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $eco.drc.rpt
+check_routed_rules $eco.drc.rpt
 set drc [markers $eco.drc.rpt]
 set wiring [count_wiring_faults]
 set antennas [check_antennas -report_file $eco.antenna.rpt]

@@ -11,7 +11,7 @@ check_placement -verbose
 
 # CHECKS
 # Each check stops the stage, so nothing unchecked leaves it.
-detailed_route -check_only -output_drc $final.drc.rpt
+check_routed_rules $final.drc.rpt
 set drc [markers $final.drc.rpt]
 set wiring [count_wiring_faults]
 set antennas [check_antennas -report_file $final.antenna.rpt]
