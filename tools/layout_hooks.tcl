@@ -61,3 +61,20 @@ proc repair_extracted_timing {setup_margin hold_margin extract_args route_args} 
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+proc build_clock_trees_on {nets buffers root_buffer max_skew max_sink_slew} {
+    clock_tree_synthesis -clk_nets $nets -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew \
+        -max_sink_slew $max_sink_slew -no_inverters -no_timing
+}
+
+# Names of the nets whose wiring check fails, from the check's own report lines.
+proc wiring_fault_nets {} {
+    with_output_to_variable text { check_wiring -verbose }
+    set nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*\[} $line] || [string trim $line] eq ""} continue
+        if {![regexp {^\s*\S+\s+(\S+)\s} $line -> net]} { error "wiring_fault_nets: unread line '$line'" }
+        lappend nets $net
+    }
+    lsort -unique $nets
+}
