@@ -32,15 +32,15 @@ pbc_slice,bench_miss_lines_per_cycle,0.22
 pbc_slice,bench_read_hit_latency_cycles,13
 pbc_slice,bench_workload_end_ns,3316
 pbc_slice,bench_workload_start_ns,1834
-pbc_slice,cell_area_um2,10576
+pbc_slice,cell_area_um2,10272.8
 pbc_slice,core_area_um2,35103.7
 pbc_slice,die_area_um2,35928
 pbc_slice,excepted_endpoints,0
 pbc_slice,exceptions,2
-pbc_slice,hold_slack_ns,0.006181
+pbc_slice,hold_slack_ns,0.001264
 pbc_slice,period_ns,0.7407
-pbc_slice,power_mw,152.293
-pbc_slice,setup_slack_ns,0.029933
+pbc_slice,power_mw,151.66
+pbc_slice,setup_slack_ns,0.030438
 pbc_slice,synth_cells,43364
 pbc_slice,timed_endpoints,74670
-pbc_slice,wire_length_um,830604
+pbc_slice,wire_length_um,828088
