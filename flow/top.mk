@@ -18,6 +18,7 @@ TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top
 $(TOP_TARGETS): private override THREADS := $(TOP_THREADS)
 groute-top route-top finish-top eco-top: private override THREADS := $(TOP_ROUTE_THREADS)
 groute-top: private export OVERFLOW_LIMIT := 10
+$(TOP_TARGETS): private export SLEW_MARGIN := 30
 $(TOP_TARGETS): private export HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 $(TOP_TARGETS): private export DESIGN_NAME := pbc
 $(TOP_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))

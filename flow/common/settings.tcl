@@ -25,3 +25,12 @@ proc repair_hold {args} {
 set top_layer [expr {$::env(DESIGN_NAME) eq "pbc" ? "M7" : "M6"}]
 set clock_bottom [expr {$::env(DESIGN_NAME) eq "pbc" ? "M6" : "M2"}]
 set_routing_layers -signal M2-$top_layer -clock $clock_bottom-$top_layer
+
+# REPAIR MARGINS
+# A level may ask for slew repair with a margin (SLEW_MARGIN, per cent of the limit). At the
+# top, sign-off's extraction reads a long wire across a slice as one of few segments and its
+# far-end slew up to 1.7 times the flow's, with the same total resistance and capacitance.
+proc design_repair_options {} {
+    if {[info exists ::env(SLEW_MARGIN)]} { return [list -slew_margin $::env(SLEW_MARGIN)] }
+    return {}
+}

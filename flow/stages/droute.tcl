@@ -16,6 +16,26 @@ set drc [markers $reports.drc.rpt]
 puts "droute: $drc markers"
 set wiring [count_wiring_faults]
 puts "droute: $wiring wiring faults"
+
+# A loop in a net's own wire is a wiring fault that the router's markers leave out. Such a
+# net is routed again alone, once.
+if {$wiring > 0} {
+    set faulty [wiring_fault_nets]
+    puts "droute: routing again [llength $faulty] nets with wiring faults: $faulty"
+    global_route -start_incremental
+    foreach name $faulty {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "droute: no net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    route_within $reports.drc.rpt 7200
+    check_routed_rules $reports.drc.rpt
+    set drc [markers $reports.drc.rpt]
+    set wiring [count_wiring_faults]
+    puts "droute: $drc markers and $wiring wiring faults after routing them again"
+}
 set antennas [check_antennas -report_file $reports.antenna.rpt]
 puts "droute: $antennas antenna violations"
 

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_hold -hold_margin $hold_margin -max_buffer_percent 5
 

@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_hold -hold_margin 6 -max_buffer_percent 30
 detailed_placement

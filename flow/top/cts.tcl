@@ -6,7 +6,7 @@ source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/2_place.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+use_extraction_rules $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set db [ord::get_db]
@@ -81,11 +81,12 @@ proc column_of {x} {
 # channel to the middle of the spine on M7, splits there on M6 into an H-tree with one tap
 # in each column, and sends a branch up the central north channel to the north margin,
 # where the AXI4 port registers stand. Its buffers are placed here by position; its wires
-# are twice as wide and twice as spaced as the layers' own, on M6 and M7 alone, so that the
-# edge travels at about 0.3 ps/um. Each column tap drives that column's spine registers and,
+# keep twice the layers' spacing, on M6 and M7 alone, so that the edge travels at about
+# 0.3 ps/um. The kit allows no width between the least (32 nm) and five times it on M6 and
+# M7, and the router wrote a rule of twice the width as tapered wire of the least width. Each column tap drives that column's spine registers and,
 # through a buffer of its own, both slices' clock pins, so a path between a slice and the
 # spine shares its clock down to the tap.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
 set trunk_cell BUFx16f_ASAP7_75t_L
 set row_height [microns [[[lindex [$block getRows] 0] getBBox] dy]]
 set trunk_nets {}
@@ -205,10 +206,8 @@ foreach inst [$block getInsts] {
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
-set tree_options [list -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 \
-    -max_sink_slew 70 -no_inverters -no_timing]
-clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] {*}$tree_options
-clock_tree_synthesis -clk_nets $tap_nets {*}$tree_options
+build_clock_trees_on [concat $tap_nets $gated_nets] $tree_buffers BUFx12f_ASAP7_75t_L 20 70
+build_clock_trees_on $tap_nets $tree_buffers BUFx12f_ASAP7_75t_L 20 70
 
 # Each column's slice tap now hangs from the column tap, below which the tree builder has
 # placed the spine registers' tree.
@@ -267,15 +266,22 @@ proc mean_arrival {pins corner} {
     foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $corner]}] }
     expr {$sum / [llength $pins]}
 }
-# The slices' registers lie later than their pins by the insertion delay of their view.
+# The slices' registers lie later than their pins by the insertion delay of their view, taken
+# midway between its shortest and longest clock tree path. The slice's port registers lie
+# there (194 to 216 ps at SS against 174.5 and 218.7); balanced to the longest path, the
+# slices' outputs left early against the spine, and hold repair put about 4,000 cells into
+# the response banks.
 proc slice_inside {corner} {
     set view [open $::env(SLICE_VIEW_DIR)/pbc_slice_[string tolower $corner].lib]
     set text [read $view]
     close $view
-    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> inside]} {
-        error "cts: no clock tree path in the slice's $corner view"
+    foreach side {min max} {
+        set pattern [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $side]
+        if {![regexp $pattern $text -> path($side)]} {
+            error "cts: no $side clock tree path in the slice's $corner view"
+        }
     }
-    return $inside
+    expr {($path(min) + $path(max)) / 2}
 }
 proc slice_registers {net corner} {
     set sum 0.0
@@ -291,7 +297,9 @@ proc slice_registers {net corner} {
 # BRANCH DELAYS
 # In each column the slices' registers, one slice insertion delay behind their pins, and the
 # spine registers meet first: the earlier of the two gets a chain of buffers below the column
-# tap. Then every branch meets the latest at SS with a chain ahead of its tap, which also
+# tap, against the mean of the gaps at SS and FF. The trunk's wires scale less between the
+# corners than the cells of the trees below it, so a column met at SS alone had its slices
+# 25 ps late at FF. Then every branch meets the latest at SS with a chain ahead of its tap, which also
 # carries the column's slices. A chain is common to all of its registers, so it costs no skew
 # among them. Buffers go in one at a time until the gap is under half a step (about 18 ps
 # for the first).
@@ -342,10 +350,13 @@ foreach {name buffer pins} $branches {
         if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "slice_tap$column"} continue
         get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]
-    pad_branch spine$column $spine_side \
-        [list apply {{pins net} { expr {[slice_registers $net SS] - [mean_arrival $pins SS]} }} $pins $slice_tap($column)]
-    pad_branch slices$column [get_pins slice_tap$column/A] \
-        [list apply {{pins net} { expr {[mean_arrival $pins SS] - [slice_registers $net SS]} }} $pins $slice_tap($column)]
+    set gap [list apply {{pins net} {
+        set sum 0.0
+        foreach corner {SS FF} { set sum [expr {$sum + [slice_registers $net $corner] - [mean_arrival $pins $corner]}] }
+        expr {$sum / 2}
+    }} $pins $slice_tap($column)]
+    pad_branch spine$column $spine_side $gap
+    pad_branch slices$column [get_pins slice_tap$column/A] [list apply {{gap} { expr {-[{*}$gap]} }} $gap]
 }
 set latest [branch_report]
 foreach {name buffer pins} $branches {
@@ -444,7 +455,7 @@ report_tns
 report_tns -min
 
 # REPAIR
-repair_design
+repair_design {*}[design_repair_options]
 repair_timing -setup -setup_margin 10
 # Paths between a slice and the top carry the derates on the clock below their column tap,
 # so hold repair takes more buffers than in the slice. It may also use the kit's delay cells
@@ -456,6 +467,20 @@ repair_timing -setup -setup_margin 10
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+
+# PORT BUFFERS
+# Kept untouched through placement and this stage's repair, which may remove buffers. From
+# global route on, repair removes none, so the buffers are freed to be sized: a port buffer
+# held at BUFx2 had repair put three cells ahead of it on rsp_ready (83 ps at SS).
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
+}
+unset_dont_touch [get_cells $port_buffers]
 
 # REPORTS
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ source flow/common/settings.tcl
 source flow/top/scan.tcl
 
 # NOISE CURES
-# The layout tool's repairs also buffer against crosstalk noise: every net into a slice pin
+# Repair also buffers against crosstalk noise: every net into a slice pin
 # or over a slice gets buffers for sharper edges. No limit of the specification asks for
 # that, and on the first route of the top it put 47,700 buffers in 45,195 nets at global
 # route, many in chains of 15 to 28 buffers, which crowded the spine that the router then
@@ -86,7 +86,7 @@ proc adopt_buffers {} {
 # more tracks than their cells leave when packed, so no bin may pass 35%; spread evenly,
 # the banks' own wiring doubled the wire length.
 set density 0.35
-global_placement -timing_driven -virtual_cts -density $density
+place_timing_driven $density
 adopt_buffers
 
 # SCAN CHAINS
@@ -96,7 +96,9 @@ set scan_report [scan_stitch_top]
 estimate_parasitics -placement
 # Every port that switches gets a buffer of its own, in LVT to spare the SLVT share. Repair
 # may not take one out: on the first pass setup repair wired four AXI4-Lite inputs straight
-# into logic, which the port-buffer rule of sign-off fails.
+# into logic, which the port-buffer rule of sign-off fails. The buffers stay untouched while
+# repair may remove buffers, up to the tree stage. Run without buffer removal instead, repair
+# left the paths between the north margin and the spine 100 to 150 ps short.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -121,9 +123,9 @@ foreach name $port_buffers {
         }
     }
 }
-repair_design
+repair_design {*}[design_repair_options]
 adopt_buffers
-global_placement -incremental -timing_driven -virtual_cts -density $density
+place_timing_driven $density -incremental
 estimate_parasitics -placement
 repair_timing -setup
 adopt_buffers
