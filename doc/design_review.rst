@@ -6,7 +6,8 @@ only the requirements and the plan. They worked concrete cases through it and re
 faults they could show. A second review of the corrected plan found four more. Every fault
 below was accepted, and the plan in ``doc/plan.rst`` carries its fix. Where the RTL later
 changed the plan, the change was reviewed in the same way (rows 15 to 22), and the plan
-now describes the RTL.
+now describes the RTL. Rows 23 to 32 are the cases worked on the move of the clock entry to
+the south edge and of the AXI4 port registers into the north margin.
 
 Bench runs are named by their ``+test`` argument. The pipeline and message models are the
 two protocol models run by ``make model``.
@@ -236,6 +237,91 @@ two protocol models run by ``make model``.
        the channel has emptied and the command has entered.
      - ``deadlock`` (clean against a 4,000-operation descriptor stream, 2,000-cycle limit),
        ``random``
+
+   * - 23
+     - The AXI4 registers in the north margin are port registers. Their branch crosses 162 um
+       of slice row with buffers only in the margin or a channel, so unless it is balanced
+       to the column taps their clock differs from the west and east port registers by tens
+       of ps, against 37 ps allowed.
+     - medium
+     - The margin's tap hangs from the trunk in the middle of the spine, up the central
+       north channel, and is padded to the column taps' arrival at SS.
+     - Port-register arrivals by level in ``make check-level`` and the sign-off's clocks
+       check (runs/top_clock.rst)
+   * - 24
+     - With a minimum input delay of 0, a register next to its pin takes new data a few ps
+       after the reference edge; if its clock arrives later than the reference register's by
+       more than that, less the 8 ps of hold uncertainty, hold fails at FF on up to 600
+       inputs.
+     - medium
+     - The margin is balanced first, then hold repair pads these inputs; the cells are
+       counted.
+     - Hold at FF on ``m_axi_*`` inputs in the sign-off's slack check and flat timing; hold
+       cells by endpoint (runs/top_clock.rst)
+   * - 25
+     - ``lite_clk`` balanced to ``clk`` by a chain of cells tracks it poorly across corners,
+       since a wire-dominated trunk and a cell-dominated chain scale differently (70 ps apart
+       at SS and 18 ps at FF on the first pass).
+     - medium
+     - ``lite_clk`` takes a path of the same cells and wire lengths as the ``clk`` trunk.
+     - Mean arrival of both clocks at SS and FF after routing in ``make check-level``;
+       crossings in flat timing
+   * - 26
+     - Scan shift runs on the same tree with every gate open; chains that cross from one
+       column tap to another see the skew between taps as hold at FF.
+     - low
+     - The taps are balanced at SS and FF, and hold repair sees shift paths with the scan
+       enable left free.
+     - Shift-mode hold at FF in the sign-off's slack check and flat timing
+   * - 27
+     - The central south channel (10.2 um) takes the trunk's buffers beside the AXI4-Lite,
+       scan and reset wires that climb on M7 over the south slices.
+     - low
+     - Rows in the channel; the trunk's cells are placed and fixed before the tree, and its
+       wires keep double spacing on M6 and M7.
+     - Global route of the top with no overflow (runs/top_clock.rst)
+   * - 28
+     - The first target of 450 ps register arrival fails at the first pass's trunk rate:
+       645 um from the south pin to column 0's slice pins at 0.63 ps/um is 405 ps, plus
+       347.7 ps in the slice.
+     - high
+     - A scripted trunk of BUFx16f on M6 and M7, and the slice's tree redesigned to 218.7 ps
+       at SS.
+     - Trunk stage delays and register arrivals at SS (runs/top_clock.rst); slice insertion
+       (runs/slice_clock.rst)
+   * - 29
+     - A north ready input that had to reach the spine's source register in its own cycle
+       has about 270 ps for 580 um of route, which fails.
+     - high
+     - Every north input reaches only registers in the margin: ``m_axi_arready``,
+       ``m_axi_awready`` and ``m_axi_wready`` clear the valid bits of the output registers,
+       which load only when empty, R and B are captured there, and ``m_axi_rready`` is
+       registered there (the RTL of the AXI4 master, read for this row). Every path between
+       the margin and the spine starts and ends at a register.
+     - Setup at SS on every ``m_axi_*`` input and on the margin-to-spine paths, by class
+       (``make path-classes``)
+   * - 30
+     - West, east and north port registers lie under different taps and share only the
+       trunk; with the derates on about 413 ps of unshared clock their skew could reach
+       41 ps against 37 ps.
+     - medium
+     - Taps balanced to one arrival, the trees below them limited to 20 ps of skew.
+     - Port-register skew in the sign-off's clocks check and ``make check-level``
+   * - 31
+     - The margins and the central south channel had no straps: margin rails fed only at
+       the die ends drop far more than 1.5%, and trunk buffers in a 10 um channel would
+       have no supply.
+     - medium
+     - Rows in the north margin's band and the channel get the grid's rails, M5 straps
+       every 5.4 um and the M6 and M7 straps above, stacked to the M8 and M9 mesh.
+     - The placement stage's supply-connection check; the sign-off's grid and ir checks
+   * - 32
+     - A slice-to-spine path keeps a derate floor of 2 x 5% x 347.7 ps = 34.8 ps with the
+       slice's first tree, so the shared trunk alone wins back at most about 45 of 112 ps.
+     - medium
+     - The slice's tree shortened to 218.7 ps at SS; the misses split by class before and
+       after.
+     - Setup at SS by path class (runs/top_path_classes.rst, runs/top_clock.rst)
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000

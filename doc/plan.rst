@@ -933,7 +933,23 @@ micron together. We keep the through wires to half of them, to leave the rest fo
 banks' own wiring and the M6 straps, so the spine needs 2,250 / (0.5 x 36.5) = 123.4 um,
 which the rows round to 123.66 um (4,500 tracks). M2 is left to the cells. The height
 binds, so the die is made exactly twice as wide as it is high, and the west and east ends
-take what is left. The top's cells stand in the spine only, about 103,000 um2 of rows.
+take what is left.
+
+As built, the four slice columns set the width (929.88 um), so the 2:1 die is 464.94 um high
+and leaves more height than the spine's wires need. The spine keeps what its 3,150 wires at
+the widest cut need in whole rows (125.28 um), and the rest goes to the north margin, which
+is 9.45 um high. The top's cells stand in three places:
+
+- the spine, 115,573 um2 of rows;
+- a band of the north margin 300 um wide over the central slices, which holds the AXI4
+  port registers (R capture, ``m_axi_rready``, B, and the AW, W and AR output registers with
+  their valid bits), their port buffers and the few gates between a north input and them;
+- the central south channel between the south slices of columns 1 and 2, which holds the
+  clock trunk's buffers from the south pins up to the spine.
+
+Every north input then reaches only a register in the margin, and every signal between the
+margin and the spine runs from a register to a register, so the port's 400 ps outside
+leaves its register a wire of a few microns.
 
 Pins:
 
@@ -946,10 +962,9 @@ Pins:
      - pins
      - placement
    * - west
-     - ``req_*``, ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``
-     - 867
-     - inside the spine's height at its west end, on M4 and M6 (20% of the tracks), the
-       clocks and resets at its middle
+     - ``req_*``
+     - 863
+     - inside the spine's height at its west end, on M4 and M6 (20% of the tracks)
    * - east
      - ``rsp_*``
      - 532
@@ -959,9 +974,11 @@ Pins:
      - 1,230
      - over the central slices (columns 1 and 2), on M7 (19% of its tracks there)
    * - south
-     - ``s_axil_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 464
-     - over the central slices, on M7
+     - ``s_axil_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``clk``,
+       ``lite_clk``, ``rst_n``, ``lite_rst_n``
+     - 532
+     - along the whole edge, on M7, each scan chain's pins under what the chain reaches;
+       the clocks and resets in the middle of the central channel, 0.256 um apart
 
 North and south ports reach the spine over the slices on M7, the top's only routing layer
 above them. The top routes on M1 to M7, and M8 and M9 carry power.
@@ -995,14 +1012,15 @@ the block is:
      - 400 ps
      - 740.7 ps
      - 319 ps
-     - 155 um of M7 from pin to the port register in the spine
+     - a few um from pin to the port register in the north margin
    * - south
      - 670 ps
      - 1481.5 ps
      - 790 ps
      - 155 um of M7 from pin to the AXI4-Lite slave
 
-Every port has its port register next to the point where its wires enter the spine.
+The west and east port registers stand next to the point where their wires enter the
+spine, and the AXI4 port registers next to their pins in the north margin.
 
 
 Power grid and IR drop
@@ -1025,36 +1043,47 @@ the budget is split as 0.5% inside the slice and 1.5% at the top. At the power c
   the power sources. The eight slices' macros alone draw 560 mW (about 800 mA at 0.70 V),
   and the top's static drop at its whole sign-off (third pass, runs/top_route.rst) is 0.95%
   on VDD and 0.92% on VSS, against the 1.5% that the top may take (its ir check, fed over
-  the 116 M9 pin shapes of each rail).
+  the 116 M9 pin shapes of each rail). The rows of the north margin's band and of
+  the central south channel get the same rails, M5 straps every 5.4 um and the M6 and M7
+  straps above them, stacked to the mesh, so the AXI4 port registers and the trunk's
+  buffers are fed from above and not from the ends of their rails.
 
 
 Clock tree
 ----------
 
-``clk`` enters at the west end of the spine. The slices' clock pins hang on a trunk of
-their own from the port, which brings the edge to all eight at once. The top's registers
-get the tree builder's tree, balanced for skew alone, behind a chain of buffers at its root
-that puts the register mean at SS where the slices' registers lie, one slice insertion delay
-(347.7 ps at SS, 210.0 ps at FF, from the first slice's timing views) behind their pins. The
-chain is common to every top register, so it costs no skew among them. The clock gates drive
-up to 637 registers each and are built as ICGx5. A gate whose registers lie late against the
-mean moves up the tree, and one whose registers lie early gets delay buffers ahead of it.
+``clk`` and ``lite_clk`` enter at the centre of the south edge, in the channel between the
+south slices of columns 1 and 2, with the resets beside them. The trunk is built by script
+before the tree builder runs: its BUFx16f cells are placed by position, and its wires are
+twice as wide and twice as spaced as the layers' own, on M6 and M7 alone.
 
-``lite_clk`` enters beside ``clk`` at the middle of the west end, and its tree serves the
-AXI4-Lite slave at the centre. A chain of buffers after the port balances its mean arrival
-to that of ``clk``, because the paths between the two clocks are timed as synchronous, and
-flat timing of the whole block checks the balance. The resets
-enter beside the clocks.
+- ``trunk_entry`` at the pin and ``trunk_channel`` halfway up drive the channel's 232 um of
+  M7 to the middle of the spine.
+- There the H-tree splits on M6: 232 um to a half tap between columns 0 and 1 and another
+  between columns 2 and 3, then 116 um to a tap at the centre of each column.
+- Each column tap drives the tree of the column's spine registers and clock gates, and a
+  slice tap beside it that drives the clock pins of the column's two slices, 62 um above
+  and below. A path between a slice and the spine therefore shares its clock down to the
+  column tap.
+- A branch of 229 um of M7 climbs the central north channel to a tap in the north margin,
+  which clocks the AXI4 port registers.
+- ``lite_clk`` takes a path of the same cells and the same lengths of wire (two 116 um
+  pieces of M7, 232 um of M6 out along the spine and 116 um back to a tap near the
+  AXI4-Lite slave), so that its delay scales with ``clk``'s across corners. Balanced by a
+  chain of cells alone, the first pass had it 70 ps late at SS and 18 ps at FF.
 
-Measured on the routed top (third pass, runs/top_route.rst): the slices' trunk brings the
-edge to their pins 551 ps after the port at SS, so their registers lie near 900 ps, and the
-top's registers, padded by 13 buffers, arrive from 768.5 to 902.0 ps (mean 836.3 ps).
-``lite_clk``'s registers arrive at 905.9 ps on average, 70 ps after ``clk``'s (18 ps at
-FF), although the two met within 9 ps when the tree was built. Every port path and every
-path between a slice and the top carries the 5% derates on this whole latency, with no
-common path to credit, which costs each about 90 ps of setup at SS; the top misses setup
-there. A faster trunk, a shallower tree above and below the clock gates, or a trunk that
-the slices and the top's registers share far enough would each win part of it back.
+The tree builder then works below the taps and the clock gates alone, aimed at 70 ps of
+slew at SS on the register clock pins (about 45 ps at TT, against sign-off's 60 ps), and a
+second run rebuilds the trees above the gates once they see the delay behind the gates.
+Every branch is then padded at SS. In each column the spine registers and the slices'
+registers meet first, with a chain of buffers below the column tap on the earlier side. The
+slices' registers lie one slice insertion delay behind their pins, taken midway between the
+view's shortest and longest clock tree path (196.6 ps at SS), where the slice's port
+registers lie. Then every tap meets the latest with a chain ahead of it, which in a column
+is common to the slices and the spine. The clock gates are built as ICGx5, and a gate whose
+registers lie early gets buffers ahead of it. The regions that placed the banks and the
+AXI4 port registers are dissolved before the tree, since they would fence out every tree
+and hold buffer.
 
 Repair at the top runs without the layout tool's crosstalk noise cures, for which no limit
 of this specification asks: at global route they had put 47,700 buffers into the nets to
