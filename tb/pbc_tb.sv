@@ -342,6 +342,14 @@ module pbc_tb;
     end
   end
 
+  // R beats offered while the miss port is not ready, so that a test can show that the
+  // beats of several slices met there.
+  int r_beats_held;
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_rvalid && !m_axi_rready) r_beats_held++;
+  end
+
   function automatic void section(string name);
     $display("cycle %0d: %s", cycle, name);
   endfunction
@@ -1209,6 +1217,15 @@ module pbc_tb;
   // again after its failure would take the same tracker. The partial write or descriptor
   // that allocated the fill has no effect, the requests behind it miss again, and the line
   // is then read as DRAM holds it.
+  // A tag is waited for from the time it is queued at the west port, because the model
+  // holds it only once the port has taken it.
+  function automatic bit tag_waiting(bit [15:0] tag);
+    if (model.pending.exists(tag)) return 1'b1;
+    foreach (u_requests.read_queue[i]) if (u_requests.read_queue[i].tag == tag) return 1'b1;
+    foreach (u_requests.descriptor_queue[i]) if (u_requests.descriptor_queue[i].tag == tag) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic wait_tags(bit [15:0] tags[$], int limit, string what);
     longint start;
     bit     waiting;
@@ -1216,7 +1233,7 @@ module pbc_tb;
     do begin
       @(negedge clk);
       waiting = 1'b0;
-      foreach (tags[i]) if (model.pending.exists(tags[i])) waiting = 1'b1;
+      foreach (tags[i]) if (tag_waiting(tags[i])) waiting = 1'b1;
       if (longint'(cycle) - start > limit) bench_stop($sformatf("%s not answered after %0d cycles", what, limit));
     end while (waiting);
   endtask
@@ -1268,8 +1285,7 @@ module pbc_tb;
   // Each round gives every slice one failing request and a read of its line, a partial or
   // empty write in six rounds and a descriptor operation in twelve, so every entry of both
   // input queues holds a request whose fill failed. A request that lost the note of its
-  // failure would allocate again and never complete. The slices start 12 cycles apart, so
-  // that their R beats do not meet at the miss port.
+  // failure would allocate again and never complete. The slices start 12 cycles apart.
   task automatic test_failed_entries();
     line_t     failed[$];
     bit [15:0] tags[$];
@@ -1305,6 +1321,54 @@ module pbc_tb;
     u_dram.read_latency = 100;
   endtask
 
+  // FAILED FILLS IN EVERY SLICE AT ONCE
+  // All eight slices take a failing partial or empty write and a failing descriptor
+  // operation in the same few edges, then a read of each line, so that the R beats of
+  // several slices meet at the miss port. Twelve rounds put a failing request in every
+  // entry of both input queues.
+  task automatic test_failed_together();
+    line_t     failed[$];
+    bit [15:0] tags[$];
+    line_t     written;
+    line_t     updated;
+    int        word;
+    int        held;
+    u_dram.read_latency = 24;
+    held = r_beats_held;
+    for (int round = 0; round < 12; round++) begin
+      tags.delete();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        written = fresh_line(slice, any_set());
+        updated = fresh_line(slice, any_set());
+        failed.push_back(written);
+        failed.push_back(updated);
+        model.read_error[written] = 1'b1;
+        model.failing[written] = 1'b1;
+        model.read_error[updated] = 1'b1;
+        model.failing[updated] = 1'b1;
+        word = $urandom_range(7);
+        write_line(written, random_data(), round % 2 == 0 ? (random_enables() & ~64'h1 | 64'h2) : 64'h0);
+        if (round % 3 == 2) tags.push_back(compare_swap(updated, word, word_of(updated, word), random_word()));
+        else tags.push_back(fetch_add(updated, word, random_word()));
+        tags.push_back(read_line(written));
+        tags.push_back(read_line(updated));
+      end
+      while (u_requests.write_queue.size() > 0 || req_wr_valid) @(negedge clk);
+      wait_tags(tags, 3000, "requests to lines whose fill failed, all slices at once");
+    end
+    $display("R beats held at the miss port while another was taken: %0d", r_beats_held - held);
+    if (r_beats_held == held) bench_fail("no R beat of a failed fill waited at the miss port");
+    foreach (failed[i]) begin
+      model.read_error.delete(failed[i]);
+      model.failing.delete(failed[i]);
+      void'(read_line(failed[i]));
+    end
+    wait_idle(5000);
+    reg_expect(REG_ERROR, 32'h1, "ERROR after fills with a bus error in every slice at once");
+    reg_write(REG_ERROR, 32'h1);
+    u_dram.read_latency = 100;
+  endtask
+
   task automatic test_ordering();
     line_t line;
     line_t other;
@@ -1319,6 +1383,8 @@ module pbc_tb;
     test_failed_fills();
     section("fills with a bus error in every queue entry");
     test_failed_entries();
+    section("fills with a bus error in every slice at once");
+    test_failed_together();
 
     // WRITE, DESCRIPTOR AND READ IN ONE CYCLE
     section("write, descriptor and read in one cycle");
@@ -2542,6 +2608,7 @@ module pbc_tb;
     first_ready_checks = 0;
     line_serial = 0;
     longest_busy = 0;
+    r_beats_held = 0;
     traffic_stop = 1'b0;
     background_stop = 1'b0;
     error_count = 0;
