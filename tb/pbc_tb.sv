@@ -829,6 +829,18 @@ module pbc_tb;
   // pseudo-LRU names.
   line_t resident[NUM_SLICES][64][8];
 
+  // Victims in the order of their allocations, and lines in the order of their AW, for
+  // each set of every slice (index slice * 64 + set).
+  line_t victim_order[NUM_SLICES * 64][$];
+  line_t writeback_order[NUM_SLICES * 64][$];
+  bit    log_writebacks;
+
+  always @(posedge clk) begin
+    if (log_writebacks && m_axi_awvalid && m_axi_awready) begin
+      writeback_order[slice_of(line_of(m_axi_awaddr)) * 64 + set_of(line_of(m_axi_awaddr))].push_back(line_of(m_axi_awaddr));
+    end
+  end
+
   function automatic int tree_victim(bit [6:0] tree);
     int half;
     int pair;
@@ -858,6 +870,11 @@ module pbc_tb;
     wait_dram_idle();
     u_dram.clear_statistics();
     allocations = 0;
+    for (int index = 0; index < NUM_SLICES * 64; index++) begin
+      victim_order[index].delete();
+      writeback_order[index].delete();
+    end
+    log_writebacks = 1'b1;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       for (int set = 0; set < 64; set++) begin
         tree[slice][set] = '0;
@@ -880,6 +897,7 @@ module pbc_tb;
           0, 1: begin
             way = tree_victim(tree[slice][set]);
             expected[resident[slice][set][way]] = 1'b1;
+            victim_order[order[i]].push_back(resident[slice][set][way]);
             line = fresh_line(slice, set);
             resident[slice][set][way] = line;
             write_line(line, random_data());
@@ -903,7 +921,26 @@ module pbc_tb;
       wait_writes(last);
     end
     wait_dram_idle();
+    log_writebacks = 1'b0;
     $display("victim choice: %0d allocations, %0d write-backs", allocations, u_dram.aw_count);
+
+    // ORDER OF WRITE-BACKS IN EACH SET
+    // A tree that follows another set's accesses can evict the same lines in another
+    // order, so the write-backs of each set are compared one by one.
+    for (int index = 0; index < NUM_SLICES * 64; index++) begin
+      for (int i = 0; i < victim_order[index].size(); i++) begin
+        if (i >= writeback_order[index].size()) begin
+          bench_fail($sformatf("slice %0d set %0d: %0d write-backs, expected %0d", index / 64, index % 64,
+                               writeback_order[index].size(), victim_order[index].size()));
+          break;
+        end
+        if (writeback_order[index][i] != victim_order[index][i]) begin
+          bench_fail($sformatf("slice %0d set %0d: write-back %0d is line %h, expected the pseudo-LRU victim %h",
+                               index / 64, index % 64, i, writeback_order[index][i], victim_order[index][i]));
+          break;
+        end
+      end
+    end
     foreach (u_dram.aw_lines[written]) begin
       if (!expected.exists(written)) begin
         bench_fail($sformatf("line %h of slice %0d set %0d written back, not the pseudo-LRU victim", written,
@@ -1084,6 +1121,22 @@ module pbc_tb;
     wait_cycles(1);
   endtask
 
+  // The same with the first result in the second entry of its column: the result of line
+  // C of the other group takes the first entry and drains at once. Line B may be A itself.
+  task automatic pending_second_entry(line_t other, line_t first, line_t second, line_t blocker, int column);
+    @(negedge clk);
+    void'(fetch_add(other, column, random_word()));
+    void'(fetch_add(first, column, random_word()));
+    wait_cycles(2);
+    for (int i = 0; i < 3; i++) write_line(blocker, random_data());
+    wait_cycles(2);
+    void'(fetch_add(second, column, random_word()));
+    wait_cycles(1);
+    write_line(blocker, random_data());
+    write_line(blocker, random_data());
+    wait_cycles(2);
+  endtask
+
   line_t pending_lines[NUM_SLICES][8][8];   // per slice: set S, S with set bit j flipped, S ^ 3
 
   task automatic test_pending_pairs();
@@ -1092,6 +1145,7 @@ module pbc_tb;
     int    way;
     int    other;
     int    blocker;
+    int    flip;
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       home = any_set();
       for (int w = 0; w < 8; w++) begin
@@ -1122,6 +1176,17 @@ module pbc_tb;
             do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way);
             pending_pair(ways[low][way], ways[high][way], ways[0][blocker], column);
           end
+        end
+        // A twice with A in either group, then A and B.
+        for (int kind = 0; kind < 3; kind++) begin
+          way = $urandom_range(7);
+          if (kind < 2) way[2] = kind;
+          do flip = $urandom_range(8); while (flip == 2);
+          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || (flip < 2 && blocker == (way ^ (1 << flip))));
+          if (flip < 2) other = way ^ (1 << flip);
+          pending_second_entry(ways[0][way ^ 4], ways[0][way],
+                               kind < 2 ? ways[0][way] : (flip < 2 ? ways[0][other] : ways[flip - 2][way]),
+                               ways[0][blocker], column);
         end
       end
       wait_idle();
@@ -2609,6 +2674,7 @@ module pbc_tb;
     line_serial = 0;
     longest_busy = 0;
     r_beats_held = 0;
+    log_writebacks = 1'b0;
     traffic_stop = 1'b0;
     background_stop = 1'b0;
     error_count = 0;
