@@ -2,11 +2,13 @@
 set -u
 rtl_dir=rtl
 only=""
+build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
-    *) echo "usage: tb/run_bench.sh [--rtl DIR] [--only RUN], from the project root"; exit 2 ;;
+    --build-only) build_only=1; shift ;;
+    *) echo "usage: tb/run_bench.sh [--rtl DIR] [--only RUN] [--build-only], from the project root"; exit 2 ;;
   esac
 done
 build=build/bench
@@ -20,6 +22,8 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   --top-module pbc_tb --prefix Vbench -o bench --Mdir "$build/obj" -j 2 --output-split-cfuncs 1000 \
   $rtl_files models/sim/*.v $tb_files > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 make -s -C "$build/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+
+[ $build_only -eq 1 ] && exit 0
 
 # RUNS
 # A run passes when its last line before the simulator's own report is BENCH PASS and it
