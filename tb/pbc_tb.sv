@@ -1191,9 +1191,34 @@ module pbc_tb;
       end
       wait_idle();
     end
+    test_pending_group();
     test_pending_room();
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       for (int j = 0; j < 8; j++) for (int w = 0; w < 8; w++) void'(read_line(pending_lines[slice][j][w]));
+      wait_idle();
+    end
+  endtask
+
+  // SECOND ENTRY AND WAY BIT 2
+  // The second-entry sequence with full write credits, so that the five writes of its
+  // group reach the slice without a gap and hold the first result in entry 1 until the
+  // second result arrives. The second result is for A itself in group 1, or for the way of
+  // group 1 whose way bits 1 and 0 equal those of A in group 0. Each must leave the other
+  // way's result in place.
+  task automatic test_pending_group();
+    int way;
+    int blocker;
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int column = 0; column < 8; column++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          way = kind == 0 ? 4 + $urandom_range(3) : $urandom_range(3);
+          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way);
+          wait_cycles(16);
+          pending_second_entry(pending_lines[slice][0][way ^ 4], pending_lines[slice][0][way],
+                               kind == 0 ? pending_lines[slice][0][way] : pending_lines[slice][0][way ^ 4],
+                               pending_lines[slice][0][blocker], column);
+        end
+      end
       wait_idle();
     end
   endtask
