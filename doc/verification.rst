@@ -241,7 +241,9 @@ at 100 cycles of read latency and 40 cycles of B jitter, ``miss_lines_per_cycle`
    * - 16 to 20
      - 0.202, 0.204, 0.214, 0.196, 0.194
 
-The lowest is 0.194 (seeds 5, 7 and 20) and the mean 0.206. Seven seeds are below 0.2,
+These are the figures of ``tb/miss_rate.sh -j 2`` on 2026-12-24 from 17:16 (every run
+passed, "lowest 0.194, mean 0.206"). With no bench binary the script printed "none" for
+each seed and failed. The lowest is 0.194 (seeds 5, 7 and 20) and the mean 0.206. Seven seeds are below 0.2,
 which the specification stated before, so its figure is now 0.19. The bench's own
 ``miss`` run keeps seed 1, because the twelve runs must stay within 40 seconds.
 
