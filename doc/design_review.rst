@@ -94,8 +94,9 @@ two protocol models run by ``make model``.
      - medium
      - The 0.9 + 0.9 figures are measured on a resident working set. The miss path is sized
        for a 100-cycle DRAM (4 trackers, 2 write-back buffers freed at W, 8 write-back
-       trackers held until B), and its own figure is at least 0.2 lines a cycle.
-     - ``miss`` (``miss_lines_per_cycle``)
+       trackers held until B), and its own figure is at least 0.19 lines a cycle, the
+       lowest over the stated set of twenty draws.
+     - ``miss`` (``miss_lines_per_cycle``), ``tb/miss_rate.sh`` over seeds 1 to 20
    * - 9
      - Choosing the slice count nearest 302,000 cells picks 7 once a slice synthesizes
        above about 36,300 cells, which breaks the 136 macros and the two rows of four.
