@@ -158,10 +158,11 @@ command = "make --no-print-directory equiv-slice EQUIV_THREADS=1"
 says = "equiv: FAIL (pbc_slice)"
 needs = ["build/slice/9_eco.odb", "build/platform/asap7/lib/asap7sc7p5t_*_SS_nldm_*.lib"]
 
-# Top's negative slack no longer listed in the pending file
+# Top's negative slack no longer listed in the pending file. The routed top meets timing in
+# the flow's extraction, so the fault also plants a negative reading at the end of its ECO log.
 [[fault]]
 name = "unlisted_slack"
-build = "sed -i '/^pbc:slack /d' signoff/pending"
+build = "sed -i '/^pbc:slack /d' signoff/pending && echo 'worst slack max -12.50' >> build/top/9_eco.log"
 command = "make --no-print-directory check-slack"
 says = "slack_check: FAIL (pbc)"
 needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
