@@ -189,6 +189,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 23,193
      - `slice_clock.rst`_
+   * - top, fourth pass: clock from the south edge, AXI4 registers in the north margin
+     - ``pbc``
+     - detailed route, GDS
+     - +5.6 (flow); +8.1 (sign-off, func SS)
+     - 0
+     - +8.7 (flow, FF); sign-off shift-mode removal -84.0
+     - 0
+     - 0
+     - 141,169 cells
+     - `top_clock.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -199,3 +209,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_route.rst: top_route.rst
 .. _top_path_classes.rst: top_path_classes.rst
 .. _slice_clock.rst: slice_clock.rst
+.. _top_clock.rst: top_clock.rst
