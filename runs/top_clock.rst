@@ -236,3 +236,18 @@ pass's whole run read -112.2 ps), +94 ps at TT; hold +20.5 ps at SS, +14.0 ps at
   hold check, so hold repair does not see this path. Open.
 
 The clocks check of this run had not ended when this record was written.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this layout (2026-12-24 17:28, 35 minutes, with the shift
+constraints as they stood before the synchronizers' removal checks were cut), in ps::
+
+   func SS   setup +13.00   hold +11.07
+   func FF   setup +133.43  hold +6.31
+   shift SS  setup +2566.92 hold -82.56 (total -217.85); from registers hold +29.59
+   shift FF  setup +2802.96 hold -56.03 (total -158.41); from registers hold +8.83
+
+The check fails. Every shift-mode miss starts at a reset pin, at the removal checks that
+the sign-off run found; paths that start at a register meet hold in both modes, and in
+functional mode no path misses, port paths included.

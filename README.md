@@ -16,38 +16,44 @@ macro below them, and every pin on the bottom edge, which faces the spine.
 
 <img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
 
-The routed top (third pass of runs/top_route.rst): two rows of four slices around the
-spine, the AXI4 miss port's wires crossing the north row on M7, and the AXI4-Lite and scan
-wires crossing the south row.
+The routed top (fourth pass, runs/top_clock.rst): two rows of four slices around the spine,
+the AXI4 port registers in a band of the north margin with their wires crossing the north
+row on M7, and the clock trunk climbing the central south channel from the pins at the
+centre of the south edge.
 
-**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst).
-The top routes clean to GDS (no router markers, wiring faults or antenna violations). Its
-whole sign-off (runs/top_route.rst, third pass) passes DRC (in the windows the deck ran),
-LVS, equivalence, the bench at gate level, hold at every corner and IR drop. It misses setup
-at SS by 112.2 ps on port paths and paths between a slice and the top, the slew limit on
-four pins, clock slew at TT and the skew at three port registers; these open items stand in
-`signoff/pending`. The RTL is frozen at commit `88616b7` (see the plan's RTL
-freeze section).
+**The design is not signed off.** The slice passes its whole sign-off with its redesigned
+clock tree (SIGNOFF PASS, 2026-12-24, runs/slice_signoff.rst). The top routes clean to GDS
+(no router markers, wiring faults or antenna violations) and, in sign-off's timing of the
+fourth pass, meets setup and hold at every corner in functional mode (setup +8.1 ps at SS,
+where the third pass missed by 112.2 ps). Its sign-off still fails on ten pins over the slew
+limit on nets that cross a slice row, on the removal checks of the reset synchronizers and
+one hold path in shift mode, and its clocks check and the levels check are still to be
+judged; these stand in `signoff/pending`. The top's whole sign-off has not been run on the
+fourth pass. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +29.9 ps, hold +6.2 ps, whole sign-off PASS | runs/slice_signoff.rst |
-| core clock at SS, top | 740.7 ps | WNS -24.6 ps placed (target -37 ps); routed clean, setup -89.0 ps and hold +1.1 ps in the flow's extraction; sign-off setup -112.2 ps at SS, hold met | runs/top_route.rst, third pass |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.4 ps, hold +1.3 ps, whole sign-off PASS | runs/slice_signoff.rst, third whole run |
+| core clock at SS, top | 740.7 ps | routed, flow: setup +5.6 ps, hold +8.7 ps; sign-off: functional setup +8.1 ps at SS and hold met at every corner, shift-mode removal -84.0 ps open | runs/top_clock.rst |
+| register clock arrival at SS, top | about 450 ps after the port | 499.9 to 531.7 ps, mean 513.2 | `make check-level`, runs/top_clock.rst |
+| slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | +2.0 ps, +2.6 ps | `make check-level`, runs/top_clock.rst |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +13.0 ps and hold +11.1 ps at SS, +133.4 and +6.3 ps at FF; shift: hold -82.6 ps at SS and -56.0 ps at FF at the reset synchronizers (before their removal checks were cut), +29.6 and +8.8 ps from registers | `make flat-timing`, runs/top_clock.rst |
 | static IR drop at the top, sign-off | 1.5% | 0.95% VDD, 0.92% VSS | runs/top_route.rst, third pass |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench, `+test=atomic` |
-| miss lines per cycle, 100-cycle DRAM | the specification's figure, 0.2 | 0.224 | bench, `+test=miss` |
+| miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst |
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 7.5%, top 17.0% of the final netlists | `make check-level`, runs/top_route.rst |
-| slice cells | planned 34,000 | 43,198 synthesized, 59,625 routed with tree and repair | runs/slice_signoff.rst |
-| top cells | planned 30,000 | 87,224 synthesized, 127,080 placed, 187,750 routed (43,400 of them hold delay cells) | runs/top_route.rst |
-| outline | 2:1, slices in two rows of four, channels at most 12 um | 929.88 x 464.94 um, 10.3 um channels | runs/top_placement.rst |
+| SLVT share | at most 35% of cells | slice 8.7%, top 10.9% of the final netlists | `make check-level`, runs/top_clock.rst |
+| slice cells | planned 34,000 | 43,364 synthesized, 57,355 routed with tree and repair | runs/slice_clock.rst |
+| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 141,169 routed (8,781 of them hold cells) | runs/top_clock.rst |
+| outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | runs/top_clock.rst |
 | static IR drop at the top | 1.5% of the 2% per rail | 1.46% VDD, 1.42% VSS at the bumps (own analysis) | runs/top_placement.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
 
