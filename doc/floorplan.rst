@@ -292,17 +292,16 @@ until the tree is built. The slices' supply pins see about 5 mV.
 Clock trunk
 -----------
 
-``clk`` enters at the west end at mid height. A trunk of strong buffers on M6 runs east
-along the spine's centre line to the die's centre, and from there an H splits it to the two
-outer channels and from each of those to the centres of the two columns beside it, so each
-of the four column taps is the same trunk length (813 um) from the pin. A tap drives the
-clock pins of its two slices, which stand at the centre of their port edges right above
-and below it, and a tree of its own for the top's registers in its column section. The
-slices' clock pins count with the insertion delay of the slice's timing views.
-``lite_clk`` enters beside ``clk`` and follows the same trunk to the centre, where the
-AXI4-Lite slave sits, and a chain there as long as one arm of the H brings it to the
-latency of ``clk``. ``flow/top/cts.tcl`` is a first script of this tree for the next
-stage.
+``clk``, ``lite_clk`` and both resets enter at the centre of the south edge, in the channel
+between the south slices of columns 1 and 2. A trunk of BUFx16f cells placed by position
+climbs the channel on M7 to the middle of the spine, splits there on M6 into an H with one
+tap at the centre of each column, and sends a branch up the central north channel to the
+AXI4 port registers in the north margin. A column tap drives the tree of the top's
+registers in its column and, through a slice tap beside it, the clock pins of the two
+slices right above and below. ``lite_clk`` takes a path of the same cells and wire lengths
+to a tap near the AXI4-Lite slave. The plan's Clock tree section gives the design and
+runs/top_clock.rst the figures; the paragraphs above that give the west entry describe the
+earlier passes.
 
 Placement and global routing
 ----------------------------

@@ -90,8 +90,8 @@ Insertion delay
 The block's registers take the clock well after its pin, and the port budgets below count
 from their mean arrival. The chip's tree must treat each clock pin as a sink with the
 insertion delay below, so that the registers on the far side of every port are clocked at
-the block's register mean. Figures of the routed top (``make check-level-top``,
-2026-12-24, extracted parasitics), with the clock still entering at the west end:
+the block's register mean. Figures of the routed top's fourth pass (``make check-level-top``,
+2026-12-24, extracted parasitics), with the clock entering at the centre of the south edge:
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,19 @@ the block's register mean. Figures of the routed top (``make check-level-top``,
      - port registers, SS and FF mean
    * - ``clk``
      - 36,302
-     - 836.3 ps (768.5 to 902.0)
-     - 505.1 ps (464.3 to 576.7)
-     - 832.6 ps, 509.0 ps
+     - 513.2 ps (499.9 to 531.7)
+     - 339.8 ps (324.0 to 353.1)
+     - 519.8 ps, 343.2 ps
    * - ``lite_clk``
      - 154
-     - 905.9 ps (904.0 to 909.0)
-     - 523.5 ps (521.1 to 526.2)
-     - 905.2 ps, 524.1 ps
+     - 515.2 ps (513.2 to 516.3)
+     - 342.4 ps (339.0 to 344.4)
+     - 515.2 ps, 342.4 ps
 
-These are today's figures and will change. The slices' clock trunk takes 551 ps of the
-836 ps at SS and the slices' own trees 348 ps. The plan's tree from the south entry aims
-at about 450 ps at SS for both levels, and the figures will be given again from that run.
-The slices' timing views carry their own insertion delay (``max_clock_tree_path``,
-347.7 ps at SS, 210.0 ps at FF).
+The edge leaves the column taps about 300 ps after the pin at SS (sign-off's timing, late
+derate), and the trees below them take the rest. The slices' timing views carry their own insertion delay (clock tree
+paths of 174.5 to 218.7 ps at SS and 116.7 to 149.3 ps at FF), and their registers are
+balanced to the top's (runs/top_clock.rst).
 
 
 Resets
@@ -478,8 +477,9 @@ Note these limits of the views:
   insertion through the clock gates, which ``scan_en`` opens).
 - The fakeram macros ship no layout, so they stay empty cells of their abstract's size in
   both GDS files.
-- The top's views are those of the routed top, with the clock and reset pins still at the
-  west end (see Clocks).
+- ``make handoff`` builds the top's views from the routed top in the build folder; the
+  views recorded in runs/handoff.rst were built from the third pass, with the clock and
+  reset pins still at the west end.
 
 The withdrawn ``fakeram_256x128`` appears in none of the views. ``make check-shapes``
 searches every netlist, LEF, DEF, Liberty file, layout database and GDS of the build, the

@@ -1091,7 +1091,17 @@ registers lie early gets buffers ahead of it. The regions that placed the banks 
 AXI4 port registers are dissolved before the tree, since they would fence out every tree
 and hold buffer.
 
-Repair at the top runs without the layout tool's crosstalk noise cures, for which no limit
+Measured on the routed top (fourth pass, runs/top_clock.rst): registers arrive from 499.9
+to 531.7 ps at SS (mean 513.2 ps) and 324.0 to 353.1 ps at FF, port registers within
+28.9 ps of one another, and ``lite_clk``'s registers 2.0 ps after ``clk``'s at SS and 2.6 ps
+at FF. The mean misses the aim of about 450 ps because the trunk's wires have the least
+width: the kit's width table for M6 and M7 allows nothing between 32 nm and 160 nm, and a
+rule of twice the width was written as tapered wire of the least width, so only the
+double spacing stands. The half taps, which drive four loads over 232 um, are the slowest
+stage (about 100 ps each at SS). Setup and hold are met at every corner in functional
+mode in sign-off's timing, with about 8,800 hold cells where the first pass took 43,400.
+
+Repair at the top runs without the crosstalk noise repair, for which no limit
 of this specification asks: at global route they had put 47,700 buffers into the nets to
 and over the slices, and the spine could not be routed. Slew, capacitance and fanout limits
 are kept. The kit's delay cells serve hold repair alone.
