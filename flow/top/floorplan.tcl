@@ -289,30 +289,26 @@ foreach {group pattern side column} $groups {
     if {[llength $members($group)] == 0} { error "floorplan: no cells match $pattern for $group" }
     set width [up_to [expr {max($region_least, $area($group) / $region_density / $band)}] $site_width]
     if {$side eq "north"} {
-        set region [odb::dbRegion_create $block $group]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {round($margin_x0 * $dbu)}] [expr {round($margin_y0 * $dbu)}] \
-            [expr {round($margin_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-        set cluster [odb::dbGroup_create $region $group]
-        foreach inst $members($group) { $cluster addInst $inst }
-        puts [format "floorplan: region %-9s %6d cells %8.1f um2, north margin" $group [llength $members($group)] $area($group)]
-        continue
-    }
-    if {$side eq "west"} {
-        set x0 [expr {$column == 0 ? $row_x0 : $slice_x($column)}]
-        set x1 [expr {$x0 + $width}]
+        lassign [list $margin_x0 $margin_y0 $margin_x1 $core_y1] x0 y0 x1 y1
+        set where "north margin"
     } else {
-        set x1 [expr {$column == 3 ? $row_x1 : $slice_x($column) + $slice_width}]
-        set x0 [expr {$x1 - $width}]
+        if {$side eq "west"} {
+            set x0 [expr {$column == 0 ? $row_x0 : $slice_x($column)}]
+            set x1 [expr {$x0 + $width}]
+        } else {
+            set x1 [expr {$column == 3 ? $row_x1 : $slice_x($column) + $slice_width}]
+            set x0 [expr {$x1 - $width}]
+        }
+        lassign [list $keep_y0 $keep_y1] y0 y1
+        set where [format "x %.2f to %.2f um" $x0 $x1]
     }
     set region [odb::dbRegion_create $block $group]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($keep_y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     set cluster [odb::dbGroup_create $region $group]
     foreach inst $members($group) { $cluster addInst $inst }
-    puts [format "floorplan: region %-9s %6d cells %8.1f um2, x %.2f to %.2f um" \
-        $group [llength $members($group)] $area($group) $x0 $x1]
+    puts [format "floorplan: region %-9s %6d cells %8.1f um2, %s" $group [llength $members($group)] $area($group) $where]
 }
 
 # POWER AND PINS
