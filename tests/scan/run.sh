@@ -29,6 +29,13 @@ chains=$(wc -l < "$work/chains.hex")
 
 # MODELS
 "$here/../kit_cells.sh" "$kit" "$work/cells" > /dev/null
+# The clock gates of every size and flavour that the netlists use take the function of the
+# project's ICGx1 model: the layout sizes them up (ICGx5 at the top, ICGx4 in SLVT in the slice).
+gates=$(grep -ho 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' "$netlist" ${slice_netlist:+"$slice_netlist"} | sort -u || true)
+for gate in $gates; do
+    [[ $gate == ICGx1_ASAP7_75t_L ]] && continue
+    sed "s/ICGx1_ASAP7_75t_L/$gate/" models/sim/ICGx1_ASAP7_75t_L.v > "$work/cells/$gate.v"
+done
 models=("$here/cells.v" models/sim/ICGx1_ASAP7_75t_L.v models/sim/fakeram_256x64.v models/sim/fakeram7_64x256.v
         "$work"/cells/*.v)
 [[ -n $slice_netlist ]] && models+=("$slice_netlist")
