@@ -251,3 +251,13 @@ constraints as they stood before the synchronizers' removal checks were cut), in
 The check fails. Every shift-mode miss starts at a reset pin, at the removal checks that
 the sign-off run found; paths that start at a register meet hold in both modes, and in
 functional mode no path misses, port paths included.
+
+Grid and IR drop
+----------------
+
+``signoff run signoff/pbc.toml --only ir,grid -j 2`` on this layout (2026-12-24 19:13): the
+grid check passes (7 of 7). The VDD analysis read a worst drop of 32.9 mV (4.7%) at the
+centres of the eight slices, each of which the analysis takes as one load, and 0.68% at worst
+elsewhere (a clock buffer in the ingress); this run had no power check before it, and its VSS analysis had not ended
+when this record was written. The third pass's whole run read 0.95% on VDD, with the power
+of the workload. The drop stands open until the whole run judges it.
