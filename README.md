@@ -27,8 +27,9 @@ clock tree (SIGNOFF PASS, 2026-12-24, runs/slice_signoff.rst). The top routes cl
 fourth pass, meets setup and hold at every corner in functional mode (setup +8.1 ps at SS,
 where the third pass missed by 112.2 ps). Its sign-off still fails on ten pins over the slew
 limit on nets that cross a slice row, on the removal checks of the reset synchronizers and
-one hold path in shift mode, and its clocks check and the levels check are still to be
-judged; these stand in `signoff/pending`. The top's whole sign-off has not been run on the
+one hold path in shift mode, and on a static IR drop of 4.7% at the slices' centres in a
+run of the ir check alone (without the workload's power); its clocks check and the levels
+check are still to be judged; these stand in `signoff/pending`. The top's whole sign-off has not been run on the
 fourth pass. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
 
 ## Targets and results
@@ -41,7 +42,7 @@ fourth pass. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze se
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
 | `lite_clk` against `clk`, SS and FF | within 10 ps | +2.0 ps, +2.6 ps | `make check-level`, runs/top_clock.rst |
 | flat timing, both modes at SS and FF | no negative slack | func: setup +13.0 ps and hold +11.1 ps at SS, +133.4 and +6.3 ps at FF; shift: hold -82.6 ps at SS and -56.0 ps at FF at the reset synchronizers (before their removal checks were cut), +29.6 and +8.8 ps from registers | `make flat-timing`, runs/top_clock.rst |
-| static IR drop at the top, sign-off | 1.5% | 0.95% VDD, 0.92% VSS | runs/top_route.rst, third pass |
+| static IR drop at the top, sign-off | 1.5% | third pass 0.95% VDD, 0.92% VSS; fourth pass, ir check alone: 4.7% VDD at the slices' centres, 0.68% elsewhere | runs/top_route.rst, runs/top_clock.rst |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
