@@ -65,12 +65,3 @@ set_input_delay {*}$lite -max $shift_late $lite_inputs
 set_input_delay {*}$lite -min 0 $lite_inputs
 set_output_delay {*}$lite -max $shift_late $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
-
-# RESET SYNCHRONIZERS
-# Test mode takes each reset pin through the synchronizer's bypass, and the scan enable has
-# the stage after the synchronizer take its scan input, so the two asynchronous-clear flops
-# of each synchronizer feed nothing in this mode. Their removal checks, against a reset pin
-# a few microns away with no minimum input delay, are cut; the pins keep their hold checks
-# through the bypass into the reset trees.
-set_false_path -hold -from [get_ports {rst_n lite_rst_n}] \
-    -to [get_pins {u_reset_tree.u_core_sync.*/RESETN u_reset_tree.u_lite_sync.*/RESETN}]

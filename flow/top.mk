@@ -13,7 +13,7 @@ SLICE_VIEW_FILES = $(SLICE_LEF) $(SLICE_VIEWS)/pbc_slice_ss.lib $(SLICE_VIEWS)/p
 TOP_FLOW := flow/top
 STAGES := flow/stages
 
-TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top groute-top route-top \
+TOP_TARGETS := floorplan-top place-top congestion-top ir-top picture-top cts-top shift-top groute-top route-top \
 	finish-top eco-top picture-top-routed
 $(TOP_TARGETS): private override THREADS := $(TOP_THREADS)
 groute-top route-top finish-top eco-top: private override THREADS := $(TOP_ROUTE_THREADS)
@@ -75,11 +75,20 @@ cts-top: place-top
 		$(TOP_DIR)/2_place.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(TOP_FLOW)/cts.tcl -- \
 		$(call layout,$(TOP_FLOW)/cts.tcl)
 
+# Hold and removal pads for the shift-mode paths from the reset pins, which the functional
+# constraints of the other stages cut
+shift-top: private export SHIFT_SDC_FILE := $(abspath $(TOP_SHIFT_SDC))
+shift-top: cts-top
+	@$(STAMP) $(TOP_DIR)/5_shift.sha -k threads=$(THREADS) -o $(TOP_DIR)/5_shift.odb -l $(TOP_DIR)/5_shift.log \
+		$(TOP_DIR)/5_cts.odb $(TOP_SHIFT_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(TOP_FLOW)/shift_hold.tcl -- \
+		$(call layout,$(TOP_FLOW)/shift_hold.tcl)
+
 # Global route and repair on its wires, detailed route, fill and GDS, last repairs: the
 # slice's stages, on the top's layers and with the slice as a macro.
-groute-top: cts-top
+groute-top: private export GROUTE_INPUT := 5_shift
+groute-top: shift-top
 	@$(STAMP) $(TOP_DIR)/6_groute.sha -k threads=$(THREADS) -o $(TOP_DIR)/6_groute.odb -l $(TOP_DIR)/6_groute.log \
-		$(TOP_DIR)/5_cts.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(STAGES)/groute.tcl -- \
+		$(TOP_DIR)/5_shift.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(STAGES)/groute.tcl -- \
 		$(call layout,$(STAGES)/groute.tcl)
 
 route-top: groute-top

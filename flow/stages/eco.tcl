@@ -24,7 +24,8 @@ if {[markers $final.drc.rpt] > 0} {
 }
 
 # VIOLATIONS
-# Sign-off reads the layout a few ps apart from this extraction, so the ECO aims past zero.
+# Sign-off reads the layout a few ps apart from this extraction, so the ECO aims past zero,
+# and also repairs a layout that meets timing by less than the margins.
 set setup_margin 3
 set hold_margin 4
 extract_for_timing {*}$rules
@@ -37,7 +38,7 @@ puts "eco: setup $setup, hold $hold, limits broken [expr {$electrical ? "yes" : 
 # An ECO mends the last few ps. A layout that misses by more than the reach is handed off as
 # it is, and its miss stands in the pending list.
 set eco_reach -50
-if {($setup >= 0 && $hold >= 0 && !$electrical) || $setup < $eco_reach || $hold < $eco_reach} {
+if {($setup >= $setup_margin && $hold >= $hold_margin && !$electrical) || $setup < $eco_reach || $hold < $eco_reach} {
     if {$setup < $eco_reach || $hold < $eco_reach} {
         puts "eco: setup $setup and hold $hold lie beyond the reach of $eco_reach ps; handed off as it is"
     } else {

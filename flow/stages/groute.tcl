@@ -1,4 +1,5 @@
-set stage_input 5_cts
+# The top starts from its shift-mode hold stage (GROUTE_INPUT), the slice from its tree.
+set stage_input [expr {[info exists ::env(GROUTE_INPUT)] ? $::env(GROUTE_INPUT) : "5_cts"}]
 source flow/common/stage.tcl
 
 set_wire_rc -clock -layer M5

@@ -471,15 +471,17 @@ check_placement -verbose
 # PORT BUFFERS
 # Kept untouched through placement and this stage's repair, which may remove buffers. From
 # global route on, repair removes none, so the buffers are freed to be sized: a port buffer
-# held at BUFx2 had repair put three cells ahead of it on rsp_ready (83 ps at SS).
+# held at BUFx2 had repair put three cells ahead of it on rsp_ready (83 ps at SS). They are
+# found by the names that placement gave them, since repair may have put cells between a
+# buffer and its port: found on the port's net, input44447 of the fifth pass stayed a BUFx2
+# behind two such cells on rsp_ready, and its path missed setup by 3 ps after the ECO.
 set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        lappend port_buffers [$inst getName]
     }
 }
+puts "cts: [llength $port_buffers] port buffers freed for sizing"
 unset_dont_touch [get_cells $port_buffers]
 
 # REPORTS

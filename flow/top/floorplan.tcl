@@ -316,5 +316,27 @@ foreach {group pattern side column} $groups {
 source flow/top/pdn.tcl
 source flow/top/pins.tcl
 
+# PLAIN CHANNELS
+# A channel without rows holds no cell, so a wire in it only passes through. Left open, the
+# router laid long vertical wires on M3 and M5 up the central north channel (97 and 93 nets
+# over 20 um on the fourth pass, net90504 165 um on M3, 5.5 kOhm), whose far-end slew
+# sign-off read at up to 374 ps against the 320 ps limit. Below M7 these channels are
+# blocked, so passing wires take M7, as they do over the slices.
+set plain_channels 0
+foreach row_y [list $spine_y1 $edge_y] row_name {north south} {
+    for {set column 0} {$column < 3} {incr column} {
+        set x0 [expr {$slice_x($column) + $slice_width}]
+        set x1 $slice_x([expr {$column + 1}])
+        if {$row_name eq "south" && $x0 < $channel_x1 && $x1 > $channel_x0} continue
+        foreach layer {M1 M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {round($x0 * $dbu)}] [expr {round($row_y * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round(($row_y + $slice_height) * $dbu)}]
+        }
+        incr plain_channels
+    }
+}
+puts "floorplan: $plain_channels plain channels blocked below M7"
+
 write_db $::env(RESULTS_DIR)/1_floorplan.odb
 write_def $::env(RESULTS_DIR)/1_floorplan.def

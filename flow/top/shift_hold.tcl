@@ -1,0 +1,32 @@
+# SHIFT-MODE HOLD
+# The other stages time the functional constraints, in which test mode closes the reset
+# synchronizers' bypass and both reset pins are cut for hold. In shift mode the pins reach
+# the synchronizers' asynchronous clears and, through the bypass, the reset trees, with no
+# minimum input delay. This stage times the tree-built top with the shift constraints at both
+# corners and pads the hold and removal misses that it finds, ahead of global routing.
+source flow/common/corners.tcl
+read_db $::env(RESULTS_DIR)/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+source flow/common/settings.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source flow/common/reports.tcl
+
+# The placement estimate reads short wires a few ps apart from the routed extraction, so
+# the pads aim past zero.
+set hold_margin 10
+estimate_parasitics -placement
+puts "shift_hold: before repair"
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+set before [llength [$block getInsts]]
+repair_hold -hold_margin $hold_margin -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+puts "shift_hold: [expr {[llength [$block getInsts]] - $before}] pads added"
+estimate_parasitics -placement
+puts "shift_hold: after repair"
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+write_db $::env(RESULTS_DIR)/5_shift.odb
