@@ -159,6 +159,10 @@ check-floorplan-top:
 check-shapes:
 	flow/shapes_check.sh $(BUILD)
 
+# No long wire below M7 in a channel of the routed top that has no rows.
+check-channels:
+	flow/channel_check.py $(TOP_DIR)/pbc_routed.def $(SLICE_DIR)/routed/pbc_slice.lef
+
 # SLVT share, utilization, and clock insertion and skew at every register and at the port
 # registers of each routed level, at both corners (CHECK_DB names another database).
 check-level: check-level-slice check-level-top
@@ -177,7 +181,7 @@ check-slack:
 	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log
 
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-placed abstract-slice-views check-floorplan-slice check-floorplan-top check-shapes check-slack check-level check-level-slice check-level-top cts-slice \
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-floorplan-top check-shapes check-channels check-slack check-level check-level-slice check-level-top cts-slice \
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk

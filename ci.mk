@@ -15,7 +15,7 @@ function-ci:
 	signoff run signoff/pbc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
 
 # The flow at full size through detailed routing and the last repairs at each level, the
-# hand-off views, then the floorplan, pin, shape, slack and level checks. A router marker, wiring
+# hand-off views, then the floorplan, pin, shape, channel, slack and level checks. A router marker, wiring
 # fault or antenna violation stops the finish stage of either level.
 flow-ci:
 	$(MAKE) --no-print-directory eco-slice
@@ -25,6 +25,7 @@ flow-ci:
 	$(MAKE) --no-print-directory check-floorplan-top
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-shapes
+	$(MAKE) --no-print-directory check-channels
 	$(MAKE) --no-print-directory check-slack
 	$(MAKE) --no-print-directory check-level
 

@@ -323,6 +323,24 @@ two protocol models run by ``make model``.
      - The slice's tree shortened to 218.7 ps at SS; the misses split by class before and
        after.
      - Setup at SS by path class (runs/top_path_classes.rst, runs/top_clock.rst)
+   * - 33
+     - A channel between slices that has no rows holds no cell, and the router laid long
+       vertical wires through it on M3 and M5; sign-off read their far-end slew up to 374 ps
+       against 320 (fourth pass).
+     - medium
+     - Channels without rows are blocked below M7, so passing wires take M7 as they do
+       over the slices.
+     - ``make check-channels``; the electrical check of the top's whole sign-off
+       (runs/top_signoff.rst)
+   * - 34
+     - The flow times the functional constraints only, so the reset pins' shift-mode paths
+       (the synchronizers' removal checks and the bypass into the reset trees, with no
+       minimum input delay) get no hold repair: removal -84 ps at SS in sign-off on the
+       fourth pass.
+     - medium
+     - A stage after the tree times the shift constraints and pads their hold and removal
+       misses; the shift constraints cut no removal check.
+     - The slack check of the top's whole sign-off in shift mode; ``make flat-timing``
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000

@@ -303,6 +303,18 @@ to a tap near the AXI4-Lite slave. The plan's Clock tree section gives the desig
 runs/top_clock.rst the figures; the paragraphs above that give the west entry describe the
 earlier passes.
 
+Plain channels
+--------------
+
+A channel between two slices of a row that no row of sites reaches holds no cell, so every
+wire in it only passes through. Three such channels lie in the north row and two in the
+south row; the central south channel holds the clock trunk's rows. Over each plain channel
+M1 to M6 are blocked for its whole height, so passing wires take M7 there as they do over
+the slices, where the slice itself blocks M1 to M6. Left open, the router laid wires of up
+to 165 um on M3 and M5 up the central north channel, whose slew sign-off read at up to
+374 ps (runs/top_signoff.rst). ``make check-channels`` fails on any net with over 20 um of
+wire below M7 in a plain channel.
+
 Placement and global routing
 ----------------------------
 

@@ -1174,6 +1174,11 @@ Test
   ends on a synchronizer's first stage.
 - Capture runs at the shift clock, so the ``func`` and ``shift`` modes cover the test
   timing.
+- In shift mode the reset pins reach the synchronizers' asynchronous clears and, through
+  the bypass, the reset trees, with no minimum input delay. The layout's other stages time
+  the functional constraints, which cut both pins for hold, so a stage of the top after the
+  clock tree times the shift constraints and pads their hold and removal misses
+  (runs/top_signoff.rst). No removal check is cut.
 
 A scan shift simulation flushes every chain of both levels.
 

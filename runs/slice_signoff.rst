@@ -97,3 +97,25 @@ build folder that the top's run reads (``signoff run signoff/pbc_slice.toml -j 4
 Hold is met by 1.3 ps, on the input ``wr_data[42]`` into the input register (the slice's port
 budget gives that input 20 ps of minimum delay). The die area meets the outline goal of
 36,000 um2. The figures stand in runs/signoff.csv.
+
+Fourth whole sign-off, in the build of the top's whole run
+----------------------------------------------------------
+
+The flow's shared scripts changed after the third run, so a fresh build wrote the slice's GDS
+again (same layout, new time stamps in the file). The whole sign-off was repeated in that
+build folder ahead of the top's (``signoff run signoff/pbc_slice.toml -j 4 --record``,
+2026-12-24, 21:13 to 22:16, 63 minutes)::
+
+   PASS  slack        36 of 36 items passed, 711 s
+   PASS  electrical   13 of 13 items passed, 709 s
+   PASS  clocks       10 of 10 items passed, 3004 s
+   PASS  drc          3 of 3 items passed, 3122 s (79 of 391 windows)
+   PASS  mutants      2 of 2 items passed, 3472 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pbc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.030438 hold_slack_ns=0.001264 power_mw=151.66 die_area_um2=35928
+
+The figures equal the third run's. The top's ECO stage changed after this run; rerun on the
+slice it took its "nothing to repair" branch, and the slice's GDS and database kept their
+SHA-256 sums (checked before and after).

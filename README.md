@@ -97,7 +97,8 @@ that `signoff/pending` does not list (`make check-slack`) and on an SLVT share o
 (`make check-level`, which also gives each level's utilization and its clock insertion and
 skew at every register and at the port registers), and on a pin of either routed level
 that stands apart from its pin-order file (`make check-floorplan-slice`,
-`make check-floorplan-top`). `make handoff` builds the views that chip integration takes
+`make check-floorplan-top`), or on a long wire below M7 in a channel of the top that has no
+rows (`make check-channels`). `make handoff` builds the views that chip integration takes
 (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels) into `build/handoff/`, and the
 integration notes list them. `make flat-timing` times the routed top
 with the eight routed slices flattened into it, at SS and FF in both modes; it is not in CI. `make signoff` rebuilds every
