@@ -199,6 +199,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 141,169 cells
      - `top_clock.rst`_
+   * - slice, fourth whole sign-off (top's build)
+     - ``pbc_slice``
+     - sign-off
+     - +30.4 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - -
+     - -
+     - -
+     - `slice_signoff.rst`_
+   * - top, fifth pass: plain channels blocked, shift-mode hold stage
+     - ``pbc``
+     - detailed route, GDS, ECO
+     - +1.8 (flow)
+     - 0
+     - +9.2 (flow, FF)
+     - 0
+     - 0
+     - 145,322 cells
+     - `top_signoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -210,3 +230,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_path_classes.rst: top_path_classes.rst
 .. _slice_clock.rst: slice_clock.rst
 .. _top_clock.rst: top_clock.rst
+.. _top_signoff.rst: top_signoff.rst

@@ -106,6 +106,46 @@ Flow's extraction, worst slack at SS (setup) and FF (hold), ps:
 - ``make check-slack``: setup +1.83 ps, hold +9.18 ps. ``make check-floorplan-top`` passes
   (3,157 signal pins as the pin-order file gives them).
 
+Flat timing
+-----------
+
+``make flat-timing`` on the fifth pass (2026-12-24, 22:26 to 23:02, 36 minutes beside the
+whole sign-off, peak 14.4 GB), the routed top with the eight routed slices flattened into it,
+worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - setup from registers
+     - hold from registers
+   * - func, SS
+     - +4.02
+     - +11.07
+     - +14.79
+     - +11.07
+   * - func, FF
+     - +120.75
+     - +6.31
+     - +196.62
+     - +6.31
+   * - shift, SS
+     - +2466.23
+     - +29.59
+     - +2665.95
+     - +29.59
+   * - shift, FF
+     - +2768.37
+     - +8.83
+     - +2874.64
+     - +8.83
+
+No path misses in either mode. On the fourth pass shift-mode hold had missed by 82.6 ps at SS
+and 56.0 ps at FF at the synchronizers' removal checks; with the shift stage's pads those
+checks now meet, and the pending row for flat timing is gone.
+
 Whole sign-off of the fifth pass
 --------------------------------
 
