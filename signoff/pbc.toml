@@ -167,6 +167,14 @@ command = "make --no-print-directory check-slack"
 says = "slack_check: FAIL (pbc)"
 needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
 
+# Long M3 wire planted up the central north channel of the routed top
+[[fault]]
+name = "channel_wire"
+build = "sed -i '/^END NETS/i\\    - planted_wire\\n      + ROUTED M3 ( 465000 300000 ) ( * 450000 ) ;' build/top/pbc_routed.def"
+command = "make --no-print-directory check-channels"
+says = "channel_check: FAIL"
+needs = ["build/top/pbc_routed.def", "build/slice/routed/pbc_slice.lef"]
+
 # Every LVT cell of the routed slice turned SLVT
 [[fault]]
 name = "slvt_slice"
