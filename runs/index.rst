@@ -219,6 +219,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 145,322 cells
      - `top_signoff.rst`_
+   * - slice, fifth whole sign-off (rebuilt machine)
+     - ``pbc_slice``
+     - sign-off
+     - +30.4 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - -
+     - -
+     - -
+     - `slice_signoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst

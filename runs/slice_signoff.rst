@@ -119,3 +119,27 @@ build folder ahead of the top's (``signoff run signoff/pbc_slice.toml -j 4 --rec
 The figures equal the third run's. The top's ECO stage changed after this run; rerun on the
 slice it took its "nothing to repair" branch, and the slice's GDS and database kept their
 SHA-256 sums (checked before and after).
+
+Fifth whole sign-off, on a rebuilt machine
+------------------------------------------
+
+The machine was replaced, so the build folder started empty and ``make flow-ci`` rebuilt both
+levels from the committed files (2026-12-24 23:43 to 2026-12-25 00:00, six threads). The
+slice's flow gave the same figures as before (ECO log: setup +22.7 ps, hold +6.4 ps), and the
+top's ECO log the same +1.83 and +9.18 ps as the fifth pass's layout run: the flow repeats at
+a fixed thread count. The slice's GDS in this build has SHA-256 ``418a6ed9d957fed2...``. The
+whole sign-off then ran in that build ahead of the top's
+(``signoff run signoff/pbc_slice.toml -j 4 --record``, 2026-12-24 23:47 to 2026-12-25 01:02,
+75 minutes, beside the top's flow and the equivalence, scan and flat-timing runs)::
+
+   PASS  electrical   13 of 13 items passed, 1199 s
+   PASS  slack        36 of 36 items passed, 1201 s
+   PASS  clocks       10 of 10 items passed, 3935 s
+   PASS  drc          3 of 3 items passed, 4189 s
+   PASS  mutants      2 of 2 items passed, 4521 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pbc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.030438 hold_slack_ns=0.001264 power_mw=151.66 die_area_um2=35928
+
+The figures equal the third and fourth runs'; runs/signoff.csv did not change.
