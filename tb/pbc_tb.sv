@@ -1459,6 +1459,149 @@ module pbc_tb;
     u_dram.read_latency = 100;
   endtask
 
+  // FAILED FILLS QUEUED TOGETHER
+  // In every slice two failing descriptor operations and two failing partial or empty
+  // writes wait together in different queue entries, each with a request of the other bus
+  // right behind it. Slow read misses hold the trackers below the one under test, so the
+  // four take that tracker in turn, from both buses and from different entries. A failure
+  // reported to another entry leaves its request allocating again, or ends another request
+  // without effect, now or when a later request takes that entry. After every round a good
+  // request in every entry of both queues must therefore take effect. Read jitter moves each
+  // fill against the three-cycle replay of the request that waits for it.
+  int failed_first_ar[line_t];   // bus of a failing write (0) or descriptor (1), until its first AR
+  int failed_trackers[NUM_SLICES][4][2];
+
+  always @(posedge clk) begin
+    if (rst_n && m_axi_arvalid && m_axi_arready && failed_first_ar.exists(line_of(m_axi_araddr))) begin
+      failed_trackers[slice_of(line_of(m_axi_araddr))][m_axi_arid[1:0]][failed_first_ar[line_of(m_axi_araddr)]]++;
+      failed_first_ar.delete(line_of(m_axi_araddr));
+    end
+  end
+
+  task automatic wait_taken(int limit = 2000);
+    longint start;
+    start = longint'(cycle);
+    while (u_requests.queued() > 0) begin
+      @(negedge clk);
+      if (longint'(cycle) - start > limit) bench_stop($sformatf("requests not taken after %0d cycles", limit));
+    end
+  endtask
+
+  task automatic test_failed_in_flight();
+    line_t     failed[NUM_SLICES][4];
+    line_t     updated[NUM_SLICES];
+    line_t     swept[NUM_SLICES];
+    line_t     written[NUM_SLICES];
+    bit [15:0] tags[$];
+    line_t     line;
+    int        tracker;
+    int        word;
+    int        jitter;
+    jitter = u_dram.read_jitter;
+    u_dram.read_latency = 24;
+    u_dram.read_jitter = 6;
+    for (int round = 0; round < 8; round++) begin
+      tracker = round % 4;
+      tags.delete();
+
+      // Slow misses on the lower trackers
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int i = 0; i < tracker; i++) begin
+          line = fresh_line(slice, 16 + $urandom_range(15));
+          u_dram.extra_latency[line] = 500;
+          tags.push_back(read_line(line));
+        end
+      end
+      wait_taken();
+
+      // Good lines, installed without a DRAM read
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        updated[slice] = fresh_line(slice, $urandom_range(15));
+        swept[slice] = fresh_line(slice, $urandom_range(15));
+        written[slice] = fresh_line(slice, $urandom_range(15));
+        write_line(updated[slice], random_data());
+        write_line(swept[slice], random_data());
+        write_line(written[slice], random_data());
+      end
+      wait_taken();
+
+      // Failing lines
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int i = 0; i < 4; i++) begin
+          failed[slice][i] = fresh_line(slice, 32 + $urandom_range(31));
+          model.read_error[failed[slice][i]] = 1'b1;
+          model.failing[failed[slice][i]] = 1'b1;
+          failed_first_ar[failed[slice][i]] = (i == 0 || i == 3) ? 1 : 0;
+        end
+      end
+
+      // Descriptor, write, good descriptor, write, descriptor, good write
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        tags.push_back(fetch_add(failed[slice][0], $urandom_range(7), random_word()));
+      end
+      wait_taken();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        write_line(failed[slice][1], random_data(), random_enables() & ~64'h1 | 64'h2);
+      end
+      wait_taken();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        tags.push_back(fetch_add(updated[slice], $urandom_range(7), random_word()));
+      end
+      wait_taken();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        write_line(failed[slice][2], random_data(), 64'h0);
+      end
+      wait_taken();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        word = $urandom_range(7);
+        tags.push_back(compare_swap(failed[slice][3], word, word_of(failed[slice][3], word), random_word()));
+      end
+      wait_taken();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        write_line(written[slice], random_data(), random_enables() & ~64'h1 | 64'h2);
+      end
+      wait_taken();
+
+      // Reads of every line, behind the failing requests
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int i = 0; i < 4; i++) tags.push_back(read_line(failed[slice][i]));
+        tags.push_back(read_line(updated[slice]));
+        tags.push_back(read_line(written[slice]));
+      end
+      wait_taken();
+      wait_tags(tags, 3000, "failing requests queued together");
+
+      // Clean-up, then a good request in every queue entry
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int i = 0; i < 4; i++) begin
+          model.read_error.delete(failed[slice][i]);
+          model.failing.delete(failed[slice][i]);
+          void'(read_line(failed[slice][i]));
+        end
+      end
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int entry = 0; entry < 12; entry++) void'(fetch_add(swept[slice], $urandom_range(7), random_word()));
+        for (int entry = 0; entry < 6; entry++) write_line(written[slice], random_data(), random_enables());
+        void'(read_line(written[slice]));
+      end
+      wait_idle(5000);
+    end
+
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      for (int t = 0; t < 4; t++) begin
+        if (failed_trackers[slice][t][0] == 0 || failed_trackers[slice][t][1] == 0) begin
+          bench_fail($sformatf("tracker %0d of slice %0d took %0d failing writes and %0d failing descriptor operations, expected both",
+                               t, slice, failed_trackers[slice][t][0], failed_trackers[slice][t][1]));
+        end
+      end
+    end
+    reg_expect(REG_ERROR, 32'h1, "ERROR after failing requests queued together");
+    reg_write(REG_ERROR, 32'h1);
+    u_dram.extra_latency.delete();
+    u_dram.read_latency = 100;
+    u_dram.read_jitter = jitter;
+  endtask
+
   task automatic test_ordering();
     line_t line;
     line_t other;
@@ -1475,6 +1618,8 @@ module pbc_tb;
     test_failed_entries();
     section("fills with a bus error in every slice at once");
     test_failed_together();
+    section("failing requests queued together on every tracker");
+    test_failed_in_flight();
 
     // WRITE, DESCRIPTOR AND READ IN ONE CYCLE
     section("write, descriptor and read in one cycle");
