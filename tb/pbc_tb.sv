@@ -1465,9 +1465,10 @@ module pbc_tb;
   // right behind it. Slow read misses hold the trackers below the one under test, so the
   // four take that tracker in turn, from both buses and from different entries. A failure
   // reported to another entry leaves its request allocating again, or ends another request
-  // without effect, now or when a later request takes that entry. After every round a good
-  // request in every entry of both queues must therefore take effect. Read jitter moves each
-  // fill against the three-cycle replay of the request that waits for it.
+  // without effect, now or when a later request takes that entry. Each failing line must be
+  // read from DRAM once for its failing request and once for the read behind it, and after
+  // every round a good request in every entry of both queues must take effect.
+  // Read jitter moves each fill against the three-cycle replay of the request waiting for it.
   int failed_first_ar[line_t];   // bus of a failing write (0) or descriptor (1), until its first AR
   int failed_trackers[NUM_SLICES][4][2];
 
@@ -1570,6 +1571,17 @@ module pbc_tb;
       end
       wait_taken();
       wait_tags(tags, 3000, "failing requests queued together");
+
+      // One DRAM read for the failing request and one for the read behind it
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int i = 0; i < 4; i++) begin
+          line = failed[slice][i];
+          if (!u_dram.ar_lines.exists(line) || u_dram.ar_lines[line] != 2) begin
+            bench_fail($sformatf("failing line %h of slice %0d read %0d times from DRAM, expected twice", line, slice,
+                                 u_dram.ar_lines.exists(line) ? u_dram.ar_lines[line] : 0));
+          end
+        end
+      end
 
       // Clean-up, then a good request in every queue entry
       for (int slice = 0; slice < NUM_SLICES; slice++) begin
