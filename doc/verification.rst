@@ -93,14 +93,37 @@ Runs
 ----
 
 Cycles are those of the run on the current RTL. Times are Verilator CPU seconds on a loaded
-machine, 26.0 s for all twelve runs. The times of ``ordering`` and ``registers`` are
-estimates, scaled from their earlier times by their cycle counts, because the machine was
-about twice as loaded when they grew. The sign-off command's bench check of 2026-12-24
-17:12 (``--only design,bench``) passed and timed the twelve runs at 49 s, over the 40 s
-that it allows. The machine was then loaded by other jobs and our own mutation run: the
-same runs one after another right after it took 49.1 s, while the unchanged bench had
-taken 25.9 s on the lighter machine of that morning. The earlier round's sign-off runs
-timed 46 to 47 s in the same way.
+machine, 26.0 s for all twelve runs before the test of failing requests queued together.
+The times of ``ordering`` and ``registers`` are estimates, scaled from their earlier times
+by their cycle counts, because the machine was about twice as loaded when they grew. The
+sign-off command's bench check of 2026-12-24 17:12 (``--only design,bench``) passed and
+timed the twelve runs at 49 s, over the 40 s that it allows. The machine was then loaded
+by other jobs and our own mutation run: the same runs one after another right after it
+took 49.1 s, while the unchanged bench had taken 25.9 s on the lighter machine of that
+morning. The earlier round's sign-off runs timed 46 to 47 s in the same way.
+
+The test of failing requests queued together adds 6,911 cycles to ``ordering``, so the
+twelve runs grow from 271,932 to 278,843 cycles (2.5%). Scaled by cycles, that is about
+26.7 s on the lighter machine (estimate). We could not time the bench on a lighter
+machine in this round, because a long sign-off run shared it throughout. The sign-off
+command's bench checks of 2026-12-25 timed the twelve runs at the figures in the table
+below, which are over the 40 s allowed, on the machine as it was then loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench check (``--only bench,mutants``)
+     - result
+     - twelve runs
+     - ``ordering``
+   * - 2026-12-25 02:02
+     - pass
+     - 55.4 s
+     - 10.4 s, 51,274 cycles
+   * - 2026-12-25 02:46
+     - pass
+     - 44.8 s
+     - 9.0 s, 51,274 cycles
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +167,8 @@ timed 46 to 47 s in the same way.
        in order within each set
      - rows 7, 8; ``miss_lines_per_cycle``
    * - ``ordering``
-     - 44,363
-     - 4.4
+     - 51,274
+     - 5.1
      - pending writes of two lines that differ in one way or set bit, in every slice,
        column and bit; a first result held in the second entry of its column and a second
        result of its own way or of the way that differs in way bit 2, in every slice and
@@ -154,7 +177,10 @@ timed 46 to 47 s in the same way.
        every slice, column and way; fills with a bus error on trackers 3 to 0 of every
        slice (partial writes, write with no enable, fetch-and-add, compare-and-swap) and
        in every entry of the write and descriptor queues, the slices 12 cycles apart and
-       all at once; then every row of the interface ordering table as
+       all at once; two failing descriptor operations and two failing writes queued
+       together in every slice, each with a request of the other bus behind it, on each
+       tracker in turn, with two DRAM reads for each failing line and then a good request
+       in every queue entry; then every row of the interface ordering table as
        before (W+D+R at one edge, D-W-R, D then clean or invalidate, D stream around a
        clean, D then eviction, W and R behind used-up write credits and behind a held route
        register, partial write miss then read, two writes, miss to a line whose
@@ -214,7 +240,8 @@ Figures on the current RTL (the sign-off bench check of 2026-12-24 17:12):
 ``line_writes_per_cycle`` 0.996, ``line_reads_per_cycle``
 0.997, ``read_hit_latency_cycles`` 13, ``descriptor_latency_cycles`` 13,
 ``atomic_interval_cycles`` 1.000, ``miss_lines_per_cycle`` 0.220,
-``allocating_writes_per_cycle`` 0.514.
+``allocating_writes_per_cycle`` 0.514. The bench checks of 2026-12-25 02:02 and 02:46 gave
+the same figures.
 
 
 Miss rate over a set of seeds
@@ -288,10 +315,14 @@ drawn, and saw each new test fail on the mutant built by the sign-off command.
    * - every lookup making a tag update
      - ``atomic``: the one-a-cycle rate to one word is required in every slice
      - "updates to one word slower than one a cycle (4.000)"
-   * - tracker's request slot or bus not loaded
-     - ``ordering``: fills with a bus error on each tracker of every slice
-     - "no bus error status for a failed fill" on 2026-12-23; not caught since the tag
-       wait was mended (see below)
+   * - tracker's request slot (slice 6) or bus (slice 2) not loaded at allocation
+     - ``ordering``: two failing descriptor operations and two failing writes queued
+       together in every slice, each with a request of the other bus behind it, on each
+       tracker in turn; every failing line read from DRAM exactly twice; a good request in
+       every queue entry after each round
+     - "failing line 0842358ab of slice 6 read 12 times from DRAM, expected twice"
+       (mutant 102) and "failing line 194edd4aa of slice 2 read 9 times from DRAM,
+       expected twice" (mutant 108), both in the top's run of 2026-12-25 02:46
    * - pending-write way compare (slice 6, column 6, entry 1, way bit 2)
      - ``ordering``: two lines differing in one way or set bit, the first result waiting
        in entry 0 of its column; the second-entry sequence, back in the bench, and the
@@ -338,28 +369,42 @@ Mutation and coverage results
      - first run
      - 2026-12-23
      - 2026-12-24
+     - 2026-12-25
    * - top, all modules (bar 85%)
      - 21 of 30 (70%)
      - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
      - 27 of 30 (90%)
    * - top, control logic (bar 70%)
      - 14 of 20 (70%)
      - 18 of 20 (90%)
      - 16 of 20 (80%)
+     - 18 of 20 (90%)
    * - slice, all modules (bar 85%)
      -
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
+     - not run
    * - slice, control logic (bar 70%)
      -
      - 17 of 20 (85%)
      - 18 of 20 (90%)
+     - not run
 
 The 2026-12-23 column holds the top's run of 21:27 and the slice's run of 21:40. The
 2026-12-24 column holds the slice's run of 16:16 (``--only mutants``, 599 s) and the top's
 run of 16:52 (1,531 s). The draw was the same at each level in all runs. At the top the
 way bit 2 survivor is now caught, and two mutants that were caught are not (see below).
 In the slice pseudo-LRU row 7 is now caught.
+
+The 2026-12-25 column holds the top's run of 02:46 (``--only bench,mutants``, 2,139 s for
+the mutants), after the count of DRAM reads was added. The top's run of 02:02, with the
+test of failing requests queued together but without that count, gave the same figures:
+mutant 102 failed there only on the test's own check that every tracker took failing
+requests of both buses, and mutant 108 on "tag 1a64 line 2bf29e24a: bus error status
+without a DRAM error". Both top runs leave the same five survivors (mutants 9, 16 and 29
+of all modules, 92 and 96 of control logic), each one of those listed below. The slice's
+mutation run was not repeated in this round.
 
 The survivors that change nothing the specification defines, at the top:
 
@@ -391,18 +436,26 @@ In the slice:
   issue timing changes. A waiting fill still holds back requests, so the tag-update buffer
   drains. The specification sets no latency for a request that waits.
 
-Three survivors stay open:
+The tracker's request slot (slice 6) and bus (slice 2) not loaded at allocation (top,
+mutants 102 and 108) were caught on 2026-12-23 and survived the runs after the tag wait
+was mended (Checks seen to fail). Both lie in tracker 1. Mutant 102 never loads the slot,
+which keeps its start value (all ones in the sign-off command's runs) and names no queue
+entry. Mutant 108 loads the bus in every cycle except that of the allocation, so at the
+fill it holds the bus of the request that passed the hit stage just before. While a failing
+request waits, that is the request itself or, between its replays, the request queued
+behind it. In both cases the failure note misses its entry, and the request allocates
+again and reads DRAM anew until a later try completes it. The test of failed fills one at a
+time does not count those reads. It holds only a read behind each failing request, so the
+note of mutant 108 was lost rather than placed in another entry.
 
-- The tracker's request slot (slice 6) or bus (slice 2) not loaded at allocation (top,
-  mutants 102 and 108). They were caught in the 2026-12-23 run by "no bus error status
-  for a failed fill" in the test of failed fills on trackers 3 to 0, and survive since the
-  tag wait was mended (Checks seen to fail). With the old wait the failing requests of
-  trackers 3 and 2 were outstanding together, so a tracker that kept the slot of its last
-  allocation sent its failure note to another queue entry. Each failing request now
-  completes before the next is sent, so a tracker is allocated again for the same slot and
-  the stale slot does no harm. The test must put two failing requests of one slice in
-  flight on purpose, in different queue entries, with the strict wait before its clean-up.
-  That was not done in this round.
+The test of failing requests queued together now catches both on outcomes that the
+specification states. The request that allocated a failing fill completes without effect,
+and only the other requests to the line read DRAM anew, so every failing line must be read
+exactly twice, once for that request and once for the read behind it. A note that lands in the entry of another
+bus ends a good request behind it, or the next request to take that entry, with status
+bit 0. A good request in every entry of both queues after each round shows the second.
+
+One survivor stays open:
 
 - The pending entry of the request two ahead matched in every other set of its way
   (slice, mutant 31 of the slice's run of 2026-12-24 16:16). The second-entry sequence that
@@ -411,11 +464,16 @@ Three survivors stay open:
   in the set that differs in set bit 0, so the mutant should grant the third writer room and let it
   take the entry of the second result. The run passed on the mutant all the same. We have
   not traced the mutant cycle by cycle, so we do not know which step of that case differs
-  in the design, and the survivor stays open.
+  in the design, and the survivor stays open. It was not worked on in this round, and the
+  slice's mutation run was not repeated.
 
 Not tested
 ----------
 
+- Failing requests on a chosen tracker: the test of failing requests queued together
+  holds the lower trackers with slow reads and relies on a free tracker being taken lowest
+  first, which the specification does not state. Its check at the AR IDs fails the run if
+  a tracker of a slice takes no failing write or no failing descriptor operation.
 - Tag parity errors (``ERROR[2]``, ``PARITY_ERROR``): the tags are always written with good
   parity and the bench may not reach inside the block. Only "counter stays 0" is checked.
 - Scan and ``test_mode`` (held low). The chains are the flow's.
