@@ -384,12 +384,12 @@ Mutation and coverage results
      -
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
-     - not run
+     - 28 of 30 (93.3%)
    * - slice, control logic (bar 70%)
      -
      - 17 of 20 (85%)
      - 18 of 20 (90%)
-     - not run
+     - 18 of 20 (90%)
 
 The 2026-12-23 column holds the top's run of 21:27 and the slice's run of 21:40. The
 2026-12-24 column holds the slice's run of 16:16 (``--only mutants``, 599 s) and the top's
@@ -403,8 +403,9 @@ test of failing requests queued together but without that count, gave the same f
 mutant 102 failed there only on the test's own check that every tracker took failing
 requests of both buses, and mutant 108 on "tag 1a64 line 2bf29e24a: bus error status
 without a DRAM error". Both top runs leave the same five survivors (mutants 9, 16 and 29
-of all modules, 92 and 96 of control logic), each one of those listed below. The slice's
-mutation run was not repeated in this round.
+of all modules, 92 and 96 of control logic), each one of those listed below. The column
+also holds the slice's run of 03:25 (``--only mutants``, 954 s), with the bench as it now
+stands. It leaves the survivors of 2026-12-24 (mutants 19, 31, 91 and 105).
 
 The survivors that change nothing the specification defines, at the top:
 
@@ -464,8 +465,8 @@ One survivor stays open:
   in the set that differs in set bit 0, so the mutant should grant the third writer room and let it
   take the entry of the second result. The run passed on the mutant all the same. We have
   not traced the mutant cycle by cycle, so we do not know which step of that case differs
-  in the design, and the survivor stays open. It was not worked on in this round, and the
-  slice's mutation run was not repeated.
+  in the design, and the survivor stays open. It was not worked on in this round, and it
+  survives the slice's run of 2026-12-25 03:25 with the new test of failing requests.
 
 Not tested
 ----------
