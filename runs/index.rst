@@ -229,6 +229,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - -
      - `slice_signoff.rst`_
+   * - top, fifth pass, whole sign-off (rebuilt machine)
+     - ``pbc``
+     - sign-off; ir fails (4.70%), routing, levels and faults not yet judged
+     - +3.6 (sign-off, func SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - -
+     - 0 judged (875 of 4,371 windows)
+     - 145,322 cells
+     - `top_signoff.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst

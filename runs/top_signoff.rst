@@ -149,5 +149,91 @@ checks now meet, and the pending row for flat timing is gone.
 Whole sign-off of the fifth pass
 --------------------------------
 
-``signoff run signoff/pbc.toml -j 4 --record``, started 2026-12-24 22:20, in the build
-folder where the slice's fourth whole run had passed at 22:16 (runs/slice_signoff.rst).
+A first start (2026-12-24 22:20) ended with the machine, after lock to lvs had passed. The
+machine was replaced, so ``make flow-ci`` rebuilt both levels from the committed files in an
+empty build folder (2026-12-24 23:43 to 2026-12-25 00:00). The top's logs give the same
+slack as the layout run above (ECO: setup +1.83 ps, hold +9.18 ps), and ``make check-level``
+the same clock figures, so the layout repeats. The slice's whole run passed in that folder
+at 01:02 (runs/slice_signoff.rst), and the top's started at once
+(``signoff run signoff/pbc.toml -j 4 --record``, from 2026-12-25 01:02, on commit ``981fa5e``). The equivalence,
+scan, reset and flat-timing runs of the rebuild gave the figures above again. At 05:35, when this
+record was written, the run had judged every check but routing, levels, faults, goals and
+record, which were still running; their results and the verdict are not in this record.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 142 s
+   PASS  design       14 of 14 items passed, 177 s
+   PASS  structure    7 of 7 items passed, 181 s
+   PASS  bench        16 of 16 items passed, 581 s
+   PASS  rtl          6 of 6 items passed, 657 s
+   PASS  crossings    5 of 5 items passed, 905 s
+   PASS  coverage     3 of 3 items passed, 1046 s
+   PASS  equiv        6 of 6 items passed, 1081 s
+   PASS  placement    4 of 4 items passed, 1794 s
+   PASS  gatesim      24 of 24 items passed, 1886 s
+   PASS  lvs          7 of 7 items passed, 3572 s
+   PASS  power        4 of 4 items passed, 5220 s
+   PASS  mutants      2 of 2 items passed, 5550 s
+   PASS  parasitics   3 of 3 items passed, 7590 s
+   PASS  electrical   13 of 13 items passed, 7590 s
+   PASS  slack        42 of 42 items passed, 7598 s
+   PASS  corners      11 of 11 items passed, 7598 s
+   PASS  grid         7 of 7 items passed, 7890 s
+   PASS  macros       7 of 7 items passed, 11414 s
+   FAIL  ir           0 of 2 items passed, 11996 s
+   PASS  drc          3 of 3 items passed, 14506 s
+   PASS  exceptions   3 of 3 items passed, 15250 s
+   PASS  clocks       16 of 16 items passed, 15252 s
+   PASS  constrained  19 of 19 items passed, 15252 s
+   PASS  sdc          21 of 21 items passed, 15255 s
+           fail drop/VDD: 4.6993 % (at most 1.5), 32.9 mV at g_slice[2].u_slice (580.905, 373.767)
+           fail drop/VSS: 4.8164 % (at most 1.5), 33.7 mV at g_slice[7].u_slice (812.889, 88.317)
+           drc note: the deck ran on 875 of the die's 4371 windows; 734276 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Timing meets in both modes at every corner (``timing/*/*/setup.rpt`` and ``hold.rpt`` of
+the run). The worst functional setup slack is +3.6 ps at
+SS (the flow read +1.8 ps), TT +91.0 ps and FF +132.9 ps; hold is +21.8 ps at SS, +14.6 ps
+at TT and +8.9 ps at FF. Shift mode meets setup by 2.47 ns and hold by the same figures.
+Electrical and slack pass, so the slew misses of the fourth pass are gone with the blocked
+channels.
+
+IR drop
+~~~~~~~
+
+The ir check fails on both rails (the lines above).
+The eight worst pins of each rail are the eight slices' supply terminals, and no other pin of
+the top lies more than 4.2 mV (0.59%) from its rail (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of the run). The check's segment currents (``ir/VDD.current.csv``)
+show how each slice's load enters the grid. The slice's 151.66 mW from its own run
+(0.217 A at 0.7 V) is given to one point on each of the slice's 30 M6 supply straps, the
+point at the slice's centre, about 7.2 mA each. From there it runs along the strap to the
+nearest M7 straps of the top, 0.6 to 6.7 um away, and climbs to the mesh within a few um of
+the slice's centre. The slice draws that current all along its straps, through its own
+grid over its whole width, so the figure rests on how the analysis places the slice's load,
+not on the top's grid. The drop at the eight points also follows where the M7 straps cross
+each slice's centre (19 to 34 mV across the four columns of this one layout), which a load
+spread along the straps would not. The fourth pass's run of the check alone read the same
+32.9 mV; the third pass, on an outline of other size, read 0.95%.
+
+The item stands in signoff/pending as a fault of the check ('tool:'). The own stand-in,
+the top's grid with each slice's current spread along its straps, is not yet written, so
+the top's drop under a true slice load is not measured.
+
+lite_clk against clk
+~~~~~~~~~~~~~~~~~~~~
+
+The tree stage pads the ``lite_clk`` branch, like every other branch, up to the latest branch
+at SS. After the column chains that latest branch stands about 7 ps after the mean of
+``clk``'s registers, and the branch's last buffer overshot it by 7.7 ps, so ``lite_clk``
+ended 11.0 ps after ``clk`` at SS and 8.1 ps at FF after the tree, and 14.6 and 11.3 ps
+after routing. An experiment in a build folder of its own (2026-12-25 01:14, six threads) took the
+``lite`` branch out of that loop in ``flow/top/cts.tcl`` and padded it by ``pad_branch``
+against the mean over SS and FF of the gap between ``mean_clock_arrival clk`` and the mean
+arrival of the branch's registers. That change is not committed. It took 6 buffers instead of 7 and gave -5.4 and -1.2 ps after the tree and
+-3.9 and +0.1 ps after routing (``make check-level``), inside the plan's 10 ps. Its other
+figures moved with the new placement of the later stages: flow setup +0.21 ps after
+detailed routing and -0.49 ps after the ECO, at the R capture register
+``u_axi_master.capture_data[108]``, whose input path carries four of the kit's delay cells
+for hold. That layout has had no sign-off run, so the fifth pass stands as the top's layout.

@@ -16,33 +16,36 @@ macro below them, and every pin on the bottom edge, which faces the spine.
 
 <img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
 
-The routed top (fourth pass, runs/top_clock.rst): two rows of four slices around the spine,
+The routed top (fifth pass, runs/top_signoff.rst): two rows of four slices around the spine,
 the AXI4 port registers in a band of the north margin with their wires crossing the north
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**The design is not signed off.** The slice passes its whole sign-off with its redesigned
-clock tree (SIGNOFF PASS, 2026-12-24, runs/slice_signoff.rst). The top routes clean to GDS
-(no router markers, wiring faults or antenna violations) and, in sign-off's timing of the
-fourth pass, meets setup and hold at every corner in functional mode (setup +8.1 ps at SS,
-where the third pass missed by 112.2 ps). Its sign-off still fails on ten pins over the slew
-limit on nets that cross a slice row, on the removal checks of the reset synchronizers and
-one hold path in shift mode, and on a static IR drop of 4.7% at the slices' centres in a
-run of the ir check alone (without the workload's power); its clocks check and the levels
-check are still to be judged; these stand in `signoff/pending`. The top's whole sign-off has not been run on the
-fourth pass. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
+**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS,
+2026-12-25 01:02, runs/slice_signoff.rst). The top's whole sign-off of its fifth pass
+(2026-12-25, runs/top_signoff.rst) had judged all but five checks when this was written
+(routing, levels, faults, goals and record were still running), so its verdict is not
+recorded. Every judged check that the fourth pass had failed or left
+open now passes, timing among them: setup +3.6 ps at SS and hold +8.9 ps at FF in
+functional mode, and the clocks and electrical checks pass. The one failing check is the
+static IR drop, 4.70% on VDD and 4.82% on VSS against 1.5%, read only at the eight points
+where the check hands each slice's whole current to the top's grid, at the slice's centre;
+every other pin of the top is within 0.59% of its rail. The row in `signoff/pending` gives
+that as a fault of the check ('tool:'); the own stand-in that spreads each slice's current
+along its supply straps is not yet written, so the top's drop is not measured under a true
+slice load. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.4 ps, hold +1.3 ps, whole sign-off PASS | runs/slice_signoff.rst, third whole run |
-| core clock at SS, top | 740.7 ps | routed, flow: setup +5.6 ps, hold +8.7 ps; sign-off: functional setup +8.1 ps at SS and hold met at every corner, shift-mode removal -84.0 ps open | runs/top_clock.rst |
-| register clock arrival at SS, top | about 450 ps after the port | 499.9 to 531.7 ps, mean 513.2 | `make check-level`, runs/top_clock.rst |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.4 ps, hold +1.3 ps, whole sign-off PASS | runs/slice_signoff.rst, fifth whole run (2026-12-25) |
+| core clock at SS, top | 740.7 ps | sign-off: setup +3.6 ps at SS, hold +8.9 ps at FF, both modes met at every corner; flow: setup +1.8 ps, hold +9.2 ps | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25) |
+| register clock arrival at SS, top | about 450 ps after the port | 498.4 to 527.5 ps, mean 513.3; port registers 504.3 to 524.5 ps | `make check-level`, runs/top_signoff.rst (fifth pass) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | +2.0 ps, +2.6 ps | `make check-level`, runs/top_clock.rst |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +13.0 ps and hold +11.1 ps at SS, +133.4 and +6.3 ps at FF; shift: hold -82.6 ps at SS and -56.0 ps at FF at the reset synchronizers (before their removal checks were cut), +29.6 and +8.8 ps from registers | `make flat-timing`, runs/top_clock.rst |
-| static IR drop at the top, sign-off | 1.5% | third pass 0.95% VDD, 0.92% VSS; fourth pass, ir check alone: 4.7% VDD at the slices' centres, 0.68% elsewhere | runs/top_route.rst, runs/top_clock.rst |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | +14.6 ps, +11.3 ps (missed; +2.0 and +2.6 ps on the fourth pass) | `make check-level`, runs/top_signoff.rst (fifth pass) |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +4.0 ps and hold +11.1 ps at SS, +120.8 and +6.3 ps at FF; shift: hold +29.6 ps at SS and +8.8 ps at FF | `make flat-timing`, runs/top_signoff.rst (fifth pass, repeated on the rebuilt machine) |
+| static IR drop at the top, sign-off | 1.5% | 4.70% VDD, 4.82% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 0.59% at every other pin | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25) |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -51,9 +54,9 @@ fourth pass. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze se
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 8.7%, top 10.9% of the final netlists | `make check-level`, runs/top_clock.rst |
+| SLVT share | at most 35% of cells | slice 8.7%, top 13.3% of the final netlists | `make check-level`, runs/top_signoff.rst (fifth pass) |
 | slice cells | planned 34,000 | 43,364 synthesized, 57,355 routed with tree and repair | runs/slice_clock.rst |
-| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 141,169 routed (8,781 of them hold cells) | runs/top_clock.rst |
+| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 145,322 routed (9,830 of them the kit's delay cells, against a target of a few thousand hold cells) | runs/top_signoff.rst (fifth pass) |
 | outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | runs/top_clock.rst |
 | static IR drop at the top | 1.5% of the 2% per rail | 1.46% VDD, 1.42% VSS at the bumps (own analysis) | runs/top_placement.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
