@@ -22,6 +22,7 @@ flow-ci:
 	$(MAKE) --no-print-directory views-slice
 	$(MAKE) --no-print-directory check-floorplan-slice
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory power-sources
 	$(MAKE) --no-print-directory check-floorplan-top
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-shapes
@@ -45,6 +46,7 @@ ci: function-ci flow-ci early-ci checks-ci
 signoff: flow-ci
 	$(MAKE) --no-print-directory equiv-ci scan-slice-sim scan-top-sim reset-sim reset-slice-sim
 	signoff run signoff/pbc_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-ir
 	signoff run signoff/pbc.toml -j $(SIGNOFF_JOBS)
 
 .PHONY: bench model function-ci flow-ci early-ci checks-ci ci signoff

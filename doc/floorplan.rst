@@ -260,8 +260,12 @@ the spine keeps the slice's 5.4 um.
 Bumps stand on a square grid of 32 um, VDD and VSS alternating along each row and column,
 so each rail's nearest bumps are 45 um apart. The grid has 29 by 15 bumps, centred on the
 die. Each bump's 16 um pad lies a quarter mesh pitch east of a VDD strap of M9, so it
-covers two M9 straps of each net. The sign-off sources are points on the pad's straps of
-its own net, three along each (``power_sources.toml`` of the floorplan stage).
+covers two M9 straps of each net. The power sources are points on the pad's straps of
+its own net, three along each. The floorplan stage writes them, and ``make power-sources``
+turns them into the table that the top's sign-off configuration includes
+(``signoff/pbc.power.toml``, held equal to the build's copy by the sign-off's rebuilt
+check). The whole sign-off runs up to the fifth pass had no such table and fed the mesh over
+the block's 116 M9 pin shapes of each net.
 
 The requirements allow 2% of static drop per rail, which we split as 0.5% inside the slice
 and 1.5% at the top. ``ir-top`` solves the top's grid at the typical corner with the bumps
@@ -288,6 +292,35 @@ tree.
 
 The worst drops are at clock gates in the ingress, whose gated clock nets are unbuffered
 until the tree is built. The slices' supply pins see about 5 mV.
+
+The same analysis runs on the routed top as ``make check-ir``, after the slice's sign-off,
+whose power each slice then draws. The router's grid solver spreads a slice's current over
+the vias that join the top's M7 straps to the slice's M6 supply pins (1,120 of them in each
+slice, 0.14 to 0.25 mA each), while the sign-off's drop check hands the same current to
+the grid at one point of each of the slice's 30 M6 straps, at the slice's centre. The check
+judges the slices' pins against 1.5% and reports the top's cells without judging them,
+because it has only the analyzer's default activity for them, which gives the top's logic
+about five times the power of the bench's workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed fifth pass, ``make check-ir``, 2026-12-25)
+     - VDD
+     - VSS
+   * - power
+     - 362.7 mW top logic, 151.7 mW each slice
+     -
+   * - worst slice pin
+     - 4.94 mV (0.71%), ``g_slice[4]``
+     - 5.47 mV (0.78%), ``g_slice[1]``
+   * - worst top cell, not judged
+     - 12.56 mV (1.79%), at (470.8, 290.0)
+     - 12.19 mV (1.74%), at (435.4, 289.2)
+
+The top's worst cells lie in the middle of the spine, just north of the centre, where the
+cell density is highest. At the workload's activity the sign-off read every top cell within
+4.2 mV (0.59%) in the fifth pass's whole run.
 
 Clock trunk
 -----------

@@ -1,4 +1,4 @@
-include = "signoff/pbc.limits.toml"
+include = ["signoff/pbc.limits.toml", "signoff/pbc.power.toml"]
 design = "designs/pbc.json"
 patience = 6
 related_clocks = [["clk", "lite_clk"]]
@@ -7,6 +7,11 @@ related_clocks = [["clk", "lite_clk"]]
 synth = "build/synth/pbc/synth.v"
 def = "build/top/pbc_routed.def"
 gds = "build/top/pbc.gds"
+
+# The bump plan as power sources, committed from the floorplan stage (make power-sources)
+[[rebuilt]]
+committed = "signoff/pbc.power.toml"
+built = "build/top/pbc.power.toml"
 
 [[mode]]
 name = "func"
@@ -183,3 +188,13 @@ command = "make --no-print-directory check-level-slice THREADS=1"
 says = "FAIL slvt_share"
 needs = ["build/slice/9_eco.odb", "build/slice/9_eco.spef", "build/platform/asap7/lef/*.lef",
          "build/platform/asap7/lib/*.lib"]
+
+# Slices drawing ten times their signed-off power in the own drop check
+[[fault]]
+name = "hungry_slices"
+build = "sed -i 's/\"power_mw\": [0-9.]*/\"power_mw\": 1516.6/' build/signoff/pbc_slice/report.json"
+command = "make --no-print-directory check-ir THREADS=1"
+says = "ir_check: FAIL"
+needs = ["build/top/9_eco.odb", "build/top/9_eco.spef", "build/top/bumps_*.vsrc", "build/signoff/pbc_slice/report.json",
+         "build/slice/routed/*", "build/slice/3_place.area.rpt", "build/platform/asap7/lef/*.lef",
+         "build/platform/asap7/lib/*.lib", "build/platform/asap7/setRC.tcl", "build/platform/asap7/dont_use.txt"]
