@@ -21,28 +21,16 @@ set block [ord::get_db_block]
 # CELLS BY THRESHOLD VOLTAGE
 # Taps, fillers and macros aside, on the final netlist.
 set slvt_limit 35.0
-set lvt 0
-set slvt 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set name [$master getName]
-    if {[regexp {^(TAPCELL|FILLER)} $name]} continue
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[string match *_ASAP7_75t_SL $name]} { incr slvt } elseif {[string match *_ASAP7_75t_L $name]} { incr lvt }
-}
-set cells [expr {$lvt + $slvt}]
+set census [cell_census $block]
+set slvt [dict get $census slvt]
+set cells [expr {[dict get $census lvt] + $slvt}]
+set cell_area [dict get $census area]
 if {$cells == 0} { error "level: no standard cells in $layout" }
 set share [expr {100.0 * $slvt / $cells}]
 check slvt_share [expr {$share <= $slvt_limit}] [format "%.1f%% of %d cells (at most %.0f%%)" $share $cells $slvt_limit]
 
 # UTILIZATION OF THE ROWS
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
-}
+set row_area [row_area $block]
 if {$row_area <= 0} { error "level: no rows in $layout" }
 puts [format "level: utilization %.1f%% (%.1f um2 of cells in %.1f um2 of rows)" \
     [expr {100 * $cell_area / $row_area}] $cell_area $row_area]

@@ -45,7 +45,7 @@ place-top: floorplan-top
 	@$(STAMP) $(TOP_DIR)/2_place.sha -k threads=$(THREADS) -o $(TOP_DIR)/2_place.odb \
 		-o $(TOP_DIR)/2_place.def -l $(TOP_DIR)/2_place.log \
 		$(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(PACKAGE) $(FLOW_COMMON) flow/slice/scan.tcl \
-		$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl -- \
+		$(TOP_FLOW)/scan.tcl flow/checks.tcl $(TOP_FLOW)/place.tcl -- \
 		$(call layout,$(TOP_FLOW)/place.tcl)
 
 # A trial global route of the placed top, with its overflow and congestion

@@ -164,24 +164,14 @@ set out [open $reports.scan.rpt w]
 puts $out $scan_report
 close $out
 
-# Utilization of the spine's rows, and the threshold-voltage share, taps and fillers aside.
+# Utilization of the spine's rows, taps included, and the threshold-voltage share, taps aside.
+source flow/checks.tcl
 set dbu [$block getDbUnitsPerMicron]
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
-}
-set cell_area 0.0
-set lvt 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set name [$master getName]
-    if {[string match TAPCELL* $name]} continue
-    if {[string match *_ASAP7_75t_SL $name]} { incr slvt } elseif {[string match *_ASAP7_75t_L $name]} { incr lvt }
-}
+set row_area [row_area $block]
+set census [cell_census $block]
+set lvt [dict get $census lvt]
+set slvt [dict get $census slvt]
+set cell_area [expr {[dict get $census area] + [dict get $census fill_area]}]
 set summary [format "cells %d slvt %d slvt_share_pct %.1f cell_area_um2 %.1f spine_row_area_um2 %.1f spine_utilization_pct %.1f" \
     [expr {$lvt + $slvt}] $slvt [expr {100.0 * $slvt / ($lvt + $slvt)}] $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
 puts $summary
