@@ -77,21 +77,14 @@ apart, between AXI4-Lite pins, and clear of the M7 straps at x = 461.27 and 466.
      - 0
      - M7
 
-Note that the routed top still has these four pins at the middle of the west edge on M6
-(x = 0, y = 231.50 to 233.42 um), where the first passes brought the clock in. Its GDS,
-abstract and timing views in the hand-off are that layout's, so they show the west pins,
-while the top's pin-order file gives the south ones. The next top run takes the south
-pins, and ``make check-floorplan-top`` fails on the routed top until then (18 faults, all
-on these four pins).
-
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The block's registers take the clock well after its pin, and the port budgets below count
 from their mean arrival. The chip's tree must treat each clock pin as a sink with the
 insertion delay below, so that the registers on the far side of every port are clocked at
-the block's register mean. Figures of the routed top's fourth pass (``make check-level-top``,
-2026-12-24, extracted parasitics), with the clock entering at the centre of the south edge:
+the block's register mean. Figures of the routed top (``make check-level-top``,
+2026-12-25 07:05, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -103,19 +96,23 @@ the block's register mean. Figures of the routed top's fourth pass (``make check
      - port registers, SS and FF mean
    * - ``clk``
      - 36,302
-     - 513.2 ps (499.9 to 531.7)
-     - 339.8 ps (324.0 to 353.1)
-     - 519.8 ps, 343.2 ps
+     - 513.3 ps (498.4 to 527.5)
+     - 341.0 ps (326.5 to 354.7)
+     - 515.8 ps, 341.0 ps
    * - ``lite_clk``
      - 154
-     - 515.2 ps (513.2 to 516.3)
-     - 342.4 ps (339.0 to 344.4)
-     - 515.2 ps, 342.4 ps
+     - 527.9 ps (527.2 to 528.4)
+     - 352.3 ps (348.0 to 354.3)
+     - 527.9 ps, 351.9 ps
 
 The edge leaves the column taps about 300 ps after the pin at SS (sign-off's timing, late
 derate), and the trees below them take the rest. The slices' timing views carry their own insertion delay (clock tree
 paths of 174.5 to 218.7 ps at SS and 116.7 to 149.3 ps at FF), and their registers are
-balanced to the top's (runs/top_clock.rst).
+balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 14.6 ps after
+``clk`` at SS and 11.3 ps after it at FF, against the plan's 10 ps (runs/top_signoff.rst,
+section lite_clk against clk). The paths between the two clocks meet timing with that
+offset in the whole sign-off, and the chip's tree must still bring both pins to the block
+with equal delay.
 
 
 Resets
@@ -357,14 +354,15 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly.
    * - 160 to 207
      - the top's ``clk`` chains
      - 756 to 757
-     - top placement, third pass
+     - top placement, fifth pass (``2_place.scan.rpt``)
    * - 208, 209
      - the ``lite_clk`` chains
      - 76
-     - top placement, third pass
+     - top placement, fifth pass
 
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
-the routed top and slice netlists in four states (``make scan-top-sim``, runs/top_route.rst).
+the routed top and slice netlists in four states (``make scan-top-sim``, 2026-12-25, on the
+rebuilt machine, runs/top_signoff.rst).
 
 
 Hand-off views
@@ -372,8 +370,8 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/slice`` and ``build/handoff/top``
 from each level's last routed database, the ECO stage's, and fails if a view cannot be
-built or fails its check. Sizes are those of the last build of 2026-12-24 (2 min 30 s,
-four threads). Every timing view is written in a session of its own corner, from the mode's SDC
+built or fails its check. Sizes are those of the build of the routed top's layout
+(``make flow-ci``, 2026-12-25 00:02, on the rebuilt machine). Every timing view is written in a session of its own corner, from the mode's SDC
 without its driving cells, so that the driver's delay is not counted into the arcs. The
 functional views leave ``scan_en`` free, as the slice's own views do, so they keep the scan
 arcs.
@@ -387,12 +385,12 @@ arcs.
      - corner, mode
      - built by
      - checked against
-   * - ``pbc_slice.gds`` (96.6 MB)
+   * - ``pbc_slice.gds`` (95.7 MB)
      - slice
      - -
      - the slice's ECO stage, copied
      - its top cell and outline against the abstract; no empty cell but the fakeram macros
-   * - ``pbc.gds`` (464.9 MB)
+   * - ``pbc.gds`` (444.8 MB)
      - top
      - -
      - the top's ECO stage, with the slice's GDS merged, copied
@@ -407,42 +405,42 @@ arcs.
      - -
      - abstract of the top's ECO database, every used layer closed
      - the die's size and a pin for each of its 3,159 ports
-   * - ``pbc_slice_ss.lib``, ``_tt``, ``_ff`` (5.9 to 6.0 MB)
+   * - ``pbc_slice_ss.lib``, ``_tt``, ``_ff`` (5.8 to 6.0 MB)
      - slice
      - SS, TT, FF, ``func``
      - the slice's views stage, copied (the top's sign-off reads them)
      - the abstract's 2,120 signal pins and directions
-   * - ``pbc_slice_shift_ss.lib``, ``_tt``, ``_ff`` (5.9 to 6.0 MB)
+   * - ``pbc_slice_shift_ss.lib``, ``_tt``, ``_ff`` (5.8 to 6.0 MB)
      - slice
      - SS, TT, FF, ``shift``
      - timing model of the slice's ECO database and parasitics
      - the same
-   * - ``pbc_ss.lib``, ``_tt``, ``_ff`` (7.5 to 7.6 MB)
+   * - ``pbc_ss.lib``, ``_tt``, ``_ff`` (7.9 to 8.1 MB)
      - top
      - SS, TT, FF, ``func``
      - timing model of the top's ECO database and parasitics, slices by their views
      - the abstract's 3,157 signal pins and directions
-   * - ``pbc_shift_ss.lib``, ``_tt``, ``_ff`` (7.5 to 7.6 MB)
+   * - ``pbc_shift_ss.lib``, ``_tt``, ``_ff`` (7.9 to 8.1 MB)
      - top
      - SS, TT, FF, ``shift``
      - the same
      - the same
-   * - ``pbc_slice.v`` (22.5 MB), ``pbc_slice_power.v`` (33.1 MB)
+   * - ``pbc_slice.v`` (22.8 MB), ``pbc_slice_power.v`` (33.5 MB)
      - slice
      - -
      - the slice's ECO database, without and with supply pins
-     - its 425,994 instances, fill and taps included
-   * - ``pbc.v`` (146.1 MB), ``pbc_power.v`` (224.9 MB)
+     - its 433,596 instances, fill and taps included
+   * - ``pbc.v`` (149.0 MB), ``pbc_power.v`` (229.7 MB)
      - top
      - -
      - the top's ECO database, without and with supply pins
-     - its 3,239,109 instances
-   * - ``pbc_slice.spef`` (130.8 MB)
+     - its 3,327,473 instances
+   * - ``pbc_slice.spef`` (129.8 MB)
      - slice
      - the kit's one extraction corner
      - the slice's ECO stage, copied
      - every driver with a load annotated
-   * - ``pbc.spef`` (563.9 MB)
+   * - ``pbc.spef`` (514.2 MB)
      - top
      - the kit's one extraction corner
      - the top's ECO stage, copied
@@ -452,12 +450,13 @@ arcs.
      - ``func``, ``shift``
      - the project's constraints as read on the routed slice at SS, written out
      - timing the slice again with the written file gives the same worst setup and hold
-       slack (+23.1 and +14.4 ps in ``func``)
+       slack (+22.7 and +11.1 ps in ``func``)
    * - ``pbc_func.sdc`` (11.9 MB), ``pbc_shift.sdc`` (1.6 MB)
      - top
      - ``func``, ``shift``
      - the same, on the routed top
-     - the same (-90.2 and +4.3 ps in ``func``)
+     - the same (-1.5 and +22.8 ps in ``func`` at SS; the flow's ECO stage reads +1.8 ps
+       of setup and the sign-off +3.6 ps, and the cause of the difference was not traced)
    * - ``pbc_slice_pin_order.txt``, ``pbc_pin_order.txt``
      - both
      - -
@@ -479,7 +478,7 @@ Note these limits of the views:
   both GDS files.
 - ``make handoff`` builds the top's views from the routed top in the build folder; the
   views recorded in runs/handoff.rst were built from the third pass, with the clock and
-  reset pins still at the west end.
+  reset pins still at the west end, and the figures above are of the fifth pass.
 
 The withdrawn ``fakeram_256x128`` appears in none of the views. ``make check-shapes``
 searches every netlist, LEF, DEF, Liberty file, layout database and GDS of the build, the
