@@ -44,6 +44,14 @@ proc keep_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
+# HOLD REPAIR
+# With missed_only, ends that meet the hold margin get no pads. Without it the repair also
+# keeps slack in hand at ends that meet the margin narrowly.
+proc repair_hold_pads {missed_only args} {
+    set options [expr {$missed_only ? {-hold_missed_only} : {}}]
+    repair_timing -hold {*}$options {*}$args
+}
+
 # ROUTING
 proc route_within {drc_report seconds} {
     detailed_route -output_drc $drc_report -droute_time_limit $seconds -verbose 1
@@ -53,9 +61,10 @@ proc check_routed_rules {drc_report} {
     detailed_route -check_only -output_drc $drc_report
 }
 
-proc repair_extracted_timing {setup_margin hold_margin extract_args route_args} {
+proc repair_extracted_timing {setup_margin hold_margin extract_args route_args {missed_only 0}} {
+    set hold_args [expr {$missed_only ? {-hold_args -hold_missed_only} : {}}]
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extract_args \
-        -route_args $route_args
+        -route_args $route_args {*}$hold_args
 }
 
 proc count_wiring_faults {} {
