@@ -10,10 +10,14 @@ set_dont_use [list DFFHQx4_ASAP7_75t_* {*}$barred]
 # bars with every other *xp* cell. They are freed for hold repair alone: left free, setup and
 # slew repair took HB1xp67 as a plain buffer (4,700 of them on the first clean route, one
 # of them 120 ps at SS on the worst path).
+# The top pads only the ends that miss the hold margin. Left to keep slack in hand, the repair
+# also padded ends that met the margin by up to 12 ps, to 20 to 80 ps of slack: most of the
+# fifth pass's 9,830 delay cells.
+set hold_missed_only [expr {$::env(DESIGN_NAME) eq "pbc"}]
 proc repair_hold {args} {
     set cells [expr {[info exists ::env(HOLD_CELLS)] ? [get_lib_cells $::env(HOLD_CELLS)] : {}}]
     if {[llength $cells]} { unset_dont_use $cells }
-    repair_timing -hold {*}$args
+    repair_hold_pads $::hold_missed_only {*}$args
     if {[llength $cells]} { set_dont_use $cells }
 }
 

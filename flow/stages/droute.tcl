@@ -8,7 +8,7 @@ route_within $reports.drc.rpt 7200
 puts "droute: [markers $reports.drc.rpt] markers after detailed routing"
 
 # REPAIR ON EXTRACTED WIRES
-repair_extracted_timing 3 4 $rules [list -output_drc $reports.drc.rpt]
+repair_extracted_timing 3 4 $rules [list -output_drc $reports.drc.rpt] $hold_missed_only
 
 # CHECKS
 check_routed_rules $reports.drc.rpt
