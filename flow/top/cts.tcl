@@ -360,8 +360,18 @@ foreach {name buffer pins} $branches {
 }
 set latest [branch_report]
 foreach {name buffer pins} $branches {
+    if {$name eq "lite"} continue
     pad_branch $name [get_pins $buffer/A] [list apply {{pins latest} { expr {$latest - [mean_arrival $pins SS]} }} $pins $latest]
 }
+
+# lite_clk's registers meet the mean of clk's registers, not the latest branch, against the
+# mean of the gaps at SS and FF. Padded to the latest branch at SS alone, the fifth pass had
+# lite_clk 14.6 ps late at SS and 11.3 ps at FF after routing.
+pad_branch lite [get_pins lite_tap/A] [list apply {{pins} {
+    set sum 0.0
+    foreach corner {SS FF} { set sum [expr {$sum + [mean_clock_arrival clk $corner] - [mean_arrival $pins $corner]}] }
+    expr {$sum / 2}
+}} [tree_registers $lite_tap 1]]
 
 # GATED GROUPS
 # The builder leaves the registers behind a gate up to some tens of ps from the register
