@@ -299,7 +299,9 @@ tap at the centre of each column, and sends a branch up the central north channe
 AXI4 port registers in the north margin. A column tap drives the tree of the top's
 registers in its column and, through a slice tap beside it, the clock pins of the two
 slices right above and below. ``lite_clk`` takes a path of the same cells and wire lengths
-to a tap near the AXI4-Lite slave. The plan's Clock tree section gives the design and
+to a tap near the AXI4-Lite slave. Its branch is padded to the mean of ``clk``'s registers
+over SS and FF, not to the latest ``clk`` branch at SS, with which it ended 14.6 ps late at
+SS and 11.3 ps at FF. The plan's Clock tree section gives the design and
 runs/top_clock.rst the figures; the paragraphs above that give the west entry describe the
 earlier passes.
 

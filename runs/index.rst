@@ -239,6 +239,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0 judged (875 of 4,371 windows)
      - 145,322 cells
      - `top_signoff.rst`_
+   * - top, sixth pass: lite_clk branch, hold repair pads only misses
+     - ``pbc``
+     - detailed route, GDS, ECO
+     - +3.65 (flow)
+     - 0
+     - +4.18 (flow, FF)
+     - 0
+     - 0
+     - 137,901 cells
+     - `top_hold.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -251,3 +261,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _slice_clock.rst: slice_clock.rst
 .. _top_clock.rst: top_clock.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _top_hold.rst: top_hold.rst

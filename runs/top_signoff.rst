@@ -237,3 +237,4 @@ figures moved with the new placement of the later stages: flow setup +0.21 ps af
 detailed routing and -0.49 ps after the ECO, at the R capture register
 ``u_axi_master.capture_data[108]``, whose input path carries four of the kit's delay cells
 for hold. That layout has had no sign-off run, so the fifth pass stands as the top's layout.
+The sixth pass takes this change (Sixth pass of the top: lite_clk and the hold cells).

@@ -35,6 +35,11 @@ that as a fault of the check ('tool:'); the own stand-in that spreads each slice
 along its supply straps is not yet written, so the top's drop is not measured under a true
 slice load. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
 
+The sixth pass of the top (runs/top_hold.rst) changes the `lite_clk` branch of the tree and
+has the top's hold repair pad only the ends that miss its margin. It meets timing in the
+flow (setup +3.65 ps at SS, hold +4.18 ps at FF) and passes `make flow-ci`, but has had no
+sign-off run; the sign-off figures in this page are the fifth pass's.
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -43,8 +48,8 @@ slice load. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze sec
 | core clock at SS, top | 740.7 ps | sign-off: setup +3.6 ps at SS, hold +8.9 ps at FF, both modes met at every corner; flow: setup +1.8 ps, hold +9.2 ps | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25) |
 | register clock arrival at SS, top | about 450 ps after the port | 498.4 to 527.5 ps, mean 513.3; port registers 504.3 to 524.5 ps | `make check-level`, runs/top_signoff.rst (fifth pass) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | +14.6 ps, +11.3 ps (missed; +2.0 and +2.6 ps on the fourth pass) | `make check-level`, runs/top_signoff.rst (fifth pass) |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +4.0 ps and hold +11.1 ps at SS, +120.8 and +6.3 ps at FF; shift: hold +29.6 ps at SS and +8.8 ps at FF | `make flat-timing`, runs/top_signoff.rst (fifth pass, repeated on the rebuilt machine) |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | -6.9 ps, -2.6 ps after routing (fifth pass +14.6 and +11.3 ps, missed); no sign-off run yet | `make check-level`, runs/top_hold.rst (sixth pass) |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +8.0 ps and hold +11.1 ps at SS, +132.9 and +4.7 ps at FF; shift: hold +27.2 ps at SS and +6.6 ps at FF | `make flat-timing` sessions, runs/top_hold.rst (sixth pass) |
 | static IR drop at the top, sign-off | 1.5% | 4.70% VDD, 4.82% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 0.59% at every other pin | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25) |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -56,7 +61,7 @@ slice load. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze sec
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
 | SLVT share | at most 35% of cells | slice 8.7%, top 13.3% of the final netlists | `make check-level`, runs/top_signoff.rst (fifth pass) |
 | slice cells | planned 34,000 | 43,364 synthesized, 57,355 routed with tree and repair | runs/slice_clock.rst |
-| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 145,322 routed (9,830 of them the kit's delay cells, against a target of a few thousand hold cells) | runs/top_signoff.rst (fifth pass) |
+| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 137,901 routed, 3,859 of them the kit's delay cells (fifth pass 145,322 and 9,830); target a few thousand hold cells | runs/top_hold.rst (sixth pass) |
 | outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | runs/top_clock.rst |
 | static IR drop at the top | 1.5% of the 2% per rail | 1.46% VDD, 1.42% VSS at the bumps (own analysis) | runs/top_placement.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
