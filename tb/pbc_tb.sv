@@ -1193,6 +1193,7 @@ module pbc_tb;
     end
     test_pending_group();
     test_pending_room();
+    test_pending_two_ahead();
     for (int slice = 0; slice < NUM_SLICES; slice++) begin
       for (int j = 0; j < 8; j++) for (int w = 0; w < 8; w++) void'(read_line(pending_lines[slice][j][w]));
       wait_idle();
@@ -1293,6 +1294,37 @@ module pbc_tb;
           end
           plan(start + 3, 2, pending_lines[slice][3][blocker]);
           plan(start + 4, 2, pending_lines[slice][4][blocker]);
+        end
+        play_schedule();
+      end
+    end
+    wait_idle();
+    u_responses.stall_percent = stall;
+  endtask
+
+  // PENDING-WRITE ROOM AND THE RESULT TWO AHEAD
+  // D1, D2 and D3 as in the room test, D1 and D3 of one way in sets that differ in set bit
+  // 0, so D3 must replay. Full-line writes of their group follow D3. They need no response
+  // credit, so they hold the column at stage 4 until D3's result arrives and the first
+  // two results cannot drain. A third result let in without room replaces D2's.
+  task automatic test_pending_two_ahead();
+    int second;
+    int blocker;
+    int start;
+    int stall;
+    stall = u_responses.stall_percent;
+    u_responses.stall_percent = 0;
+    for (int column = 0; column < 8; column++) begin
+      for (int way = 0; way < 8; way++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          do second = {way[2], 2'($urandom_range(3))}; while (second == way);
+          do blocker = {way[2], 2'($urandom_range(3))}; while (blocker == way || blocker == second);
+          start = 3 * slice;
+          plan(start, 1, pending_lines[slice][1][way], column);
+          plan(start + 1, 1, pending_lines[slice][2][second], column);
+          plan(start + 2, 1, pending_lines[slice][0][way], column);
+          plan(start + 3, 0, pending_lines[slice][3][blocker]);
+          plan(start + 4, 0, pending_lines[slice][4][blocker]);
         end
         play_schedule();
       end
