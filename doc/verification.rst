@@ -109,6 +109,13 @@ machine in this round, because a long sign-off run shared it throughout. The sig
 command's bench checks of 2026-12-25 timed the twelve runs at the figures in the table
 below, which are over the 40 s allowed, on the machine as it was then loaded.
 
+The test of the result two ahead (mutant 31, below) adds 1,198 cycles to ``ordering``,
+so the twelve runs grow to 280,041 cycles (0.4%). On 2026-12-25 at 08:44 we ran the
+twelve runs one after another on two builds of the same copy of the RTL, the bench before
+and after the test, with the mutant switched off: 28.0 s before and 28.7 s after, and
+``ordering`` 5.5 s and 6.0 s. The build of the bench as committed passed all twelve runs
+at 09:06 in 34.3 s, on a machine more loaded by then.
+
 .. list-table::
    :header-rows: 1
 
@@ -124,6 +131,10 @@ below, which are over the 40 s allowed, on the machine as it was then loaded.
      - pass
      - 44.8 s
      - 9.0 s, 51,274 cycles
+   * - 2026-12-25 09:07 (slice)
+     - pass
+     - 44 s
+     - 8.8 s, 52,472 cycles
 
 .. list-table::
    :header-rows: 1
@@ -167,14 +178,15 @@ below, which are over the 40 s allowed, on the machine as it was then loaded.
        in order within each set
      - rows 7, 8; ``miss_lines_per_cycle``
    * - ``ordering``
-     - 51,274
-     - 5.1
+     - 52,472
+     - 5.2
      - pending writes of two lines that differ in one way or set bit, in every slice,
        column and bit; a first result held in the second entry of its column and a second
        result of its own way or of the way that differs in way bit 2, in every slice and
        column; a third writer to a column whose two entries are taken (a result of
        one of their ways in another set, or a full-line write miss over a dirty victim), in
-       every slice, column and way; fills with a bus error on trackers 3 to 0 of every
+       every slice, column and way, held first by reads and then by full-line writes of
+       the group; fills with a bus error on trackers 3 to 0 of every
        slice (partial writes, write with no enable, fetch-and-add, compare-and-swap) and
        in every entry of the write and descriptor queues, the slices 12 cycles apart and
        all at once; two failing descriptor operations and two failing writes queued
@@ -340,10 +352,11 @@ drawn, and saw each new test fail on the mutant built by the sign-off command.
        write miss, in every slice and column
      - "tag ... line ... read: data ..., expected ..." at the read-back of the lines
    * - pending entry of the request two ahead matched in every other set (slice)
-     - ``ordering``: the same with a third result of the first result's way in another set,
-       in every slice, column and way; the second-entry sequence (a result of the other
-       group in entry 0, the first result in entry 1, then a second result) is back
-     - not caught (see below)
+     - ``ordering``: three results of one column, the first and third of one way in sets
+       that differ in set bit 0, with two full-line writes of their group behind the
+       third, in every slice, column and way
+     - "tag 168a line 0c6e0c51b descriptor: old word c3b3b1bad665fb94, expected
+       05ccf5d3f6a9e003" (mutant 31 of the slice's run of 2026-12-25 09:07)
    * - pseudo-LRU row 7 takes the new row of every other set (slice)
      - ``miss``: the write-backs of each set are compared one by one, in AW order, with
        the tree's victims in the order of their allocations
@@ -370,24 +383,29 @@ Mutation and coverage results
      - 2026-12-23
      - 2026-12-24
      - 2026-12-25
+     - 2026-12-25 09:07
    * - top, all modules (bar 85%)
      - 21 of 30 (70%)
      - 26 of 30 (86.7%)
      - 27 of 30 (90%)
      - 27 of 30 (90%)
+     -
    * - top, control logic (bar 70%)
      - 14 of 20 (70%)
      - 18 of 20 (90%)
      - 16 of 20 (80%)
      - 18 of 20 (90%)
+     -
    * - slice, all modules (bar 85%)
      -
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
    * - slice, control logic (bar 70%)
      -
      - 17 of 20 (85%)
+     - 18 of 20 (90%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
 
@@ -406,6 +424,12 @@ without a DRAM error". Both top runs leave the same five survivors (mutants 9, 1
 of all modules, 92 and 96 of control logic), each one of those listed below. The column
 also holds the slice's run of 03:25 (``--only mutants``, 954 s), with the bench as it now
 stands. It leaves the survivors of 2026-12-24 (mutants 19, 31, 91 and 105).
+
+The last column holds the slice's run of 2026-12-25 09:07 (``--only bench,mutants``, 183 s
+for the bench check and 663 s for the mutants), with the test of the result two ahead.
+The draw was the same. Mutant 31 is caught in ``ordering``, and mutants 19, 91 and 105
+survive, each one of those listed below. Two mutants of all modules and one of control
+logic were proved to change no output and replaced by others. The top was not run again.
 
 The survivors that change nothing the specification defines, at the top:
 
@@ -456,17 +480,65 @@ exactly twice, once for that request and once for the read behind it. A note tha
 bus ends a good request behind it, or the next request to take that entry, with status
 bit 0. A good request in every entry of both queues after each round shows the second.
 
-One survivor stays open:
+The pending entry of the request two ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The pending entry of the request two ahead matched in every other set of its way
-  (slice, mutant 31 of the slice's run of 2026-12-24 16:16). The second-entry sequence that
-  caught it once is back in ``ordering``, and the room test gives the mutant its case: in
-  every slice, column and way, the result two ahead of the third writer is of the same way
-  in the set that differs in set bit 0, so the mutant should grant the third writer room and let it
-  take the entry of the second result. The run passed on the mutant all the same. We have
-  not traced the mutant cycle by cycle, so we do not know which step of that case differs
-  in the design, and the survivor stays open. It was not worked on in this round, and it
-  survives the slice's run of 2026-12-25 03:25 with the new test of failing requests.
+Mutant 31 of the slice inverts the set compare of the request two ahead in the early
+pending-write check. The compare stands in a loop over 8 columns and 8 ways, which Yosys
+reads as 64 separate compares, so the mutant is one column and one way.
+When the request two ahead goes with a pending write of that column in that way of another
+set, a request of the same way is taken to have an entry in the column already and needs
+no room (hazard 8 in the plan, Pipeline). In its own set the match is lost, which only adds a replay.
+
+We simulated a copy of the RTL, kept outside the repository, in which a run-time option
+inverts the compare in one chosen column and way, and ran ``ordering`` on each of the 64
+copies (2026-12-25 08:02). The bench as it stood caught 30 of them in ``ordering``, 3 with
+the pending pairs and 27 with the room test, and the other 34 passed all twelve runs
+(08:20). The sign-off run later showed that mutant 31 is the copy of column 4 and way 2,
+one of the 34, because it failed with exactly the message of that copy.
+
+The room test plans three results of one column in every slice, D1 (set S xor 1, way w),
+D2 (set S xor 2, another way of the group) and D3 (set S, way w), then two reads of the
+group. The copy of column 6 and way 0, slice 0 (cycles of ``ordering`` before the new
+test):
+
+- 12,912: D1 in the hit register, D2 at the hit stage, D3 in the issue register. The early
+  check sees D1 two ahead, of way 0 in another set, and the mutant marks way 0 of column 6
+  as taken.
+- 12,913: D3 at the hit stage. D1 and D2 fill the column, so D3 must replay, but the false
+  match lets it go ahead.
+- 12,914: the read behind D3 replays (no stale tag word, fill or busy way, so it lacks a
+  line response credit), and the read behind it is removed. D1 takes entry 0.
+- 12,915: stage 4 makes no access, so entry 0 drains into its macro, and D2 takes
+  entry 1.
+- 12,916: D3 finds entry 0 free. No result is lost.
+
+In the copy of column 4 and way 2, D3 went ahead without room in slices 0 to 3 and 5 to 7.
+In slice 0 the read behind D3 replayed in the same way (cycle 12,304). In the other six the
+reads had not reached the slice at all: slice 1 issued D1 to D3 at cycles 12,169 to 12,171
+and its two reads at 12,227 and 12,228. We did not trace why the reads fell that far
+behind at ingress. The test starts all eight slices 3 cycles apart, so each round sends
+40 responses through the east port in about 25 cycles. The reads are therefore not sure to
+hold the column, and the test caught a copy only where they did in some slice.
+
+The new test in ``ordering`` plans the same three results with two full-line writes of the
+group behind D3, in every slice, column and way. A write needs no response credit, and a
+write of a dirty line in another way meets no hazard, so the writes hold the column at
+stage 4. For column 6 and way 0, slice 0 (cycles of ``ordering`` with the new test):
+
+- 14,803 and 14,804: as above, D3 goes ahead without room.
+- 14,805 and 14,806: D1 takes entry 0 and D2 entry 1 at the ends of these cycles. The
+  writes (way 1, sets 29 and 17) are at stage 4 in 14,806 and 14,807, so nothing drains.
+- 14,807: D3 arrives with both entries taken and neither of its way, and replaces entry 1.
+  D2's result is lost.
+
+The specification states the outcome (interface specification, Ordering: a waiting result
+is the newest data for its bytes), and a later fetch-and-add or read of D2's word returns
+the older value. ``ordering`` now fails on all 64 copies (08:45), and in the sign-off run of
+09:07 mutant 31 failed with "tag 168a line 0c6e0c51b descriptor: old word
+c3b3b1bad665fb94, expected 05ccf5d3f6a9e003". The room test stays in, because it catches 27
+of the copies and the full-line write miss without room.
+
 
 Not tested
 ----------
