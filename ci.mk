@@ -53,7 +53,6 @@ signoff: flow-ci
 
 # Small copies of the layout pictures for runs/ and the README.
 pictures: picture-slice-routed picture-top picture-top-routed
-	convert $(SLICE_DIR)/pbc_slice_placed.png -resize 640x -colors 64 runs/pictures/pbc_slice_placed.png
 	convert $(SLICE_DIR)/pbc_slice_routed.png -resize 640x -colors 64 runs/pictures/pbc_slice_routed.png
 	convert $(TOP_DIR)/pbc_placed.png -resize 960x -colors 64 runs/pictures/pbc_placed.png
 	convert $(TOP_DIR)/pbc_routed.png -resize 960x -colors 64 runs/pictures/pbc_routed.png

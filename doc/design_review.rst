@@ -315,7 +315,8 @@ two protocol models run by ``make model``.
      - medium
      - Rows in the north margin's band and the channel get the grid's rails, M5 straps
        every 5.4 um and the M6 and M7 straps above, stacked to the M8 and M9 mesh.
-     - The placement stage's supply-connection check; the sign-off's grid and ir checks
+     - The placement stage's supply-connection check; the sign-off's grid and ir checks,
+       fed at the bumps from the sixth pass on, and ``make check-ir`` at the slices' pins
    * - 32
      - A slice-to-spine path keeps a derate floor of 2 x 5% x 347.7 ps = 34.8 ps with the
        slice's first tree, so the shared trunk alone wins back at most about 45 of 112 ps.

@@ -12,14 +12,16 @@ Ports and behaviour are specified in *Khatanga-PBC ports and registers*, and the
 structure in *Khatanga-PBC plan*.
 
 The block is handed over as it stands, and it is not signed off. The slice passes its
-whole sign-off. The routed top misses setup at SS by 112.2 ps on port paths and paths
-between a slice and the top, the slew limit on four pins, clock slew at TT and the skew
-at three port registers (third pass of the top, runs/top_route.rst). Every figure below
-that rests on the SRAM macros' Liberty is an estimate, because the kit ships a typical
-view only, which every corner reads.
+whole sign-off. The top's fifth pass passes every check of its whole sign-off but the static
+drop, which the check reads where it hands each slice's whole current to the top's grid
+(SIGNOFF OPEN, runs/top_signoff.rst, and Power below). The flow now builds the sixth pass,
+which changes only the top's clock tree and hold repair (runs/top_hold.rst) and has had no
+sign-off run yet. Every figure below that rests on the SRAM macros' Liberty is an estimate,
+because the kit ships a typical view only, which every corner reads.
 
-We refer to the third pass of the routed top as *the routed top* and to the slice of the
-second whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the routed slice*.
+We refer to the sixth pass of the top, as ``make flow-ci`` builds it, as *the routed top*,
+and to the slice of the fifth whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the
+routed slice*. Figures of a sign-off run name the fifth pass.
 
 
 Clocks
@@ -83,8 +85,8 @@ Insertion delay
 The block's registers take the clock well after its pin, and the port budgets below count
 from their mean arrival. The chip's tree must treat each clock pin as a sink with the
 insertion delay below, so that the registers on the far side of every port are clocked at
-the block's register mean. Figures of the routed top (``make check-level-top``,
-2026-12-25 07:05, extracted parasitics):
+the block's register mean. Figures of the routed top (``make check-level-top`` in
+``make flow-ci``, 2026-12-25 09:04, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -96,23 +98,20 @@ the block's register mean. Figures of the routed top (``make check-level-top``,
      - port registers, SS and FF mean
    * - ``clk``
      - 36,302
-     - 513.3 ps (498.4 to 527.5)
-     - 341.0 ps (326.5 to 354.7)
-     - 515.8 ps, 341.0 ps
+     - 513.0 ps (497.9 to 527.1)
+     - 341.0 ps (326.0 to 355.8)
+     - 514.7 ps, 340.4 ps
    * - ``lite_clk``
      - 154
-     - 527.9 ps (527.2 to 528.4)
-     - 352.3 ps (348.0 to 354.3)
-     - 527.9 ps, 351.9 ps
+     - 506.1 ps (505.2 to 506.8)
+     - 338.4 ps (334.2 to 340.6)
+     - 506.1 ps, 338.0 ps
 
 The edge leaves the column taps about 300 ps after the pin at SS (sign-off's timing, late
 derate), and the trees below them take the rest. The slices' timing views carry their own insertion delay (clock tree
 paths of 174.5 to 218.7 ps at SS and 116.7 to 149.3 ps at FF), and their registers are
-balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 14.6 ps after
-``clk`` at SS and 11.3 ps after it at FF, against the plan's 10 ps (runs/top_signoff.rst,
-section lite_clk against clk). The paths between the two clocks meet timing with that
-offset in the whole sign-off, and the chip's tree must still bring both pins to the block
-with equal delay.
+balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 6.9 ps before
+``clk`` at SS and 2.6 ps before it at FF, inside the plan's 10 ps (runs/top_hold.rst).
 
 
 Resets
@@ -265,8 +264,10 @@ Its supply pins are the M9 straps. The block's static drop is at most 2% per rai
 1.5% at the top and 0.5% inside each slice, and the chip's own drop ahead of the bumps comes
 on top of it.
 
-The IR analysis of both our check and the sign-off assumed this mesh and these bumps, which
-the chip's bump plan must match or improve on:
+Our own drop check (``make check-ir``) assumed this mesh and these bumps, which the chip's
+bump plan must match or improve on. The top's sign-off feeds its drop check at the same
+bumps from the sixth pass on; the whole runs of the fifth pass fed it over all of the
+block's M9 pins.
 
 .. list-table::
    :header-rows: 1
@@ -292,19 +293,26 @@ the chip's bump plan must match or improve on:
      - value
      - run
    * - top's own cells, workload activity
-     - 77.4 mW
-     - the top's whole sign-off, third pass
+     - 73.5 mW
+     - the top's whole sign-off, fifth pass (2026-12-25 06:31)
    * - each slice, macros at 4 mW and 6 mW included
-     - 152.3 mW
-     - the slice's whole sign-off, SIGNOFF PASS
+     - 151.7 mW
+     - the slice's whole sign-off, SIGNOFF PASS (2026-12-25 01:02)
    * - one copy of the block
-     - about 1,296 mW
-     - 77.4 + 8 x 152.3
-   * - static drop at the top
-     - 0.95% on VDD, 0.92% on VSS (limit 1.5%)
-     - the top's whole sign-off, third pass
+     - 1,286.7 mW
+     - the top's whole sign-off, fifth pass
+   * - static drop at the slices' pins, each slice's current spread over its supply vias
+     - 0.72% on VDD, 0.79% on VSS (limit 1.5%)
+     - ``make check-ir``, sixth pass (2026-12-25 09:06)
+   * - static drop at the top's cells, the analyzer's default activity
+     - 1.94% on VDD, 1.97% on VSS (about five times the workload's power; not judged)
+     - ``make check-ir``, sixth pass
+   * - static drop at the top, sign-off, fed over the M9 pins
+     - 4.70% on VDD, 4.82% on VSS at the eight points where the check hands each slice's
+       current to the grid (open, a fault of the check); 0.59% at every other pin
+     - the top's whole sign-off, fifth pass
    * - static drop in a slice
-     - within 0.5%
+     - 0.31% (2.1 mV)
      - the slice's whole sign-off
 
 The macro power is the specification's figure, not a measurement, so the slice's power
@@ -354,11 +362,11 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly.
    * - 160 to 207
      - the top's ``clk`` chains
      - 756 to 757
-     - top placement, fifth pass (``2_place.scan.rpt``)
+     - top placement (``2_place.scan.rpt``), fifth and sixth pass
    * - 208, 209
      - the ``lite_clk`` chains
      - 76
-     - top placement, fifth pass
+     - top placement, fifth and sixth pass
 
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
 the routed top and slice netlists in four states (``make scan-top-sim``, 2026-12-25, on the
@@ -371,7 +379,7 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/slice`` and ``build/handoff/top``
 from each level's last routed database, the ECO stage's, and fails if a view cannot be
 built or fails its check. Sizes are those of the build of the routed top's layout
-(``make flow-ci``, 2026-12-25 00:02, on the rebuilt machine). Every timing view is written in a session of its own corner, from the mode's SDC
+(``make flow-ci``, 2026-12-25 09:04). Every timing view is written in a session of its own corner, from the mode's SDC
 without its driving cells, so that the driver's delay is not counted into the arcs. The
 functional views leave ``scan_en`` free, as the slice's own views do, so they keep the scan
 arcs.
@@ -390,7 +398,7 @@ arcs.
      - -
      - the slice's ECO stage, copied
      - its top cell and outline against the abstract; no empty cell but the fakeram macros
-   * - ``pbc.gds`` (444.8 MB)
+   * - ``pbc.gds`` (435.8 MB)
      - top
      - -
      - the top's ECO stage, with the slice's GDS merged, copied
@@ -430,17 +438,17 @@ arcs.
      - -
      - the slice's ECO database, without and with supply pins
      - its 433,596 instances, fill and taps included
-   * - ``pbc.v`` (149.0 MB), ``pbc_power.v`` (229.7 MB)
+   * - ``pbc.v`` (149.0 MB), ``pbc_power.v`` (229.9 MB)
      - top
      - -
      - the top's ECO database, without and with supply pins
-     - its 3,327,473 instances
+     - its 3,336,426 instances
    * - ``pbc_slice.spef`` (129.8 MB)
      - slice
      - the kit's one extraction corner
      - the slice's ECO stage, copied
      - every driver with a load annotated
-   * - ``pbc.spef`` (514.2 MB)
+   * - ``pbc.spef`` (507.4 MB)
      - top
      - the kit's one extraction corner
      - the top's ECO stage, copied
@@ -455,8 +463,8 @@ arcs.
      - top
      - ``func``, ``shift``
      - the same, on the routed top
-     - the same (-1.5 and +22.8 ps in ``func`` at SS; the flow's ECO stage reads +1.8 ps
-       of setup and the sign-off +3.6 ps, and the cause of the difference was not traced)
+     - the same (+2.9 and +16.0 ps in ``func`` at SS; the flow's ECO stage reads +3.6 ps
+       of setup)
    * - ``pbc_slice_pin_order.txt``, ``pbc_pin_order.txt``
      - both
      - -
@@ -478,7 +486,7 @@ Note these limits of the views:
   both GDS files.
 - ``make handoff`` builds the top's views from the routed top in the build folder; the
   views recorded in runs/handoff.rst were built from the third pass, with the clock and
-  reset pins still at the west end, and the figures above are of the fifth pass.
+  reset pins still at the west end, and the figures above are of the sixth pass.
 
 The withdrawn ``fakeram_256x128`` appears in none of the views. ``make check-shapes``
 searches every netlist, LEF, DEF, Liberty file, layout database and GDS of the build, the

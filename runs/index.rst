@@ -239,6 +239,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0 judged (875 of 4,371 windows)
      - 145,322 cells
      - `top_signoff.rst`_
+   * - top, fifth pass, second whole sign-off (2026-12-25 06:31)
+     - ``pbc``
+     - SIGNOFF OPEN (ir open as a fault of the check, every other check passes)
+     - +3.6 (sign-off, func SS)
+     - 0
+     - +8.9 (sign-off, FF)
+     - -
+     - 0 judged (875 of 4,371 windows)
+     - 145,322 cells
+     - `top_signoff.rst`_
+   * - top, fifth pass, own drop check (``make check-ir``)
+     - ``pbc``
+     - drop at the slices' pins 0.71% VDD, 0.78% VSS, passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top_signoff.rst`_
    * - top, sixth pass: lite_clk branch, hold repair pads only misses
      - ``pbc``
      - detailed route, GDS, ECO

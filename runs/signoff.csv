@@ -9,19 +9,19 @@ pbc,bench_miss_lines_per_cycle,0.22
 pbc,bench_read_hit_latency_cycles,13
 pbc,bench_workload_end_ns,3316
 pbc,bench_workload_start_ns,1834
-pbc,cell_area_um2,27365.2
-pbc,core_area_um2,115424
+pbc,cell_area_um2,23646.3
+pbc,core_area_um2,431585
 pbc,die_area_um2,432338
 pbc,excepted_endpoints,106
 pbc,exceptions,9
-pbc,hold_slack_ns,0.001621
+pbc,hold_slack_ns,0.008914
 pbc,max_delays_ns,2.2221
 pbc,period_ns,0.7407
-pbc,power_mw,77.4385
-pbc,setup_slack_ns,-0.112146
+pbc,power_mw,1286.74
+pbc,setup_slack_ns,0.003609
 pbc,synth_cells,87216
 pbc,timed_endpoints,167016
-pbc,wire_length_um,4.53055e+06
+pbc,wire_length_um,4.36871e+06
 pbc_slice,bench_allocating_writes_per_cycle,0.514
 pbc_slice,bench_atomic_interval_cycles,1
 pbc_slice,bench_cycles,5807

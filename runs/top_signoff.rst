@@ -199,6 +199,58 @@ at TT and +8.9 ps at FF. Shift mode meets setup by 2.47 ns and hold by the same 
 Electrical and slack pass, so the slew misses of the fourth pass are gone with the blocked
 channels.
 
+Second whole run: the verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run above ended with the session before routing, levels, faults, goals and record had
+finished. The same build folder was kept, with the slice's whole run of 01:02 in it, and the
+top's whole run was started again on the same layout (``signoff run signoff/pbc.toml -j 4
+--record``, 2026-12-25 06:31 to 11:04, commit ``a9e606e``). It judged every check and
+recorded runs/signoff.csv:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 126 s
+   PASS  design       14 of 14 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  equiv        6 of 6 items passed, 462 s
+   PASS  bench        16 of 16 items passed, 468 s
+   PASS  rtl          6 of 6 items passed, 817 s
+   PASS  gatesim      24 of 24 items passed, 1422 s
+   PASS  placement    4 of 4 items passed, 1705 s
+   PASS  grid         7 of 7 items passed, 2553 s
+   PASS  mutants      2 of 2 items passed, 2602 s
+   PASS  macros       7 of 7 items passed, 3380 s
+   PASS  crossings    5 of 5 items passed, 3552 s
+   PASS  power        4 of 4 items passed, 4460 s
+   PASS  electrical   13 of 13 items passed, 5471 s
+   PASS  parasitics   3 of 3 items passed, 5474 s
+   PASS  slack        42 of 42 items passed, 5490 s
+   PASS  corners      11 of 11 items passed, 5491 s
+   PASS  lvs          7 of 7 items passed, 6241 s
+   OPEN  ir           0 of 2 items passed, 10210 s
+   PASS  exceptions   3 of 3 items passed, 13303 s
+   PASS  clocks       16 of 16 items passed, 13304 s
+   PASS  constrained  19 of 19 items passed, 13304 s
+   PASS  sdc          21 of 21 items passed, 13306 s
+   PASS  routing      6 of 6 items passed, 15261 s
+   PASS  drc          3 of 3 items passed, 16139 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 243 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pbc (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, record
+
+Every figure of the first run came out again: setup +3.6 ps at SS, hold +8.9 ps at FF, the
+drop 4.70% on VDD and 4.82% on VSS at the same two slice centres, now marked open by the
+'tool:' row of signoff/pending. The block draws 1,286.7 mW, 1,213.3 mW of it in the eight
+slices and 73.5 mW in the top's own cells. The routing check, which had not finished in the
+first run, passed after 4 h 14 min, and drc on the same 875 windows. Every check of the
+fifth pass thus passes but the drop check, which stays open, so the top is not signed off.
+The own check below stands in for the drop check at the slices' pins.
+
 IR drop
 ~~~~~~~
 
@@ -217,9 +269,32 @@ each slice's centre (19 to 34 mV across the four columns of this one layout), wh
 spread along the straps would not. The fourth pass's run of the check alone read the same
 32.9 mV; the third pass, on an outline of other size, read 0.95%.
 
-The item stands in signoff/pending as a fault of the check ('tool:'). The own stand-in,
-the top's grid with each slice's current spread along its straps, is not yet written, so
-the top's drop under a true slice load is not measured.
+The item stands in signoff/pending as a fault of the check ('tool:'). The own stand-in is
+``make check-ir`` (doc/floorplan.rst, Power grid). It solves the routed top's grid with the
+router's own solver, which spreads each slice's current over the 1,120 vias from the top's
+M7 straps into the slice's M6 supply pins (0.14 to 0.25 mA a via in the current file of a
+run with current output), feeds the grid at the bumps, and has each slice draw the power of
+its own sign-off. On the fifth pass (2026-12-25 07:10, one and four threads alike):
+
+::
+
+   ir: VDD worst drop at slice pins 4.94 mV, 0.71% of 0.7 V, at g_slice\[4\].u_slice,VDD,M1,116.9370,87.9330 (8 pins) (at most 1.5%): pass
+   ir: VDD worst drop at cell pins 12.56 mV, 1.79% of 0.7 V, at rebuffer87491,VDD,M1,470.8260,289.9800 (3327465 pins)
+   ir: VSS worst drop at slice pins 5.47 mV, 0.78% of 0.7 V, at g_slice\[1\].u_slice,VSS,M1,348.9210,373.3830 (8 pins) (at most 1.5%): pass
+   ir: VSS worst drop at cell pins 12.19 mV, 1.74% of 0.7 V, at load_slew81904,VSS,M1,435.4020,289.1700 (3327465 pins)
+   ir_check: PASS
+
+The top's cells are reported and not judged: the check has only the analyzer's default
+activity for them, which gives the top's logic 362.7 mW against the 73.5 mW that the
+sign-off's power check counts from the bench's workload. Their worst drops lie in the middle
+of the spine, just north of the centre. A planted fault (``hungry_slices``, the slice's
+report at ten times its power) makes the check fail at 49.3 mV (7.05%), and the sign-off's
+faults check passed 9 of 9 with it (2026-12-25 07:16).
+
+The top's sign-off configuration had no power sources, so its drop check fed the mesh over
+all 116 M9 pin shapes of each net, where the plan feeds it at the bumps. The bump points of
+the floorplan stage (1,308 for VDD, 1,302 for VSS) are now the configuration's power
+sources, so the next whole run reads the drop from the bumps.
 
 lite_clk against clk
 ~~~~~~~~~~~~~~~~~~~~
@@ -231,10 +306,10 @@ ended 11.0 ps after ``clk`` at SS and 8.1 ps at FF after the tree, and 14.6 and 
 after routing. An experiment in a build folder of its own (2026-12-25 01:14, six threads) took the
 ``lite`` branch out of that loop in ``flow/top/cts.tcl`` and padded it by ``pad_branch``
 against the mean over SS and FF of the gap between ``mean_clock_arrival clk`` and the mean
-arrival of the branch's registers. That change is not committed. It took 6 buffers instead of 7 and gave -5.4 and -1.2 ps after the tree and
+arrival of the branch's registers. It took 6 buffers instead of 7 and gave -5.4 and -1.2 ps after the tree and
 -3.9 and +0.1 ps after routing (``make check-level``), inside the plan's 10 ps. Its other
 figures moved with the new placement of the later stages: flow setup +0.21 ps after
 detailed routing and -0.49 ps after the ECO, at the R capture register
 ``u_axi_master.capture_data[108]``, whose input path carries four of the kit's delay cells
-for hold. That layout has had no sign-off run, so the fifth pass stands as the top's layout.
-The sixth pass takes this change (Sixth pass of the top: lite_clk and the hold cells).
+for hold. The sixth pass takes this change with a hold repair that pads only the ends that
+miss its margin (runs/top_hold.rst), and meets the plan's 10 ps there.
