@@ -2,6 +2,9 @@
 # with propagated clocks and the scan enable free as in the flow.
 source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/$stage_input.odb
+# A stage that starts from an extracted layout reads its parasitics ahead of the SDC, so
+# that the port budgets take their reference register from the loaded tree, as in sign-off.
+if {[info exists stage_parasitics]} { read_spef $stage_parasitics }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl

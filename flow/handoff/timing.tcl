@@ -12,6 +12,12 @@ if {[info exists ::env(SLICE_VIEW_DIR)]} {
 }
 read_db $results/9_eco.odb
 
+# The port budgets count from the register that the SDC finds nearest the mean clock
+# arrival, so the parasitics are read ahead of it and again after it, as sign-off reads
+# them. Read after it alone, they left the SDC to pick from the unloaded tree (a mean
+# arrival of 277 ps at SS on the routed top, against 513 ps extracted).
+read_spef $results/9_eco.spef
+
 # CONSTRAINTS
 # The functional views leave the scan enable free, as the slice's own views do, so that the
 # scan arcs stay in them whatever the level above holds it at.

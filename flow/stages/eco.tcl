@@ -1,4 +1,6 @@
 set stage_input 8_final
+# A finish with router markers wrote no parasitics.
+if {[file exists $::env(RESULTS_DIR)/8_final.spef]} { set stage_parasitics $::env(RESULTS_DIR)/8_final.spef }
 source flow/common/stage.tcl
 set results $::env(RESULTS_DIR)
 set final $results/8_final
@@ -22,6 +24,8 @@ if {[markers $final.drc.rpt] > 0} {
     }
     exit
 }
+
+if {![info exists stage_parasitics]} { error "eco: the finished $design has no parasitics" }
 
 # VIOLATIONS
 # Sign-off reads the layout a few ps apart from this extraction, so the ECO aims past zero,
