@@ -1,6 +1,11 @@
 # VERIFICATION AND SIGN-OFF
 # The sign-off command judges; these targets only build what it reads and call it.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
+# The whole runs stay at four cores, at which the recorded runs were made: the top's peaks
+# near 39 GB of the machine's 48.
+WHOLE_RUN_JOBS ?= 4
 CHECK_DIR := $(BUILD)/ci
 
 bench:
@@ -42,12 +47,13 @@ checks-ci: flow-ci
 
 ci: function-ci flow-ci early-ci checks-ci
 
-# Every level from a clean checkout, slice first, then the top that reads its views.
+# Every level from a clean checkout, slice first, then the top that reads its views. A release
+# passes SIGNOFF_FLAGS=--release, which adds the release bars to the same whole runs.
 signoff: flow-ci
 	$(MAKE) --no-print-directory equiv-ci scan-slice-sim scan-top-sim reset-sim reset-slice-sim
-	signoff run signoff/pbc_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pbc_slice.toml -j $(WHOLE_RUN_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-ir
-	signoff run signoff/pbc.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pbc.toml -j $(WHOLE_RUN_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: bench model function-ci flow-ci early-ci checks-ci ci signoff
 

@@ -116,5 +116,6 @@ integration notes list them. `make flat-timing` times the routed top
 with the eight routed slices flattened into it, at SS and FF in both modes; it is not in CI. `make signoff` rebuilds every
 level and runs the whole sign-off, slice first, and between the two `make check-ir`, the
 own drop check of the routed top that stands in for the sign-off's drop check at the slices'
-pins (the 'tool:' row of `signoff/pending`). `make model` runs the protocol models,
+pins (the 'tool:' row of `signoff/pending`), each sign-off run at four cores.
+`make signoff SIGNOFF_FLAGS=--release` makes the same runs with the release bars. `make model` runs the protocol models,
 outside CI.
