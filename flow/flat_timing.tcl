@@ -10,10 +10,6 @@ read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design pbc
 
-set ::clock_tree_built 1
-read_sdc [dict get {func constraints/pbc.sdc shift constraints/pbc_shift.sdc} $mode]
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 foreach spef [list $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF)] {
     if {![file readable $spef]} { error "flat: no parasitics $spef" }
@@ -25,6 +21,13 @@ foreach inst [get_cells -filter "ref_name == pbc_slice" *] {
     incr copies
 }
 if {$copies != 8} { error "flat: $copies slice copies in the top, not 8" }
+
+# CONSTRAINTS
+# Read after the parasitics, so that the port budgets take their reference register from
+# the loaded tree, as in sign-off.
+set ::clock_tree_built 1
+read_sdc [dict get {func constraints/pbc.sdc shift constraints/pbc_shift.sdc} $mode]
+set_propagated_clock [all_clocks]
 
 # TIMING
 proc worst {side} {
