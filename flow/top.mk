@@ -103,11 +103,19 @@ finish-top: route-top
 		$(FLOW_COMMON) $(STAGES)/finish.tcl -- \
 		$(call layout,$(STAGES)/finish.tcl)
 
+# Sign-off's extraction reads clock branches of different depth further apart than the flow's
+# does: a scan hop from a column 1 register to one under column 2's deeper tree read hold
+# +5.5 ps at FF in the flow and -3.8 ps in sign-off (seventh pass). The top's ECO pads to 10 ps,
+# and widens the wires across a slice row whose far end the flow reads over CROSSING_SLEW.
+eco-top: private export ECO_HOLD_MARGIN := 10
+eco-top: private export CROSSING_SCRIPT := $(TOP_FLOW)/crossing.tcl
+eco-top: private export CROSSING_SLEW := 200
 eco-top: finish-top
-	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
+	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -k hold_margin=$(ECO_HOLD_MARGIN) \
+		-k crossing_slew=$(CROSSING_SLEW) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
 		-o $(TOP_DIR)/pbc.gds -l $(TOP_DIR)/9_eco.log \
 		$(PLATFORM_STAMP) $(TOP_DIR)/8_final.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(SLICE_DIR)/pbc_slice.gds \
-		$(FLOW_COMMON) $(STAGES)/eco.tcl -- \
+		$(FLOW_COMMON) $(STAGES)/eco.tcl $(TOP_FLOW)/crossing.tcl -- \
 		$(call layout,$(STAGES)/eco.tcl)
 
 picture-top-routed: eco-top

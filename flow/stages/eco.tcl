@@ -31,7 +31,7 @@ if {![info exists stage_parasitics]} { error "eco: the finished $design has no p
 # Sign-off reads the layout a few ps apart from this extraction, so the ECO aims past zero,
 # and also repairs a layout that meets timing by less than the margins.
 set setup_margin 3
-set hold_margin 4
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4}]
 extract_for_timing {*}$rules
 set setup [worst max]
 set hold [worst min]
@@ -39,10 +39,19 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set electrical [regexp {VIOLATED} $limits]
 puts "eco: setup $setup, hold $hold, limits broken [expr {$electrical ? "yes" : "no"}]"
 
+# Top: wires across a slice row whose far end sign-off's extraction reads slower
+set crossing {}
+if {[info exists ::env(CROSSING_SCRIPT)]} {
+    source $::env(CROSSING_SCRIPT)
+    set crossing [slow_crossing_nets $::env(CROSSING_SLEW)]
+    puts "eco: [llength $crossing] nets across a slice row over $::env(CROSSING_SLEW) ps at their far end"
+}
+
 # An ECO mends the last few ps. A layout that misses by more than the reach is handed off as
 # it is, and its miss stands in the pending list.
 set eco_reach -50
-if {($setup >= $setup_margin && $hold >= $hold_margin && !$electrical) || $setup < $eco_reach || $hold < $eco_reach} {
+if {($setup >= $setup_margin && $hold >= $hold_margin && !$electrical && ![llength $crossing])
+        || $setup < $eco_reach || $hold < $eco_reach} {
     if {$setup < $eco_reach || $hold < $eco_reach} {
         puts "eco: setup $setup and hold $hold lie beyond the reach of $eco_reach ps; handed off as it is"
     } else {
@@ -101,6 +110,13 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { dict set touched [$net getName] $net }
+}
+foreach name $crossing {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        assign_ndr -ndr slice_crossing -net $name
+        dict set touched $name $net
+    }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
