@@ -7,7 +7,8 @@ faults they could show. A second review of the corrected plan found four more. E
 below was accepted, and the plan in ``doc/plan.rst`` carries its fix. Where the RTL later
 changed the plan, the change was reviewed in the same way (rows 15 to 22), and the plan
 now describes the RTL. Rows 23 to 32 are the cases worked on the move of the clock entry to
-the south edge and of the AXI4 port registers into the north margin.
+the south edge and of the AXI4 port registers into the north margin. Rows 33 to 36 were
+found in the layout runs that the last column names.
 
 Bench runs are named by their ``+test`` argument. The pipeline and message models are the
 two protocol models run by ``make model``.
@@ -342,6 +343,27 @@ two protocol models run by ``make model``.
      - A stage after the tree times the shift constraints and pads their hold and removal
        misses; the shift constraints cut no removal check.
      - The slack check of the top's whole sign-off in shift mode; ``make flat-timing``
+   * - 35
+     - Every port budget counts from the register nearest the mean clock arrival when the
+       SDC is read. The ECO stage and the hand-off timing read the SDC before the
+       parasitics, so they took that register from the unloaded tree: the sixth pass's ECO
+       read +3.65 ps of setup at SS on an AXI4 read data input that reads -1.8 ps in
+       sign-off's order, and repaired nothing.
+     - high
+     - The ECO stage, the hand-off timing and the flat timing read the parasitics before
+       the SDC, as sign-off does.
+     - runs/top_references.rst; the slack check of both levels' whole sign-off
+   * - 36
+     - Sign-off's extraction keeps a long M7 run across a slice as one resistor with its
+       coupling at one end, and reads deep clock branches later than the flow's does: the
+       seventh pass's whole run read four AXI4 read data wires at up to 379 ps of slew
+       against 320, and one scan hop between columns at -3.8 ps of hold at FF, where the
+       flow read 278 ps and +5.5 ps.
+     - high
+     - The top's ECO widens every wire across a slice row that the flow reads over 200 ps
+       at its far end (double width and spacing on M7) and pads hold to 10 ps.
+     - runs/top_references.rst (sign-off's parasitics, electrical and slack checks on the
+       eighth pass); the next whole run
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000

@@ -12,16 +12,19 @@ Ports and behaviour are specified in *Khatanga-PBC ports and registers*, and the
 structure in *Khatanga-PBC plan*.
 
 The block is handed over as it stands, and it is not signed off. The slice passes its
-whole sign-off. The top's fifth pass passes every check of its whole sign-off but the static
-drop, which the check reads where it hands each slice's whole current to the top's grid
-(SIGNOFF OPEN, runs/top_signoff.rst, and Power below). The flow now builds the sixth pass,
-which changes only the top's clock tree and hold repair (runs/top_hold.rst) and has had no
-sign-off run yet. Every figure below that rests on the SRAM macros' Liberty is an estimate,
-because the kit ships a typical view only, which every corner reads.
+whole sign-off. The top's best whole verdict is the fifth pass's, which passed every check
+but the static drop, read where the check hands each slice's whole current to the top's
+grid (SIGNOFF OPEN, runs/top_signoff.rst, and Power below). The seventh pass's whole run
+missed slew on four wires across the north slice row and hold at one scan end
+(runs/top_references.rst). The flow now builds the eighth pass, whose ECO mends both and on
+which sign-off's parasitics, electrical and slack checks pass, and which has had no whole
+run yet. Every figure below that rests on the SRAM macros' Liberty is an estimate, because
+the kit ships a typical view only, which every corner reads.
 
-We refer to the sixth pass of the top, as ``make flow-ci`` builds it, as *the routed top*,
-and to the slice of the fifth whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the
-routed slice*. Figures of a sign-off run name the fifth pass.
+We refer to the eighth pass of the top, as ``make flow-ci`` builds it, as *the routed top*,
+and to the slice of the sixth whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the
+routed slice*. Clock figures are of the seventh pass, which the eighth changes only in its
+ECO, and figures of a whole sign-off run name their pass.
 
 
 Clocks
@@ -86,7 +89,7 @@ The block's registers take the clock well after its pin, and the port budgets be
 from their mean arrival. The chip's tree must treat each clock pin as a sink with the
 insertion delay below, so that the registers on the far side of every port are clocked at
 the block's register mean. Figures of the routed top (``make check-level-top`` in
-``make flow-ci``, 2026-12-25 09:04, extracted parasitics):
+``make flow-ci``, 2026-12-25 13:05, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -98,20 +101,20 @@ the block's register mean. Figures of the routed top (``make check-level-top`` i
      - port registers, SS and FF mean
    * - ``clk``
      - 36,302
-     - 513.0 ps (497.9 to 527.1)
-     - 341.0 ps (326.0 to 355.8)
-     - 514.7 ps, 340.4 ps
+     - 511.8 ps (496.6 to 529.9)
+     - 338.3 ps (321.5 to 358.2)
+     - 512.2 ps, 336.9 ps
    * - ``lite_clk``
      - 154
-     - 506.1 ps (505.2 to 506.8)
-     - 338.4 ps (334.2 to 340.6)
-     - 506.1 ps, 338.0 ps
+     - 504.9 ps (503.8 to 505.7)
+     - 338.1 ps (336.6 to 339.6)
+     - 504.8 ps, 337.9 ps
 
 The edge leaves the column taps about 300 ps after the pin at SS (sign-off's timing, late
 derate), and the trees below them take the rest. The slices' timing views carry their own insertion delay (clock tree
 paths of 174.5 to 218.7 ps at SS and 116.7 to 149.3 ps at FF), and their registers are
 balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 6.9 ps before
-``clk`` at SS and 2.6 ps before it at FF, inside the plan's 10 ps (runs/top_hold.rst).
+``clk`` at SS and 0.2 ps before it at FF, inside the plan's 10 ps (runs/top_references.rst).
 
 
 Resets
@@ -266,8 +269,8 @@ on top of it.
 
 Our own drop check (``make check-ir``) assumed this mesh and these bumps, which the chip's
 bump plan must match or improve on. The top's sign-off feeds its drop check at the same
-bumps from the sixth pass on; the whole runs of the fifth pass fed it over all of the
-block's M9 pins.
+bumps from the seventh pass's run on; the whole runs of the fifth pass fed it over all of
+the block's M9 pins.
 
 .. list-table::
    :header-rows: 1
@@ -293,24 +296,28 @@ block's M9 pins.
      - value
      - run
    * - top's own cells, workload activity
-     - 73.5 mW
-     - the top's whole sign-off, fifth pass (2026-12-25 06:31)
+     - 71.7 mW
+     - the top's whole sign-off, seventh pass (2026-12-25 13:47)
    * - each slice, macros at 4 mW and 6 mW included
-     - 151.7 mW
-     - the slice's whole sign-off, SIGNOFF PASS (2026-12-25 01:02)
+     - 151.9 mW
+     - the slice's whole sign-off, SIGNOFF PASS (2026-12-25 13:17)
    * - one copy of the block
-     - 1,286.7 mW
-     - the top's whole sign-off, fifth pass
+     - 1,287.2 mW
+     - the top's whole sign-off, seventh pass
    * - static drop at the slices' pins, each slice's current spread over its supply vias
-     - 0.72% on VDD, 0.79% on VSS (limit 1.5%)
-     - ``make check-ir``, sixth pass (2026-12-25 09:06)
+     - 0.71% on VDD, 0.78% on VSS (limit 1.5%)
+     - ``make check-ir``, seventh pass (2026-12-25 14:08)
    * - static drop at the top's cells, the analyzer's default activity
-     - 1.94% on VDD, 1.97% on VSS (about five times the workload's power; not judged)
-     - ``make check-ir``, sixth pass
+     - 1.96% on VDD, 1.94% on VSS (about five times the workload's power; not judged)
+     - ``make check-ir``, seventh pass
+   * - static drop at the top, sign-off, fed at the bumps
+     - 6.18% on VDD, 6.13% on VSS at the eight points where the check hands each slice's
+       current to the grid (open, a fault of the check); 1.26% on VDD and 1.35% on VSS at
+       every other pin
+     - the top's whole sign-off, seventh pass
    * - static drop at the top, sign-off, fed over the M9 pins
-     - 4.70% on VDD, 4.82% on VSS at the eight points where the check hands each slice's
-       current to the grid (open, a fault of the check); 0.59% at every other pin
-     - the top's whole sign-off, fifth pass
+     - 4.70% on VDD, 4.82% on VSS at those eight points; 0.59% at every other pin
+     - the top's whole sign-off, fifth pass (2026-12-25 06:31)
    * - static drop in a slice
      - 0.31% (2.1 mV)
      - the slice's whole sign-off
@@ -362,15 +369,15 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly.
    * - 160 to 207
      - the top's ``clk`` chains
      - 756 to 757
-     - top placement (``2_place.scan.rpt``), fifth and sixth pass
+     - top placement (``2_place.scan.rpt``), fifth to eighth pass
    * - 208, 209
      - the ``lite_clk`` chains
      - 76
-     - top placement, fifth and sixth pass
+     - top placement, fifth to eighth pass
 
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
-the routed top and slice netlists in four states (``make scan-top-sim``, 2026-12-25, on the
-rebuilt machine, runs/top_signoff.rst).
+the routed top and slice netlists in four states (``make scan-top-sim``, 2026-12-25 13:51,
+seventh pass, runs/top_references.rst).
 
 
 Hand-off views
@@ -379,7 +386,7 @@ Hand-off views
 ``make handoff`` builds the views into ``build/handoff/slice`` and ``build/handoff/top``
 from each level's last routed database, the ECO stage's, and fails if a view cannot be
 built or fails its check. Sizes are those of the build of the routed top's layout
-(``make flow-ci``, 2026-12-25 09:04). Every timing view is written in a session of its own corner, from the mode's SDC
+(``make flow-ci``, 2026-12-25 17:39, eighth pass). Every timing view is written in a session of its own corner, from the mode's SDC
 without its driving cells, so that the driver's delay is not counted into the arcs. The
 functional views leave ``scan_en`` free, as the slice's own views do, so they keep the scan
 arcs.
@@ -393,12 +400,12 @@ arcs.
      - corner, mode
      - built by
      - checked against
-   * - ``pbc_slice.gds`` (95.7 MB)
+   * - ``pbc_slice.gds`` (96.1 MB)
      - slice
      - -
      - the slice's ECO stage, copied
      - its top cell and outline against the abstract; no empty cell but the fakeram macros
-   * - ``pbc.gds`` (435.8 MB)
+   * - ``pbc.gds`` (438.1 MB)
      - top
      - -
      - the top's ECO stage, with the slice's GDS merged, copied
@@ -423,32 +430,32 @@ arcs.
      - SS, TT, FF, ``shift``
      - timing model of the slice's ECO database and parasitics
      - the same
-   * - ``pbc_ss.lib``, ``_tt``, ``_ff`` (7.9 to 8.1 MB)
+   * - ``pbc_ss.lib``, ``_tt``, ``_ff`` (8.0 to 8.1 MB)
      - top
      - SS, TT, FF, ``func``
      - timing model of the top's ECO database and parasitics, slices by their views
      - the abstract's 3,157 signal pins and directions
-   * - ``pbc_shift_ss.lib``, ``_tt``, ``_ff`` (7.9 to 8.1 MB)
+   * - ``pbc_shift_ss.lib``, ``_tt``, ``_ff`` (8.0 to 8.1 MB)
      - top
      - SS, TT, FF, ``shift``
      - the same
      - the same
-   * - ``pbc_slice.v`` (22.8 MB), ``pbc_slice_power.v`` (33.5 MB)
+   * - ``pbc_slice.v`` (22.7 MB), ``pbc_slice_power.v`` (33.4 MB)
      - slice
      - -
      - the slice's ECO database, without and with supply pins
-     - its 433,596 instances, fill and taps included
-   * - ``pbc.v`` (149.0 MB), ``pbc_power.v`` (229.9 MB)
+     - its 431,331 instances, fill and taps included
+   * - ``pbc.v`` (149.2 MB), ``pbc_power.v`` (230.1 MB)
      - top
      - -
      - the top's ECO database, without and with supply pins
-     - its 3,336,426 instances
-   * - ``pbc_slice.spef`` (129.8 MB)
+     - its 3,339,937 instances
+   * - ``pbc_slice.spef`` (130.3 MB)
      - slice
      - the kit's one extraction corner
      - the slice's ECO stage, copied
      - every driver with a load annotated
-   * - ``pbc.spef`` (507.4 MB)
+   * - ``pbc.spef`` (503.5 MB)
      - top
      - the kit's one extraction corner
      - the top's ECO stage, copied
@@ -458,13 +465,13 @@ arcs.
      - ``func``, ``shift``
      - the project's constraints as read on the routed slice at SS, written out
      - timing the slice again with the written file gives the same worst setup and hold
-       slack (+22.7 and +11.1 ps in ``func``)
-   * - ``pbc_func.sdc`` (11.9 MB), ``pbc_shift.sdc`` (1.6 MB)
+       slack (+22.6 and +11.4 ps in ``func``)
+   * - ``pbc_func.sdc`` (11.8 MB), ``pbc_shift.sdc`` (1.5 MB)
      - top
      - ``func``, ``shift``
      - the same, on the routed top
-     - the same (+2.9 and +16.0 ps in ``func`` at SS; the flow's ECO stage reads +3.6 ps
-       of setup)
+     - the same (+3.4 and +20.7 ps in ``func`` at SS; the flow's ECO stage, with SS and
+       FF loaded together, reads +4.0 ps of setup)
    * - ``pbc_slice_pin_order.txt``, ``pbc_pin_order.txt``
      - both
      - -
@@ -476,7 +483,8 @@ Note these limits of the views:
 - ASAP7 has one set of extraction rules, so each level has one SPEF, which every timing
   corner reads.
 - The written SDC resolves each port budget to a reference register of the routed layout
-  at SS, so it holds for this layout only. The project's own constraints stay in
+  at SS, picked with the parasitics loaded as in sign-off, so it holds for this layout
+  only. The project's own constraints stay in
   ``constraints/``.
 - The top's timing model leaves out its exceptions with ``-to`` (the reset pins' false
   paths to register data pins), so the reset arcs in it are tighter than the layout.
@@ -486,7 +494,7 @@ Note these limits of the views:
   both GDS files.
 - ``make handoff`` builds the top's views from the routed top in the build folder; the
   views recorded in runs/handoff.rst were built from the third pass, with the clock and
-  reset pins still at the west end, and the figures above are of the sixth pass.
+  reset pins still at the west end, and the figures above are of the eighth pass.
 
 The withdrawn ``fakeram_256x128`` appears in none of the views. ``make check-shapes``
 searches every netlist, LEF, DEF, Liberty file, layout database and GDS of the build, the

@@ -269,6 +269,56 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 137,901 cells
      - `top_hold.rst`_
+   * - slice, seventh pass: ECO reads the parasitics before the SDC
+     - ``pbc_slice``
+     - ECO, 1,551 cells added or resized
+     - +22.59 (flow)
+     - 0
+     - +9.36 (flow, FF)
+     - 0
+     - 0
+     - 58,632 cells
+     - `top_references.rst`_
+   * - top, seventh pass, on the padded slice
+     - ``pbc``
+     - detailed route, GDS, ECO; flat timing met
+     - +4.03 (flow)
+     - 0
+     - +4.15 (flow, FF)
+     - 0
+     - 0
+     - 136,934 cells
+     - `top_references.rst`_
+   * - slice, seventh pass, sixth whole sign-off (2026-12-25 13:17)
+     - ``pbc_slice``
+     - SIGNOFF PASS
+     - +30.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - -
+     - -
+     - 58,632 cells
+     - `slice_signoff.rst`_
+   * - top, seventh pass, whole sign-off (2026-12-25 13:47)
+     - ``pbc``
+     - SIGNOFF FAIL: slew at 4 pins, hold at 1 end, faults not run (disk full); ir open
+     - +6.7 (sign-off, func SS)
+     - 0
+     - -3.8 (sign-off, FF)
+     - -
+     - 0 judged (875 of 4,371 windows)
+     - 136,934 cells
+     - `top_references.rst`_
+   * - top, eighth pass: crossing wires widened, hold padded to 10 ps
+     - ``pbc``
+     - ECO; sign-off's parasitics, electrical and slack checks pass
+     - +7.1 (sign-off, func SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - -
+     - 0
+     - 137,171 cells
+     - `top_references.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -282,3 +332,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_clock.rst: top_clock.rst
 .. _top_signoff.rst: top_signoff.rst
 .. _top_hold.rst: top_hold.rst
+.. _top_references.rst: top_references.rst

@@ -143,3 +143,49 @@ whole sign-off then ran in that build ahead of the top's
    figures: setup_slack_ns=0.030438 hold_slack_ns=0.001264 power_mw=151.66 die_area_um2=35928
 
 The figures equal the third and fourth runs'; runs/signoff.csv did not change.
+
+Sixth whole sign-off, seventh pass
+----------------------------------
+
+The ECO stage now reads the parasitics before the SDC (runs/top_references.rst), so it reads
+the slice's hold at +1.78 ps, under its 4 ps margin, and pads it: 1,551 cells added or
+resized, 58,632 cells in all (57,355 before). The build is that of ``make flow-ci`` on
+2026-12-25 from 13:05 to 13:17 (six threads), in a second checkout of the same commit. The
+whole sign-off ran there (``signoff run signoff/pbc_slice.toml -j 4 --record``, 2026-12-25
+13:17 to 14:08, 51 minutes, beside the top's flat timing and the equivalence, scan and
+reset checks, and from 13:47 beside the top's whole run)::
+
+   PASS  electrical   13 of 13 items passed, 990 s
+   PASS  slack        36 of 36 items passed, 991 s
+   PASS  ir           2 of 2 items passed, 1470 s
+   PASS  clocks       10 of 10 items passed, 2409 s
+   PASS  drc          3 of 3 items passed, 2772 s
+   PASS  mutants      2 of 2 items passed, 3039 s
+   SIGNOFF PASS pbc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=151.94 period_ns=0.7407 setup_slack_ns=0.030296 hold_slack_ns=0.009308 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth whole run
+     - sixth whole run
+   * - setup at SS (ps)
+     - +30.4
+     - +30.3
+   * - hold at FF (ps)
+     - +1.3
+     - +9.3
+   * - power (mW)
+     - 151.66
+     - 151.94
+   * - cell area (um2)
+     - 10,272.8
+     - 10,376.5
+   * - wire length (um)
+     - 828,088
+     - 830,122
+
+The lock check found no locked files beside the second checkout and had nothing to judge
+(N/A); ``signoff lock`` in the main checkout passed on the same locked files at 12:30. The
+drc check ran the deck on 79 of the die's 391 windows, as in the earlier runs.

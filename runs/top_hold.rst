@@ -252,9 +252,9 @@ not kept.
 Open
 ----
 
-- No sign-off run on this layout, so its hold at FF (+4.18 ps in the flow, on the ECO's
-  margin) is not confirmed; the fifth pass's sign-off read hold 0.3 ps under the flow. The
-  figures in the sign-off record table are the fifth pass's.
+- No sign-off run on this layout. Read in sign-off's order, with the parasitics ahead of
+  the SDC, its worst AXI4 read data input misses setup at SS by about 1.8 ps, which the
+  flow did not see (runs/top_references.rst). The seventh pass replaces it.
 - Each AXI4 read data input still carries two delay cells, as the uncredited derates ask.
   Fewer need the capture registers tens of ps ahead of the mean at FF, which the port
   register bound does not leave.

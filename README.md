@@ -16,45 +16,46 @@ macro below them, and every pin on the bottom edge, which faces the spine.
 
 <img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
 
-The routed top (fifth pass, runs/top_signoff.rst): two rows of four slices around the spine,
+The routed top (sixth pass, runs/top_hold.rst): two rows of four slices around the spine,
 the AXI4 port registers in a band of the north margin with their wires crossing the north
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
 **The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS,
-2026-12-25 01:02, runs/slice_signoff.rst). The top's fifth pass gives SIGNOFF OPEN in its
-whole sign-off (2026-12-25 06:31 to 11:04, runs/top_signoff.rst): 29 checks pass, timing
-among them (setup +3.6 ps at SS, hold +8.9 ps at FF, both modes met at every corner), as do
-routing, drc, lvs, clocks, electrical, levels and the planted faults. The one open check is
-the static IR drop, 4.70% on VDD and 4.82% on VSS against 1.5%, read only at the eight
-points where the check hands each slice's whole current to the top's grid, at the slice's
-centre; every other pin of the top is within 0.59% of its rail. The row in
-`signoff/pending` gives that as a fault of the check ('tool:'). The own check that stands in
-for it, `make check-ir`, spreads each slice's current over the vias into its supply pins
-and reads 0.71% on VDD and 0.78% on VSS at the worst slice pin. The RTL is frozen at
-commit `88616b7` (see the plan's RTL freeze section).
+2026-12-25 13:17 to 14:08, runs/slice_signoff.rst). The top's best whole verdict is the
+fifth pass's SIGNOFF OPEN (2026-12-25 06:31 to 11:04, runs/top_signoff.rst), in which only
+the static IR drop failed, read where the check hands each slice's whole current to the
+top's grid at the slice's centre. The row in `signoff/pending` gives that as a fault of the
+check ('tool:'). The own check that stands in for it, `make check-ir`, spreads each slice's
+current over the vias into its supply pins and reads 0.71% on VDD and 0.78% on VSS at the
+worst slice pin. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
 
-The flow at this commit builds the top's sixth pass (runs/top_hold.rst). It changes the
-`lite_clk` branch of the tree, now 6.9 ps before `clk` at SS and 2.6 ps at FF, and has the
-top's hold repair pad only the ends that miss its margin, which leaves 3,859 of the kit's
-delay cells where the fifth pass had 9,830. It meets timing in the flow (setup +3.65 ps at
-SS, hold +4.18 ps at FF), passes `make flow-ci`, equivalence, scan shift and the reset
-check, but has had no sign-off run, so the sign-off figures in this page are the fifth
-pass's. From the sixth pass on, the top's sign-off feeds its drop check at the bumps
-(`signoff/pbc.power.toml`), as the plan asks, where the fifth pass's runs fed it over all
-of the block's M9 pins.
+Every port budget counts from the register nearest the mean clock arrival, and the flow
+had picked that register before reading parasitics, where sign-off reads them first
+(runs/top_references.rst). With that mended, the seventh pass's whole sign-off of the top
+(2026-12-25 13:47 to 17:34) met setup at every corner but gave SIGNOFF FAIL: four AXI4
+read data wires that cross the north slice row on M7 read 354 to 379 ps of slew against
+320 ps, and one scan hop between two columns missed hold at FF by 3.8 ps (its faults check
+could not copy the project on a full disk, and passed 9 of 9 when run again alone). Both come from
+sign-off's extraction reading those wires slower than the flow's. The flow at this commit
+builds the eighth pass, whose ECO widens such wires and pads hold to 10 ps at the top;
+sign-off's parasitics, electrical and slack checks pass on it (2026-12-25 16:51 to 17:33:
+setup +7.1 ps, hold +4.0 ps, worst slew 303.2 ps), and it has
+had no whole run yet. Fed at the bumps, the top's drop check reads 1.26% on VDD and 1.35%
+on VSS at every pin but the eight slice centres.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.4 ps, hold +1.3 ps, whole sign-off PASS | runs/slice_signoff.rst, fifth whole run (2026-12-25) |
-| core clock at SS, top | 740.7 ps | sign-off: setup +3.6 ps at SS, hold +8.9 ps at FF, both modes met at every corner (fifth pass; flow +1.8 and +9.2 ps); sixth pass in the flow: setup +3.65 ps, hold +4.18 ps | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25 06:31, SIGNOFF OPEN); runs/top_hold.rst |
-| register clock arrival at SS, top | about 450 ps after the port | 497.9 to 527.1 ps, mean 513.0; port registers 504.1 to 522.9 ps (fifth pass: mean 513.3) | `make check-level` in `make flow-ci`, 2026-12-25 09:04 (sixth pass) |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps, hold +9.3 ps, whole sign-off PASS | runs/slice_signoff.rst, sixth whole run (2026-12-25 13:17, seventh pass) |
+| core clock at SS, top | 740.7 ps | seventh pass, whole sign-off: setup +6.7 ps at SS, met in both modes at every corner; hold -3.8 ps at FF at one scan end (missed). Eighth pass, sign-off's slack check: setup +7.1 ps, hold +4.0 ps. Fifth pass, whole sign-off: +3.6 and +8.9 ps | runs/top_references.rst (whole run of 2026-12-25 13:47, SIGNOFF FAIL; eighth pass 16:51); runs/top_signoff.rst (fifth pass, SIGNOFF OPEN) |
+| register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.8; port registers 501.0 to 521.4 ps | `make check-level` in `make flow-ci`, 2026-12-25 13:05 (seventh pass) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | -6.9 ps, -2.6 ps after routing (fifth pass +14.6 and +11.3 ps, missed); no sign-off run yet | `make check-level`, runs/top_hold.rst (sixth pass) |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +8.0 ps and hold +11.1 ps at SS, +132.9 and +4.7 ps at FF; shift: hold +27.2 ps at SS and +6.6 ps at FF | `make flat-timing` sessions, runs/top_hold.rst (sixth pass) |
-| static IR drop at the top, sign-off | 1.5% | 4.70% VDD, 4.82% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 0.59% at every other pin | runs/top_signoff.rst (fifth pass, whole run of 2026-12-25 06:31) |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | -6.9 ps, -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level`, 2026-12-25 13:05 (seventh pass) |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +8.6 ps at SS, +135.3 and +4.5 ps at FF; shift: hold +7.1 ps at SS and +4.5 ps at FF | `make flat-timing`, 2026-12-25 13:17 (seventh pass), runs/top_references.rst |
+| static IR drop at the top, sign-off | 1.5% | fed at the bumps: 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | runs/top_references.rst (seventh pass, whole run of 2026-12-25 13:47) |
+| slew at SS, top, sign-off | at most 320 ps | seventh pass: 4 pins over, worst 379.1 ps; eighth pass: worst 303.2 ps | runs/top_references.rst (whole run of 2026-12-25 13:47; eighth pass 16:51) |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
 | descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
@@ -63,11 +64,11 @@ of the block's M9 pins.
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
 | static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 8.7%, top 12.8% of the final netlists (fifth pass 13.3%) | `make check-level` in `make flow-ci`, 2026-12-25 09:04 (sixth pass) |
-| slice cells | planned 34,000 | 43,364 synthesized, 57,355 routed with tree and repair | runs/slice_clock.rst |
-| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized, 137,901 routed, 3,859 of them the kit's delay cells (fifth pass 145,322 and 9,830); target a few thousand hold cells | runs/top_hold.rst (sixth pass) |
+| SLVT share | at most 35% of cells | slice 8.5%, top 16.5% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-25 13:05 (seventh pass) |
+| slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | runs/slice_signoff.rst (seventh pass) |
+| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized; seventh pass 136,934 routed, 3,167 of them the kit's delay cells; eighth pass 137,171 and 3,421 (fifth pass 145,322 and 9,830); target a few thousand hold cells | runs/top_references.rst |
 | outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | runs/top_clock.rst |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.72% VDD, 0.79% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps (fifth pass 0.71% and 0.78%); the top's cells 1.94% and 1.97% at the analyzer's default activity, not judged | `make check-ir`, 2026-12-25 09:06 (sixth pass); runs/top_signoff.rst |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.78% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.96% and 1.94% at the analyzer's default activity, not judged | `make check-ir`, 2026-12-25 14:08 (seventh pass); runs/top_references.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
 
 Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
