@@ -311,7 +311,7 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - `top_references.rst`_
    * - top, eighth pass: crossing wires widened, hold padded to 10 ps
      - ``pbc``
-     - ECO; sign-off's parasitics, electrical and slack checks pass
+     - ECO; sign-off's parasitics, electrical and slack checks pass; flat timing met
      - +7.1 (sign-off, func SS)
      - 0
      - +4.0 (sign-off, FF)

@@ -265,6 +265,13 @@ Sign-off's parasitics, electrical and slack checks on the eighth pass
      - 0
      - 0
 
+The routed pictures in runs/pictures are of the eighth pass and its slice (``make pictures``,
+2026-12-25 17:47).
+
+``make flat-timing`` on the eighth pass (2026-12-25 17:43 to 18:14, four threads) meets in
+both modes: ``func`` setup +11.86 ps and hold +7.88 ps at SS, +135.22 ps and +9.36 ps at FF;
+``shift`` hold +7.20 ps at SS and +9.36 ps at FF.
+
 The worst slew left, on ``remap66824/B1``, is a wire that the flow reads under 200 ps, so
 the ratio between the two extractions reaches past 1.5 on some nets. The eighth pass has had
 no whole run, so its ir, drc, lvs, routing and the other checks are not yet judged on it.

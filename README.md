@@ -16,7 +16,7 @@ macro below them, and every pin on the bottom edge, which faces the spine.
 
 <img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
 
-The routed top (sixth pass, runs/top_hold.rst): two rows of four slices around the spine,
+The routed top (eighth pass, runs/top_references.rst): two rows of four slices around the spine,
 the AXI4 port registers in a band of the north margin with their wires crossing the north
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
@@ -53,7 +53,7 @@ on VSS at every pin but the eight slice centres.
 | register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.8; port registers 501.0 to 521.4 ps | `make check-level` in `make flow-ci`, 2026-12-25 13:05 (seventh pass) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
 | `lite_clk` against `clk`, SS and FF | within 10 ps | -6.9 ps, -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level`, 2026-12-25 13:05 (seventh pass) |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +8.6 ps at SS, +135.3 and +4.5 ps at FF; shift: hold +7.1 ps at SS and +4.5 ps at FF | `make flat-timing`, 2026-12-25 13:17 (seventh pass), runs/top_references.rst |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF | `make flat-timing`, 2026-12-25 17:43 (eighth pass), runs/top_references.rst |
 | static IR drop at the top, sign-off | 1.5% | fed at the bumps: 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | runs/top_references.rst (seventh pass, whole run of 2026-12-25 13:47) |
 | slew at SS, top, sign-off | at most 320 ps | seventh pass: 4 pins over, worst 379.1 ps; eighth pass: worst 303.2 ps | runs/top_references.rst (whole run of 2026-12-25 13:47; eighth pass 16:51) |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
