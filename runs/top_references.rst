@@ -270,7 +270,10 @@ The routed pictures in runs/pictures are of the eighth pass and its slice (``mak
 
 ``make flat-timing`` on the eighth pass (2026-12-25 17:43 to 18:14, four threads) meets in
 both modes: ``func`` setup +11.86 ps and hold +7.88 ps at SS, +135.22 ps and +9.36 ps at FF;
-``shift`` hold +7.20 ps at SS and +9.36 ps at FF.
+``shift`` hold +7.20 ps at SS and +9.36 ps at FF. Equivalence of both levels' last netlists with the RTL, scan
+shift through all 210 chains of the top and the 20 of the slice in four states, and the
+four-state reset checks pass on it (18:14 to 18:17). ``make ci`` on a clean clone of the
+commit that builds it passed in 36 minutes (17:42 to 18:18).
 
 The worst slew left, on ``remap66824/B1``, is a wire that the flow reads under 200 ps, so
 the ratio between the two extractions reaches past 1.5 on some nets. The eighth pass has had
