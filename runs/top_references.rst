@@ -29,7 +29,7 @@ session's report (SS):
                           -1175.437   data arrival time
                              2.918   slack (MET)
 
-The same path, read in each order on the sixth pass's routed top (laypnr sessions on
+The same path, read in each order on the sixth pass's routed top (router sessions on
 ``9_eco.odb`` and ``9_eco.spef``; the last row in OpenSTA):
 
 .. list-table::
