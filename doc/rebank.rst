@@ -65,27 +65,31 @@ Measured
      - run
    * - read hit latency, west port register to east port register
      - 13 cycles in every column
-     - bench ``+test=latency`` in the top's whole sign-off, third pass (runs/top_route.rst)
+     - bench ``+test=latency`` in the slice's release run (2026-12-25 19:27 to 20:16;
+       *Khatanga-PBC release 1.0*)
    * - descriptor latency
      - 13 cycles in every column
      - the same
    * - stage 4 to 5, macro to column data register, setup at SS
-     - +226.8 ps
-     - routed slice (note below)
+     - +243.1 ps
+     - routed slice of the release (note below)
    * - stage 4 to 5, macro to the atomic's word register, setup at SS
-     - +134.4 ps
-     - routed slice
+     - +156.9 ps
+     - the same
    * - into the macros' address, enable and write data pins, setup at SS
-     - +32.3 ps
-     - routed slice
+     - +72.8 ps
+     - the same
 
-The bench fails a run on any hit that is not exactly 13 cycles. The slack figures come from
-the routed slice of its SIGNOFF PASS (runs/slice_signoff.rst), timed at SS with its own
-parasitics and the ``func`` constraints, worst path through the data macros' read pins and
-worst path into their input pins (``report_checks``, 2026-12-24). On the worst read path the
-macro takes 239.8 ps from its clock to its output (218 ps in the typical view, with the
-10% derate of a typical-only view) out of the 740.7 ps period. Every one of these slacks
-rests on that typical-only Liberty and is an estimate.
+The bench fails a run on any hit that is not exactly 13 cycles. The slack figures come
+from the routed slice of the release run (SIGNOFF PASS), timed in OpenSTA at SS with the
+parasitics and netlist that sign-off extracted in that run and the ``func`` constraints:
+the worst path from the data macros' read pins into the column data registers and into the
+atomic's word register, and the worst path into the macros' input pins (``make sram-
+slack`` with ``SRAM_NETLIST`` and ``SRAM_SPEF`` naming that run's ``layout/final.v`` and
+``parasitics/SS.spef``, 2026-12-25 20:31). On the worst read path the macro takes 239.8 ps
+from its clock to its output (218 ps in the typical view, with the 10% derate of a
+typical-only view) out of the 740.7 ps period. Every one of these slacks rests on that
+typical-only Liberty and is an estimate.
 
 The withdrawn shape
 -------------------
