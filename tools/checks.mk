@@ -147,3 +147,16 @@ flat-timing:
 	done
 	@! grep -h "setup -\|hold -" $(FLAT_DIR)/*.summary | sed 's/^/flat: FAIL, negative slack: /' | grep .
 .PHONY: flat-timing
+
+# SRAM-stage slack of the routed slice at SS for the rebank note. The defaults are the
+# flow's netlist and parasitics; SRAM_NETLIST and SRAM_SPEF may name those of a sign-off run.
+SRAM_NETLIST ?= $(SLICE_DIR)/pbc_slice_routed.v
+SRAM_SPEF ?= $(SLICE_DIR)/9_eco.spef
+sram-slack: private override THREADS := 2
+sram-slack:
+	mkdir -p $(CHECKS_DIR)
+	SRAM_NETLIST=$(abspath $(SRAM_NETLIST)) SRAM_SPEF=$(abspath $(SRAM_SPEF)) \
+		$(call timer,flow/sram_slack.tcl) > $(CHECKS_DIR)/sram_slack.log 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/sram_slack.log; echo "sram_slack: FAIL: the session failed"; exit 1; }
+	grep "^sram_slack: " $(CHECKS_DIR)/sram_slack.log
+.PHONY: sram-slack
