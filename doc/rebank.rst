@@ -84,11 +84,11 @@ The bench fails a run on any hit that is not exactly 13 cycles. The slack figure
 from the routed slice of the release run (SIGNOFF PASS), timed in OpenSTA at SS with the
 parasitics and netlist that sign-off extracted in that run and the ``func`` constraints:
 the worst path from the data macros' read pins into the column data registers and into the
-atomic's word register, and the worst path into the macros' input pins (``make sram-
-slack`` with ``SRAM_NETLIST`` and ``SRAM_SPEF`` naming that run's ``layout/final.v`` and
-``parasitics/SS.spef``, 2026-12-25 20:31). On the worst read path the macro takes 239.8 ps
-from its clock to its output (218 ps in the typical view, with the 10% derate of a
-typical-only view) out of the 740.7 ps period. Every one of these slacks rests on that
+atomic's word register, and the worst path into the macros' input pins (``make
+sram-slack`` with ``SRAM_NETLIST`` and ``SRAM_SPEF`` naming that run's ``layout/final.v``
+and ``parasitics/SS.spef``, 2026-12-25 20:31). On the worst read path the macro takes
+239.8 ps from its clock to its output (218 ps in the typical view, with the 10% derate of
+a typical-only view) out of the 740.7 ps period. Every one of these slacks rests on that
 typical-only Liberty and is an estimate.
 
 The withdrawn shape
