@@ -12,10 +12,12 @@ foreach needed [list $layout $spef] {
     if {![file readable $needed]} { error "level: no $needed" }
 }
 read_db $layout
+# Parasitics before the constraints, so that the port budgets take their reference
+# register from the loaded tree, as in sign-off.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $spef
 set block [ord::get_db_block]
 
 # CELLS BY THRESHOLD VOLTAGE

@@ -15,10 +15,12 @@ source flow/common/libraries.tcl
 read_lef $::env(SLICE_VIEW_DIR)/pbc_slice.lef
 read_liberty $slice_view
 read_db $layout
+# Parasitics before the constraints, so that the port budgets take their reference
+# register from the loaded tree, as in sign-off.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 set block [ord::get_db_block]
 
 # PARASITICS
