@@ -11,20 +11,18 @@ DRAM controller, and its south edge takes the register bus, the clocks and the r
 Ports and behaviour are specified in *Khatanga-PBC ports and registers*, and the
 structure in *Khatanga-PBC plan*.
 
-The block is handed over as it stands, and it is not signed off. The slice passes its
-whole sign-off. The top's best whole verdict is the fifth pass's, which passed every check
-but the static drop, read where the check hands each slice's whole current to the top's
-grid (SIGNOFF OPEN, runs/top_signoff.rst, and Power below). The seventh pass's whole run
-missed slew on four wires across the north slice row and hold at one scan end
-(runs/top_references.rst). The flow now builds the eighth pass, whose ECO mends both and on
-which sign-off's parasitics, electrical and slack checks pass, and which has had no whole
-run yet. Every figure below that rests on the SRAM macros' Liberty is an estimate, because
-the kit ships a typical view only, which every corner reads.
+The block is handed over as release 1.0 (*Khatanga-PBC release 1.0*), and the top is not
+signed off. The release run built both levels from a clean clone and gave the slice
+SIGNOFF PASS and the top SIGNOFF FAIL, in which only the static drop failed: the check
+hands each slice's whole current to the top's grid at the slice's centre (Power below),
+and the item stands open in ``signoff/pending`` as a fault of the check. Every other check
+of the top passed in that run (runs/release.rst). Every figure below that rests on the SRAM
+macros' Liberty is an estimate, because the kit ships a typical view only, which every
+corner reads.
 
-We refer to the eighth pass of the top, as ``make flow-ci`` builds it, as *the routed top*,
-and to the slice of the sixth whole sign-off (SIGNOFF PASS, runs/slice_signoff.rst) as *the
-routed slice*. Clock figures are of the seventh pass, which the eighth changes only in its
-ECO, and figures of a whole sign-off run name their pass.
+We refer to the top of the release (the eighth pass, as ``make flow-ci`` builds it) as *the
+routed top*, and to its slice (the seventh pass) as *the routed slice*. The release build
+is the build folder of the release run, and figures of a sign-off run name that run.
 
 
 Clocks
@@ -89,7 +87,7 @@ The block's registers take the clock well after its pin, and the port budgets be
 from their mean arrival. The chip's tree must treat each clock pin as a sink with the
 insertion delay below, so that the registers on the far side of every port are clocked at
 the block's register mean. Figures of the routed top (``make check-level-top`` in
-``make flow-ci``, 2026-12-25 13:05, extracted parasitics):
+``make flow-ci`` of the release build, 2026-12-25 19:05 to 19:17, extracted parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +99,7 @@ the block's register mean. Figures of the routed top (``make check-level-top`` i
      - port registers, SS and FF mean
    * - ``clk``
      - 36,302
-     - 511.8 ps (496.6 to 529.9)
+     - 511.9 ps (496.6 to 529.9)
      - 338.3 ps (321.5 to 358.2)
      - 512.2 ps, 336.9 ps
    * - ``lite_clk``
@@ -113,8 +111,8 @@ the block's register mean. Figures of the routed top (``make check-level-top`` i
 The edge leaves the column taps about 300 ps after the pin at SS (sign-off's timing, late
 derate), and the trees below them take the rest. The slices' timing views carry their own insertion delay (clock tree
 paths of 174.5 to 218.7 ps at SS and 116.7 to 149.3 ps at FF), and their registers are
-balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 6.9 ps before
-``clk`` at SS and 0.2 ps before it at FF, inside the plan's 10 ps (runs/top_references.rst).
+balanced to the top's (runs/top_clock.rst). ``lite_clk`` reaches its registers 7.0 ps before
+``clk`` at SS and 0.2 ps before it at FF, inside the plan's 10 ps (the table above).
 
 
 Resets
@@ -269,8 +267,8 @@ on top of it.
 
 Our own drop check (``make check-ir``) assumed this mesh and these bumps, which the chip's
 bump plan must match or improve on. The top's sign-off feeds its drop check at the same
-bumps from the seventh pass's run on; the whole runs of the fifth pass fed it over all of
-the block's M9 pins.
+bumps from the seventh pass's run on, the release run included; the whole runs of the
+fifth pass fed it over all of the block's M9 pins.
 
 .. list-table::
    :header-rows: 1
@@ -296,31 +294,31 @@ the block's M9 pins.
      - value
      - run
    * - top's own cells, workload activity
-     - 71.7 mW
-     - the top's whole sign-off, seventh pass (2026-12-25 13:47)
+     - 71.6 mW
+     - the top's release run (2026-12-25 20:19)
    * - each slice, macros at 4 mW and 6 mW included
      - 151.9 mW
-     - the slice's whole sign-off, SIGNOFF PASS (2026-12-25 13:17)
+     - the slice's release run, SIGNOFF PASS (2026-12-25 19:27)
    * - one copy of the block
      - 1,287.2 mW
-     - the top's whole sign-off, seventh pass
+     - the top's release run
    * - static drop at the slices' pins, each slice's current spread over its supply vias
      - 0.71% on VDD, 0.78% on VSS (limit 1.5%)
-     - ``make check-ir``, seventh pass (2026-12-25 14:08)
+     - ``make check-ir`` in the release target (2026-12-25 20:16)
    * - static drop at the top's cells, the analyzer's default activity
      - 1.96% on VDD, 1.94% on VSS (about five times the workload's power; not judged)
-     - ``make check-ir``, seventh pass
+     - ``make check-ir`` in the release target
    * - static drop at the top, sign-off, fed at the bumps
      - 6.18% on VDD, 6.13% on VSS at the eight points where the check hands each slice's
        current to the grid (open, a fault of the check); 1.26% on VDD and 1.35% on VSS at
        every other pin
-     - the top's whole sign-off, seventh pass
+     - the top's release run (the same in the seventh pass's whole run)
    * - static drop at the top, sign-off, fed over the M9 pins
      - 4.70% on VDD, 4.82% on VSS at those eight points; 0.59% at every other pin
      - the top's whole sign-off, fifth pass (2026-12-25 06:31)
    * - static drop in a slice
      - 0.31% (2.1 mV)
-     - the slice's whole sign-off
+     - the slice's release run
 
 The macro power is the specification's figure, not a measurement, so the slice's power
 and every drop figure are estimates. The block uses M1 to M7 for signals and M8 and M9 for
@@ -376,8 +374,8 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly.
      - top placement, fifth to eighth pass
 
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
-the routed top and slice netlists in four states (``make scan-top-sim``, 2026-12-25 13:51,
-seventh pass, runs/top_references.rst).
+the routed top and slice netlists in four states (``make scan-top-sim`` in the release
+target, 2026-12-25 19:17 to 19:27).
 
 
 Hand-off views
@@ -385,8 +383,8 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/slice`` and ``build/handoff/top``
 from each level's last routed database, the ECO stage's, and fails if a view cannot be
-built or fails its check. Sizes are those of the build of the routed top's layout
-(``make flow-ci``, 2026-12-25 17:39, eighth pass). Every timing view is written in a session of its own corner, from the mode's SDC
+built or fails its check. Sizes and figures are those of the release build (``make
+flow-ci``, 2026-12-25 19:05 to 19:17, *Khatanga-PBC release 1.0*). Every timing view is written in a session of its own corner, from the mode's SDC
 without its driving cells, so that the driver's delay is not counted into the arcs. The
 functional views leave ``scan_en`` free, as the slice's own views do, so they keep the scan
 arcs.

@@ -319,6 +319,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 137,171 cells
      - `top_references.rst`_
+   * - release 1.0, slice release run (2026-12-25 19:27)
+     - ``pbc_slice``
+     - SIGNOFF PASS (``--release``)
+     - +30.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - -
+     - 0
+     - 58,632 cells
+     - `release.rst`_
+   * - release 1.0, top release run, eighth pass (2026-12-25 20:19)
+     - ``pbc``
+     - SIGNOFF FAIL (``--release``): ir alone, on its open 'tool:' row
+     - +7.1 (sign-off, func SS)
+     - 0
+     - +4.0 (sign-off, FF)
+     - -
+     - 0 (875 of 4,371 windows)
+     - 137,171 cells
+     - `release.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
@@ -333,3 +353,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_signoff.rst: top_signoff.rst
 .. _top_hold.rst: top_hold.rst
 .. _top_references.rst: top_references.rst
+.. _release.rst: release.rst

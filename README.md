@@ -21,55 +21,54 @@ the AXI4 port registers in a band of the north margin with their wires crossing 
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**The design is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS,
-2026-12-25 13:17 to 14:08, runs/slice_signoff.rst). The top's best whole verdict is the
-fifth pass's SIGNOFF OPEN (2026-12-25 06:31 to 11:04, runs/top_signoff.rst), in which only
-the static IR drop failed, read where the check hands each slice's whole current to the
-top's grid at the slice's centre. The row in `signoff/pending` gives that as a fault of the
-check ('tool:'). The own check that stands in for it, `make check-ir`, spreads each slice's
-current over the vias into its supply pins and reads 0.71% on VDD and 0.78% on VSS at the
-worst slice pin. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze section).
+**Release 1.0 is not signed off at the top.** The release run
+([Khatanga-PBC release 1.0](doc/release.rst), record in runs/release.rst) built commit
+`7258c1f` (the eighth pass) from a clean clone with `make signoff SIGNOFF_FLAGS=--release`
+on 2026-12-25. The slice's release run gives **SIGNOFF PASS** (19:27 to 20:16). The top's
+gives **SIGNOFF FAIL** (20:19 to 23:42): 31 checks pass, setup, hold, slew, clocks, drc,
+lvs, routing and faults among them, and only the static IR drop fails. That check hands
+each slice's whole current to the top's grid at the slice's centre and reads 6.18% on VDD
+and 6.13% on VSS there, against 1.5%, while every other pin of the top is within 1.26% and
+1.35%. The row in `signoff/pending` gives that as a fault of the check ('tool:'), and a
+release run allows nothing open. The own check that stands in for it, `make check-ir`,
+spreads each slice's current over the vias into its supply pins and reads 0.71% on VDD and
+0.78% on VSS at the worst slice pin; it is not a sign-off. The RTL is frozen at commit
+`88616b7` (see the plan's RTL freeze section).
 
-Every port budget counts from the register nearest the mean clock arrival, and the flow
-had picked that register before reading parasitics, where sign-off reads them first
-(runs/top_references.rst). With that mended, the seventh pass's whole sign-off of the top
-(2026-12-25 13:47 to 17:34) met setup at every corner but gave SIGNOFF FAIL: four AXI4
-read data wires that cross the north slice row on M7 read 354 to 379 ps of slew against
-320 ps, and one scan hop between two columns missed hold at FF by 3.8 ps (its faults check
-could not copy the project on a full disk, and passed 9 of 9 when run again alone). Both come from
-sign-off's extraction reading those wires slower than the flow's. The flow at this commit
-builds the eighth pass, whose ECO widens such wires and pads hold to 10 ps at the top;
-sign-off's parasitics, electrical and slack checks pass on it (2026-12-25 16:51 to 17:33:
-setup +7.1 ps, hold +4.0 ps, worst slew 303.2 ps), and it has
-had no whole run yet. Fed at the bumps, the top's drop check reads 1.26% on VDD and 1.35%
-on VSS at every pin but the eight slice centres.
+The eighth pass is the first whose whole run passes slew and hold at the top. Sign-off's
+extraction reads long M7 runs across the slices slower than the flow's, so the top's ECO
+widens each wire across a slice row that the flow reads over 200 ps and pads hold to 10 ps
+(runs/top_references.rst); these are margins over the flow's own reading, not a reading of
+sign-off's parasitics.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps, hold +9.3 ps, whole sign-off PASS | runs/slice_signoff.rst, sixth whole run (2026-12-25 13:17, seventh pass) |
-| core clock at SS, top | 740.7 ps | seventh pass, whole sign-off: setup +6.7 ps at SS, met in both modes at every corner; hold -3.8 ps at FF at one scan end (missed). Eighth pass, sign-off's slack check: setup +7.1 ps, hold +4.0 ps. Fifth pass, whole sign-off: +3.6 and +8.9 ps | runs/top_references.rst (whole run of 2026-12-25 13:47, SIGNOFF FAIL; eighth pass 16:51); runs/top_signoff.rst (fifth pass, SIGNOFF OPEN) |
-| register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.8; port registers 501.0 to 521.4 ps | `make check-level` in `make flow-ci`, 2026-12-25 13:05 (seventh pass) |
-| slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | -6.9 ps, -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level`, 2026-12-25 13:05 (seventh pass) |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF | `make flat-timing`, 2026-12-25 17:43 (eighth pass), runs/top_references.rst |
-| static IR drop at the top, sign-off | 1.5% | fed at the bumps: 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | runs/top_references.rst (seventh pass, whole run of 2026-12-25 13:47) |
-| slew at SS, top, sign-off | at most 320 ps | seventh pass: 4 pins over, worst 379.1 ps; eighth pass: worst 303.2 ps | runs/top_references.rst (whole run of 2026-12-25 13:47; eighth pass 16:51) |
-| line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench, `+test=workload` |
-| read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench, `+test=latency` |
-| descriptor latency | at most 13 cycles | 13 in every column | bench, `+test=latency` |
-| back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench, `+test=atomic` |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF; SIGNOFF PASS | slice's release run, 2026-12-25 19:27 (runs/release.rst) |
+| core clock at SS, top | 740.7 ps | setup +7.1 ps at SS, hold +4.0 ps at FF, met in both modes at every corner; SIGNOFF FAIL on the drop check alone | top's release run, 2026-12-25 20:19 (runs/release.rst) |
+| slew at SS, top | at most 320 ps | worst 303.2 ps, no pin over (seventh pass: 4 pins over, worst 379.1 ps) | top's release run (runs/release.rst); runs/top_references.rst |
+| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps, top 23.8 ps | both release runs |
+| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps, top 14.3 ps (worst corner) | both release runs |
+| register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.9; port registers 501.0 to 521.5 ps (the flow's timing, no derates; sign-off's mean with derates 524.3 ps) | `make check-level` in the release build's `make flow-ci`, 2026-12-25 19:05; top's release run |
+| slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | -7.0 ps and -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level` in the release build's `make flow-ci` |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF (the eighth pass's earlier build; the release build's run follows) | `make flat-timing`, 2026-12-25 17:43, runs/top_references.rst |
+| static IR drop at the top, sign-off | 1.5% | 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | top's release run (runs/release.rst) |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.78% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.96% and 1.94% at the analyzer's default activity, not judged | `make check-ir` in the release target, 2026-12-25 20:16 |
+| static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's release run |
+| line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the top's release run |
+| read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency` in the top's release run |
+| descriptor latency | at most 13 cycles | 13 in every column | the same |
+| back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench `+test=atomic` in the top's release run |
 | miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst |
-| slice utilization at the start | 62% | 62.0% at the floorplan, 63.9% placed | `make check-floorplan-slice` |
-| slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | runs/slice_route.rst |
-| static IR drop in a slice | 0.5% of the 2% per rail | passed (ir check) | runs/slice_signoff.rst |
-| SLVT share | at most 35% of cells | slice 8.5%, top 16.5% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-25 13:05 (seventh pass) |
-| slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | runs/slice_signoff.rst (seventh pass) |
-| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized; seventh pass 136,934 routed, 3,167 of them the kit's delay cells; eighth pass 137,171 and 3,421 (fifth pass 145,322 and 9,830); target a few thousand hold cells | runs/top_references.rst |
-| outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | runs/top_clock.rst |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.78% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.96% and 1.94% at the analyzer's default activity, not judged | `make check-ir`, 2026-12-25 14:08 (seventh pass); runs/top_references.rst |
-| withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` |
+| slice utilization at the start | 62% | 62.0% at the floorplan, 63.8% placed | `make check-floorplan-slice` in the release build |
+| slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | slice's release run (wire by layer); runs/slice_route.rst |
+| SLVT share | at most 35% of cells | slice 8.5%, top 16.5% of the final netlists | `make check-level` in the release build |
+| slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | slice's release run |
+| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized; 137,171 routed, 3,421 of them the kit's delay cells (fifth pass 145,322 and 9,830); target a few thousand hold cells | top's release run; runs/top_references.rst |
+| outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | top's release run (goal met); runs/top_clock.rst |
+| withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` in the release build |
 
 Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
 
@@ -118,5 +117,5 @@ with the eight routed slices flattened into it, at SS and FF in both modes; it i
 level and runs the whole sign-off, slice first, and between the two `make check-ir`, the
 own drop check of the routed top that stands in for the sign-off's drop check at the slices'
 pins (the 'tool:' row of `signoff/pending`), each sign-off run at four cores.
-`make signoff SIGNOFF_FLAGS=--release` makes the same runs with the release bars. `make model` runs the protocol models,
+`make signoff SIGNOFF_FLAGS=--release` makes the same runs with the release bars (sign-off refuses `--record` in a release run). `make sram-slack` times the slice's SRAM stage at SS for the rebank note. `make model` runs the protocol models,
 outside CI.
