@@ -151,8 +151,9 @@ Open items
   hand-off timing, flat timing, the level check and the path classes read the parasitics
   first, as sign-off does.
 - Each AXI4 read data input takes two hold delay cells.
-- Flat timing (``make flat-timing``) is not part of the release target; it met in both
-  modes at SS and FF on the eighth pass's build (runs/top_references.rst), and its run on the release build follows in the run record.
+- Flat timing (``make flat-timing``) is not part of the release target. Run on the release
+  build after the top's run, it meets in both modes at SS and FF (``func`` setup +11.86 ps
+  and hold +7.88 ps at SS, hold +9.36 ps at FF; ``shift`` hold +7.20 ps at SS).
 - The mutants that survive the release runs (19, 91 and 105 in the slice; 9, 16, 29, 92
   and 96 at the top) are the ones that *Khatanga-PBC verification*, section New tests for
   the surviving mutants, lists with the reason why each changes nothing that the

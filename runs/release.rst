@@ -133,4 +133,17 @@ the hold figure moved from -3.8 to +4.0 ps, inside the 2% of the period that it 
 After the run
 -------------
 
-``make flat-timing`` on the release build was started at 23:48, after the top's run.
+``make flat-timing`` in the release clone, on its build (2026-12-25 23:48 to 2026-12-26
+00:22, four threads), times the routed top with the eight routed slices flattened into it
+and meets in both modes at both corners, with the same figures as on the eighth pass's
+earlier build (runs/top_references.rst)::
+
+   flat: func SS setup 11.86 ps (total 0.00), hold 7.88 ps (total 0.00); from registers setup 11.86 ps, hold 16.11 ps; 8 slice copies
+   flat: func FF setup 135.22 ps (total 0.00), hold 9.36 ps (total 0.00); from registers setup 195.55 ps, hold 9.36 ps; 8 slice copies
+   flat: shift SS setup 2444.53 ps (total 0.00), hold 7.20 ps (total 0.00); from registers setup 2630.52 ps, hold 29.74 ps; 8 slice copies
+   flat: shift FF setup 2762.02 ps (total 0.00), hold 9.36 ps (total 0.00); from registers setup 2859.81 ps, hold 9.36 ps; 8 slice copies
+
+On the same build, ``make sram-slack`` on the slice's sign-off netlist and SS parasitics
+(2026-12-25 20:31) gave the SRAM-stage figures of the rebank note, and ``make path-classes``
+(20:32) found every setup class of the top met in the flow's extraction (north AXI4 worst,
++3.44 ps).

@@ -53,7 +53,7 @@ sign-off's parasitics.
 | register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.9; port registers 501.0 to 521.5 ps (the flow's timing, no derates; sign-off's mean with derates 524.3 ps) | `make check-level` in the release build's `make flow-ci`, 2026-12-25 19:05; top's release run |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
 | `lite_clk` against `clk`, SS and FF | within 10 ps | -7.0 ps and -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level` in the release build's `make flow-ci` |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF (the eighth pass's earlier build; the release build's run follows) | `make flat-timing`, 2026-12-25 17:43, runs/top_references.rst |
+| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF | `make flat-timing` on the release build, 2026-12-25 23:48 to 00:22 (runs/release.rst) |
 | static IR drop at the top, sign-off | 1.5% | 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | top's release run (runs/release.rst) |
 | static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.78% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.96% and 1.94% at the analyzer's default activity, not judged | `make check-ir` in the release target, 2026-12-25 20:16 |
 | static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's release run |
