@@ -351,8 +351,9 @@ two protocol models run by ``make model``.
        sign-off's order, and repaired nothing.
      - high
      - The ECO stage, the hand-off timing and the flat timing read the parasitics before
-       the SDC, as sign-off does.
-     - runs/top_references.rst; the slack check of both levels' whole sign-off
+       the SDC, as sign-off does; so do the level check and the path classes.
+     - runs/top_references.rst; the slack check of both levels' release runs passes
+       (runs/release.rst)
    * - 36
      - Sign-off's extraction keeps a long M7 run across a slice as one resistor with its
        coupling at one end, and reads deep clock branches later than the flow's does: the
@@ -363,7 +364,8 @@ two protocol models run by ``make model``.
      - The top's ECO widens every wire across a slice row that the flow reads over 200 ps
        at its far end (double width and spacing on M7) and pads hold to 10 ps.
      - runs/top_references.rst (sign-off's parasitics, electrical and slack checks on the
-       eighth pass); the next whole run
+       eighth pass); the top's release run (runs/release.rst): no pin over 320 ps, worst
+       303.2 ps, and hold +4.0 ps at FF
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000
