@@ -147,3 +147,8 @@ On the same build, ``make sram-slack`` on the slice's sign-off netlist and SS pa
 (2026-12-25 20:31) gave the SRAM-stage figures of the rebank note, and ``make path-classes``
 (20:32) found every setup class of the top met in the flow's extraction (north AXI4 worst,
 +3.44 ps).
+
+``.ci/run`` on a clean clone of ``3a898a6`` (the release record's first commit, with the
+flow of the release and the level check and path classes reading the parasitics first)
+passed in 35 minutes (2026-12-25 23:49 to 2026-12-26 00:24); the commits after it change
+records and docs only.
