@@ -249,8 +249,6 @@ data accesses. The controller must:
   each of the 8 write IDs,
 - answer each read with one R beat with ``RLAST`` high and keep AXI4 order within an ID,
 - accept a W beat offered before, with or after its AW,
-- keep its AR, AW and W acceptance independent of the block taking R beats, because an R
-  beat can wait in the block for its slice's fill register,
 - be reset with ``rst_n``.
 
 A read is never issued for a line with a write outstanding, so the controller need not
@@ -351,7 +349,8 @@ Scan
 ``scan_in`` and ``scan_out`` are ``SCAN_PORTS`` = ``NUM_SLICES * 20 + 48 + 2`` bits wide
 (210). Each chain stays in one clock domain and inverts, because the ASAP7 scan flop has
 only a QN output. Clock gates open while ``scan_en`` is high. In test mode the internal
-resets follow ``rst_n`` and ``lite_rst_n`` directly.
+resets follow ``rst_n`` and ``lite_rst_n`` directly. The tester holds ``rst_n`` and
+``lite_rst_n`` static through shift and capture.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ with the outcome of every case in which two requests meet on one line, word or b
 Cycle counts are in ``clk`` cycles unless marked otherwise.
 
 ``NUM_SLICES`` is the only parameter (8 planned, 5 to 8 legal). It sets the hash, the ID
-register and the scan port width, and nothing else that is seen at the ports.
+register, the scan port width and the rates, which the plan's throughput table gives for
+eight slices, and nothing else that is seen at the ports.
 
 
 Ports
@@ -465,7 +466,8 @@ response. A write with every enable high needs no data from DRAM, so on a miss i
 allocates the line without an AXI4 read. A write with some enables low that misses reads
 the line from DRAM first and merges its bytes into it. A write with no enable high changes
 no data, and is otherwise handled as a partial write, so on a miss it allocates the line
-from DRAM. A partial write whose DRAM read returns an error is lost.
+from DRAM. A write with no enable high leaves the dirty bit as it was. A partial write
+whose DRAM read returns an error is lost.
 
 Reads
 ~~~~~
@@ -477,7 +479,8 @@ Descriptor operations
 ~~~~~~~~~~~~~~~~~~~~~
 
 A descriptor operation reads the word, computes the new value and writes it back as one
-indivisible step, and returns the old word.
+indivisible step, and returns the old word. Every descriptor operation marks its line
+dirty, whether or not the word changes.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +513,7 @@ Response status
    * - 0
      - The line was read from DRAM for this request and ``m_axi_rresp`` was not OKAY. A
        read then returns the data as it came on ``m_axi_rdata``. A descriptor operation
-       leaves the word unchanged, and its ``rsp_data`` has no meaning.
+       leaves the word unchanged and is answered with ``rsp_data`` zero and bit 1 clear.
    * - 1
      - A compare-and-swap found a value other than its compare value and left the word.
 
@@ -615,7 +618,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at 12-bit byte addresses. Address bits [1:0] are ignored. An
-unmapped address reads 0, and a write to it is ignored with an OKAY response. Bits not
+unmapped address reads 0, and a write to it is ignored with an OKAY response. A WO
+register reads 0. A write to a RO register is ignored with an OKAY response. Bits not
 listed read 0 and ignore writes. Read-write registers are reset to 0 by a core reset,
 except ``CONFIG``, which is reset to 4. A lite reset leaves every register as it is.
 
@@ -725,6 +729,7 @@ Event counters
      - lookups that went ahead in a set with a tag way whose parity fails, fills included
 
 Each event is counted once for its request, however often the request waits and replays.
+A request that waits for another request's fill counts as a hit.
 ``PARITY_ERROR`` is the exception. It counts every lookup that goes ahead, so a partial
 write or descriptor operation that misses can count twice (when it allocates its fill and
 when it completes), and each fill into the set counts once.
@@ -763,6 +768,8 @@ operations already taken have left toward their slices.
 
    * - command
      - effect on the line, if present
+   * - 0 nothing
+     - Busy stays low.
    * - 1 clean
      - A dirty line is written back and becomes clean. It stays valid and keeps its lock
        bit.
@@ -775,7 +782,7 @@ A line that is not in the cache is left alone, and busy falls all the same.
 
 A maintenance operation is ordered with the west traffic as a descriptor operation to its
 line taken at some edge between the ``MAINT_CMD`` write and the fall of busy. Requests to
-the line taken before the write's B response take effect before it, requests taken after
+the line taken before ``s_axil_bvalid`` rises for that write take effect before it, requests taken after
 busy has fallen take effect after it, and for requests in between the order is free. A
 descriptor result or partial write that is still waiting for its macro is written before
 the line is cleaned or invalidated. The write-back that a clean or invalidate starts is
@@ -838,7 +845,7 @@ seen there. They stay low until the reset has left the block.
 - The AXI4-Lite slave answers every transfer that is in progress when ``rst_n`` falls, or
   whose address arrives while the core is in reset, with SLVERR. Read data is then 0, and
   a write so answered has no effect. A transfer answered within 2 ``lite_clk`` cycles of
-  the fall of ``rst_n``, or whose address arrives within 4 ``lite_clk`` cycles of its
+  the fall of ``rst_n``, or whose address arrives in the 4 ``lite_clk`` cycles after its
   rise, may be answered either way. After the reset every register holds its reset value.
 
 AXI4-Lite reset alone
@@ -881,9 +888,7 @@ is written back becomes one AXI4 write of one beat. There are no other transacti
   cycle. ``m_axi_rready`` is low for the two cycles after each R beat that it takes, and
   stays low while that beat waits for its slice's fill register, so the block takes at
   most one R beat in three cycles. ``m_axi_bready`` is high whenever the block is out of
-  reset. The controller must not make ``m_axi_arready``, ``m_axi_awready`` or
-  ``m_axi_wready`` wait for the block to take R beats, because the block takes an R beat
-  only when its slice's fill register is free.
+  reset.
 - A read is never issued for a line with a write outstanding, so the controller need not
   order a read after a write to the same address. Apart from that, the block's AR, AW and
   W channels never wait for each other or for R and B.

@@ -669,8 +669,16 @@ Throughput
 
    * - case
      - rate
-   * - mixed accesses to one slice, pipeline issue
+   * - accesses to one slice, the pipeline's issue limit
      - one access a cycle
+   * - writes and descriptor operations to resident lines of one slice
+     - 0.93 accesses a cycle
+   * - descriptor operations to random words of one slice
+     - 0.76 a cycle
+   * - writes, descriptor operations and reads to resident lines of one slice
+     - 0.64 accesses a cycle (0.21 each), held by the line response credits
+   * - writes and reads to resident lines of one slice
+     - 0.44 accesses a cycle (0.22 each), held by the line response credits
    * - allocating writes, or first writes to clean lines, to one slice
      - one every two cycles (tag macro slots)
    * - the same to one set
@@ -686,10 +694,13 @@ Throughput
    * - misses, uniform, with a 100-cycle DRAM
      - at least 0.19 lines a cycle
 
-The slice pipeline issues one access a cycle, so a slice reaches that rate when its load
-comes on several buses, as it does in uniform traffic. A single stream to one slice is
-held below it by the credits that the queues were sized for, which cover the block rate
-and the atomic rate. A request that waits on another unit (a partial write or descriptor
+A slice reaches the pipeline's rate of one access a cycle only when its load has no line
+reads and comes on several buses. The mixed rows offer a request on every west bus in every
+cycle, to one slice in any column, with eight or five slices. A slice's line reads are held
+to 2 in 7 cycles by its two line response credits, and a read that waits for a credit holds
+every younger request of its slice. A single stream to one slice is held below the issue
+limit by the credits that the queues were sized for, which cover the block rate and the
+atomic rate. A request that waits on another unit (a partial write or descriptor
 miss waiting for its fill, a miss waiting for a B) holds every younger request of its
 slice, because issue is in order.
 
