@@ -41,6 +41,9 @@ module pbc_axil_slave (
   localparam logic [1:0] SLVERR = 2'b10;
 
   logic        core_reset;        // lite_clk copy, so the core reset net stays off the timed crossing
+  logic        core_reset_seen;   // the copy one cycle earlier
+  logic        write_in_reset;    // the write in progress met the core reset
+  logic        read_in_reset;     // the read in progress met the core reset
   logic        aw_held;
   logic [9:0]  aw_address;
   logic        w_held;
@@ -62,6 +65,9 @@ module pbc_axil_slave (
   logic        aw_held_next;
   logic        w_held_next;
   logic        ar_held_next;
+  logic        reset_rise;
+  logic        write_failed;
+  logic        read_failed;
 
   assign aw_fire = s_axil_awvalid && s_axil_awready;
   assign w_fire = s_axil_wvalid && s_axil_wready;
@@ -73,8 +79,17 @@ module pbc_axil_slave (
   assign w_held_next = (w_held || w_fire) && !b_fire;
   assign ar_held_next = (ar_held || ar_fire) && !r_fire;
 
+  // RESET DURING A TRANSFER
+  // A write is marked when the core reset starts while either half is held, or while its
+  // address is held in the reset. Write data alone taken in the reset leaves it unmarked,
+  // so a write whose address comes after the reset is served.
+  assign reset_rise = core_reset && !core_reset_seen;
+  assign write_failed = core_reset || write_in_reset;
+  assign read_failed = core_reset || read_in_reset;
+
   // START
-  // Writes go first. A transfer that finds the core in reset is answered at once with SLVERR.
+  // Writes go first. A transfer that finds the core in reset, or that met it, is answered
+  // at once with SLVERR.
   assign start_write = !waiting && aw_held && w_held && !s_axil_bvalid;
   assign start_read = !waiting && !start_write && ar_held && !s_axil_rvalid;
 
@@ -84,7 +99,7 @@ module pbc_axil_slave (
     finish_resp = OKAY;
     finish_data = '0;
     if (!waiting) begin
-      if ((start_write || start_read) && core_reset) begin
+      if ((start_write && write_failed) || (start_read && read_failed)) begin
         finish = 1'b1;
         finish_resp = SLVERR;
       end
@@ -102,6 +117,26 @@ module pbc_axil_slave (
   // The copy lags by one lite_clk cycle, which the minimum core reset of four lite_clk cycles covers.
   always_ff @(posedge lite_clk) begin
     core_reset <= core_reset_level;
+    core_reset_seen <= core_reset;
+  end
+
+  // RESET MARKS
+  always_ff @(posedge lite_clk) begin
+    if (lite_rst) begin
+      write_in_reset <= 1'b0;
+      read_in_reset <= 1'b0;
+    end else begin
+      if (b_fire) begin
+        write_in_reset <= 1'b0;
+      end else if ((core_reset && aw_held_next) || (reset_rise && w_held)) begin
+        write_in_reset <= 1'b1;
+      end
+      if (r_fire) begin
+        read_in_reset <= 1'b0;
+      end else if (core_reset && ar_held_next) begin
+        read_in_reset <= 1'b1;
+      end
+    end
   end
 
   // CHANNEL CONTROL
@@ -125,7 +160,7 @@ module pbc_axil_slave (
       s_axil_wready <= !w_held_next;
       s_axil_arready <= !ar_held_next;
       lite_request <= 1'b0;
-      if (!waiting && (start_write || start_read) && !core_reset && !core_busy) begin
+      if (!waiting && ((start_write && !write_failed) || (start_read && !read_failed)) && !core_busy) begin
         waiting <= 1'b1;
         lite_request <= 1'b1;
       end else if (waiting && finish) begin
