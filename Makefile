@@ -32,7 +32,7 @@ SLICE_DIR ?= $(BUILD)/slice
 export PLATFORM_DIR THREADS
 SLICE_TARGETS := picture-slice-routed floorplan-slice scan-slice place-slice abstract-slice-placed abstract-slice-views \
 	check-floorplan-slice cts-slice groute-slice route-slice finish-slice eco-slice views-slice \
-	views-slice-corners check-level-slice
+	views-slice-corners check-level-slice check-shift-slice
 $(SLICE_TARGETS): private export DESIGN_NAME := pbc_slice
 $(SLICE_TARGETS): private export PACKAGE_FILE := $(abspath $(PACKAGE))
 $(SLICE_TARGETS): private export NETLIST := $(abspath $(SLICE_SYNTH)/synth.v)
@@ -175,13 +175,36 @@ check-level-top: private export SLICE_VIEW_DIR := $(abspath $(SLICE_DIR)/routed)
 check-level-top:
 	$(call layout,flow/check_level.tcl)
 
-# Negative slack of a routed level fails unless signoff/pending lists it.
+# SHIFT-MODE TIMING
+# Each routed level with its shift constraints, one corner a session, as sign-off times it.
+SHIFT_DIR := $(BUILD)/shift
+SHIFT_SUMMARIES = $(foreach corner,ss ff,$(SHIFT_DIR)/$(1).$(corner).summary)
+# $(call shift_timing,DESIGN)
+shift_timing = mkdir -p $(SHIFT_DIR) && for corner in SS FF; do \
+	SHIFT_CORNER=$$corner $(call layout,flow/shift_timing.tcl) > $(SHIFT_DIR)/$(1).$$corner.log 2>&1 \
+		|| { tail -5 $(SHIFT_DIR)/$(1).$$corner.log; echo "shift: FAIL ($(1), $$corner): the session failed"; exit 1; }; \
+	grep "^shift: " $(SHIFT_DIR)/$(1).$$corner.log; \
+	done
+check-shift: check-shift-slice check-shift-top
+check-shift-slice check-shift-top: private export SHIFT_DIR := $(abspath $(SHIFT_DIR))
+check-shift-slice: private export SHIFT_SDC_FILE := $(abspath $(SLICE_SHIFT_SDC))
+check-shift-slice:
+	$(call shift_timing,pbc_slice)
+check-shift-top: private export DESIGN_NAME := pbc
+check-shift-top: private export RESULTS_DIR = $(abspath $(TOP_DIR))
+check-shift-top: private export SHIFT_SDC_FILE := $(abspath $(TOP_SHIFT_SDC))
+check-shift-top: private export SLICE_VIEW_DIR := $(abspath $(SLICE_DIR)/routed)
+check-shift-top:
+	$(call shift_timing,pbc)
+
+# Negative slack of a routed level, functional from its ECO log and shift from the shift
+# summaries, fails unless signoff/pending lists it.
 check-slack:
-	flow/slack_check.sh pbc_slice $(SLICE_DIR)/9_eco.log
-	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log
+	flow/slack_check.sh pbc_slice $(SLICE_DIR)/9_eco.log $(call SHIFT_SUMMARIES,pbc_slice)
+	flow/slack_check.sh pbc $(TOP_DIR)/9_eco.log $(call SHIFT_SUMMARIES,pbc)
 
 .PHONY: platform synth-slice synth-top floorplan-slice scan-slice place-slice abstract-slice \
-	abstract-slice-placed abstract-slice-views check-floorplan-slice check-floorplan-top check-shapes check-channels check-slack check-level check-level-slice check-level-top cts-slice \
+	abstract-slice-placed abstract-slice-views check-floorplan-slice check-floorplan-top check-shapes check-channels check-slack check-shift check-shift-slice check-shift-top check-level check-level-slice check-level-top cts-slice \
 	groute-slice route-slice finish-slice eco-slice views-slice views-slice-corners
 
 -include flow/top.mk

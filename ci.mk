@@ -14,14 +14,15 @@ bench:
 model:
 	$(MAKE) -C models/protocol
 
-# Lock, design description, bench and mutants on the RTL of both levels.
+# Lock, design description, bench, coverage and mutants on the RTL of both levels.
 function-ci:
-	signoff run signoff/pbc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-function
-	signoff run signoff/pbc_slice.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
+	signoff run signoff/pbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc-function
+	signoff run signoff/pbc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECK_DIR)/pbc_slice-function
 
 # The flow at full size through detailed routing and the last repairs at each level, the
-# hand-off views, then the floorplan, pin, shape, channel, slack and level checks. A router marker, wiring
-# fault or antenna violation stops the finish stage of either level.
+# hand-off views, then the floorplan, pin, shape, channel, shift-mode timing, slack and
+# level checks. A router marker, wiring fault or antenna violation stops the finish stage
+# of either level.
 flow-ci:
 	$(MAKE) --no-print-directory eco-slice
 	$(MAKE) --no-print-directory views-slice
@@ -32,6 +33,7 @@ flow-ci:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory check-shapes
 	$(MAKE) --no-print-directory check-channels
+	$(MAKE) --no-print-directory check-shift
 	$(MAKE) --no-print-directory check-slack
 	$(MAKE) --no-print-directory check-level
 

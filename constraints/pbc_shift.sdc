@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 22 [get_clocks {clk lite_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk lite_clk}]
 
 # MODE
-# Shift mode holds the scan enable high, and test mode opens the reset bypass so the
-# synchronized resets follow their pins.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode opens the reset bypass so the synchronized resets follow their pins. The scan
+# enable is left free and timed as an input, because it must settle at every scan flop and
+# clock gate between the last shift edge and the capture edge, and again after capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
@@ -31,6 +31,10 @@ set lite [at_mean_arrival lite_clk]
 set shift_late 800
 
 # Scan and resets, against clk and lite_clk
+set_input_delay {*}$core -max $shift_late [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$lite -max $shift_late [get_ports scan_en] -add_delay
+set_input_delay {*}$lite -min 0 [get_ports scan_en] -add_delay
 set_input_delay {*}$core -max $shift_late [get_ports {scan_in* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* rst_n}]
 set_output_delay {*}$core -max $shift_late [get_ports scan_out*]
@@ -39,8 +43,7 @@ set_input_delay {*}$lite -max $shift_late [get_ports lite_rst_n]
 set_input_delay {*}$lite -min 0 [get_ports lite_rst_n]
 
 # Functional ports
-# With the scan enable high no path starts or ends at them, but each still gets a budget so
-# that no port is left without one.
+# They carry the capture cycle's data, timed at the shift period.
 set core_inputs [get_ports {req_wr_valid req_wr_addr* req_wr_data* req_wr_be*
                             req_rd_valid req_rd_addr* req_rd_tag*
                             req_dsc_valid req_dsc_op* req_dsc_addr* req_dsc_operand* req_dsc_compare* req_dsc_tag*

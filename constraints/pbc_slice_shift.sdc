@@ -4,10 +4,6 @@ create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# MODE
-# Shift mode holds the scan enable high, so every flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -34,14 +30,16 @@ set output_late 800
 set output_early 0
 
 # Scan
+# The scan enable is left free and timed as an input, because it must settle at every scan
+# flop and clock gate between the last shift edge and the capture edge, and again after
+# capture.
 set_input_delay {*}$outside -max $input_late [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min $input_early [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $output_late [get_ports scan_out*]
 set_output_delay {*}$outside -min $output_early [get_ports scan_out*]
 
 # Functional ports
-# With the scan enable high no path starts or ends at them, but each still gets a budget so
-# that no port is left without one.
+# They carry the capture cycle's data, timed at the shift period.
 set functional_inputs [get_ports {rst_n cfg_lock_limit*
                                   wr_valid wr_line* wr_data* wr_be* wr_lock
                                   rd_valid rd_line* rd_tag* rd_lock

@@ -1183,8 +1183,11 @@ Test
 - In test mode the reset synchronizers pass the reset pins straight through. Their flops
   with an asynchronous clear have no scan twin and stay out of the chains, and no chain
   ends on a synchronizer's first stage.
-- Capture runs at the shift clock, so the ``func`` and ``shift`` modes cover the test
-  timing.
+- Capture runs at the shift clock. The ``shift`` mode leaves ``scan_en`` free and times
+  it as an input at the shift period, so its tree to every SE pin and clock-gate test
+  enable is checked for the fall before a capture edge (setup) and the rise after it
+  (hold), and the capture cycle's data paths are timed at the shift period. The ``func``
+  mode holds ``scan_en`` low.
 - In shift mode the reset pins reach the synchronizers' asynchronous clears and, through
   the bypass, the reset trees, with no minimum input delay. The layout's other stages time
   the functional constraints, which cut both pins for hold, so a stage of the top after the

@@ -61,6 +61,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $prefix.hold.rpt
 set line [format "flat: %s %s setup %s ps (total %s), hold %s ps (total %s); from registers setup %s ps, hold %s ps; %d slice copies" \
     $mode $corner [worst max] [total max] [worst min] [total min] [worst_from_registers max] [worst_from_registers min] $copies]
+if {$mode eq "shift"} {
+    source flow/scan_enable.tcl
+    append line "; [scan_enable_figures]"
+}
 puts $line
 set out [open $prefix.summary w]
 puts $out $line

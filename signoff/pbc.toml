@@ -169,8 +169,16 @@ needs = ["build/slice/9_eco.odb", "build/platform/asap7/lib/asap7sc7p5t_*_SS_nld
 name = "unlisted_slack"
 build = "sed -i '/^pbc:slack /d' signoff/pending && echo 'worst slack max -12.50' >> build/top/9_eco.log"
 command = "make --no-print-directory check-slack"
-says = "slack_check: FAIL (pbc)"
-needs = ["build/top/9_eco.log", "build/slice/9_eco.log"]
+says = "slack_check: FAIL (pbc, func)"
+needs = ["build/top/9_eco.log", "build/slice/9_eco.log", "build/shift/*.summary"]
+
+# Negative shift-mode hold of the routed top at FF, not listed in the pending file
+[[fault]]
+name = "unlisted_shift_hold"
+build = "sed -i '/^pbc:slack /d' signoff/pending && sed -i 's/ hold [0-9.]* ps;/ hold -4.00 ps;/' build/shift/pbc.ff.summary"
+command = "make --no-print-directory check-slack"
+says = "slack_check: FAIL (pbc, shift FF)"
+needs = ["build/top/9_eco.log", "build/slice/9_eco.log", "build/shift/*.summary"]
 
 # Long M3 wire planted up the central north channel of the routed top
 [[fault]]

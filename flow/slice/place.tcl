@@ -5,11 +5,12 @@ source flow/common/settings.tcl
 source flow/slice/scan.tcl
 
 # The layout leaves the scan enable free, so shift paths are timed and repaired with the
-# functional ones; each sign-off mode holds it by its own case analysis.
+# functional ones. The functional constraints hold it low.
 unset_case_analysis [get_ports scan_en]
-# The enable itself is static in functional mode and timed at the shift period in shift mode.
-# At the functional period its tree to every flop would read as a miss, so the layout does
-# not time paths from it.
+# The enable is static in functional mode. At the functional period its tree to every flop
+# would read as a miss, so the functional stages do not time paths from it. The shift
+# constraints time it as an input at the shift period, in the routed slice's shift check
+# and in sign-off's shift mode.
 set_false_path -from [get_ports scan_en]
 
 # GLOBAL PLACEMENT

@@ -2,8 +2,9 @@
 # The other stages time the functional constraints, in which test mode closes the reset
 # synchronizers' bypass and both reset pins are cut for hold. In shift mode the pins reach
 # the synchronizers' asynchronous clears and, through the bypass, the reset trees, with no
-# minimum input delay. This stage times the tree-built top with the shift constraints at both
-# corners and pads the hold and removal misses that it finds, ahead of global routing.
+# minimum input delay, and the scan enable reaches every SE pin. This stage times the
+# tree-built top with the shift constraints at both corners and pads the hold and removal
+# misses that it finds, ahead of global routing.
 source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/5_cts.odb
 set ::clock_tree_built 1
