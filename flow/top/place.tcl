@@ -131,6 +131,35 @@ estimate_parasitics -placement
 repair_timing -setup
 adopt_buffers
 
+# R CAPTURE REGISTERS
+# The placer pulls each R capture register toward the fill bank that it feeds, up to 50 um
+# along the band from its pin, and the band's horizontal tracks then overflowed over the
+# R pins. Each register, and the buffers between it and its pin, go to the pin's x; the
+# register's long wire into the spine starts there.
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match m_axi_rdata* [$bterm getName]]} continue
+    set x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    set net [$bterm getNet]
+    for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set origin [$inst getOrigin]
+            $inst setOrigin $x [lindex $origin 1]
+            incr moved
+            if {[[$inst getMaster] isSequential] || [llength [$net getITerms]] > 2} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set next [$output getNet] }
+            }
+        }
+        set net $next
+    }
+}
+puts "place: $moved cells moved to their R pins"
+
 # DETAILED PLACEMENT
 # Legalisation and the swaps after it move the cells of the worst paths: on the first pass
 # the worst path, from m_axi_awready, went from -22.6 ps at repair to -37.7 ps once placed.
