@@ -17,13 +17,12 @@ source flow/common/reports.tcl
 # The placement estimate reads short wires a few ps apart from the routed extraction, so
 # the pads aim past zero. The margin is the tree stage's, because with the scan enable timed
 # this stage also sees the data and scan paths that the functional repair has padded to that
-# margin already. At 10 ps it padded 888 ends again, 621 of them functional data and scan
-# paths between 6 and 10 ps.
+# margin already.
 set hold_margin 6
 
 # Output hold is left to the functional repair at global route, which pads the same outputs
-# against the same budgets; the two modes differ only in the register that the budgets count
-# from.
+# against the same budgets. The two modes differ only in the register that the budgets
+# count from.
 set_false_path -hold -to [all_outputs]
 estimate_parasitics -placement
 puts "shift_hold: before repair"
