@@ -372,6 +372,16 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly. The tester holds ``rst_n`` 
      - 76
      - top placement, fifth to eighth pass
 
+Before each capture edge ``scan_en`` falls, and it must have reached every SE pin and
+clock-gate test enable by then. At SS it must be at its pin 2.62 ns before the capture
+edge of ``clk`` at the pin (the top's tree and then a slice's, 3.0 ns in all to the latest
+pin in slice 4). The shift constraints give the tester 800 ps after the top's mean register
+clock, which arrives about 510 ps after the edge at the pin, so about 70 ps are left. The
+settle time is from flat timing of the ninth pass in shift mode (2026-12-26 12:44,
+runs/ninth_pass.rst). After capture ``scan_en`` may rise once the capture edge has reached
+the top's registers, the constraints' minimum input delay of 0, with 312 ps of hold to spare
+at SS and 190 ps at FF (``make check-shift`` on the top).
+
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
 the routed top and slice netlists in four states (``make scan-top-sim`` in the release
 target, 2026-12-25 19:17 to 19:27).

@@ -340,6 +340,27 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 137,171 cells
      - `release.rst`_
 
+   * - slice, ninth pass: shift constraints time the scan enable; layout unchanged (2026-12-26 10:47)
+     - ``pbc_slice``
+     - SIGNOFF PASS
+     - +30.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - -
+     - 0
+     - 58,632 cells
+     - `ninth_pass.rst`_
+   * - top, ninth pass: AXI4-Lite mend, scan enable timed, R capture registers at their pins
+     - ``pbc``
+     - detailed route, GDS, ECO; setup missed
+     - -46.9 (flow)
+     - -
+     - +8.0 (flow, FF)
+     - 0
+     - 0
+     - 138,421 cells
+     - `ninth_pass.rst`_
+
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
@@ -354,3 +375,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_hold.rst: top_hold.rst
 .. _top_references.rst: top_references.rst
 .. _release.rst: release.rst
+.. _ninth_pass.rst: ninth_pass.rst

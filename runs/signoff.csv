@@ -36,11 +36,11 @@ pbc_slice,cell_area_um2,10376.5
 pbc_slice,core_area_um2,35103.7
 pbc_slice,die_area_um2,35928
 pbc_slice,excepted_endpoints,0
-pbc_slice,exceptions,2
+pbc_slice,exceptions,1
 pbc_slice,hold_slack_ns,0.009308
 pbc_slice,period_ns,0.7407
 pbc_slice,power_mw,151.943
 pbc_slice,setup_slack_ns,0.030296
 pbc_slice,synth_cells,43364
-pbc_slice,timed_endpoints,74670
+pbc_slice,timed_endpoints,92189
 pbc_slice,wire_length_um,830122

@@ -21,54 +21,60 @@ the AXI4 port registers in a band of the north margin with their wires crossing 
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**Release 1.0 is not signed off at the top.** The release run
-([Khatanga-PBC release 1.0](doc/release.rst), record in runs/release.rst) built commit
-`7258c1f` (the eighth pass) from a clean clone with `make signoff SIGNOFF_FLAGS=--release`
-on 2026-12-25. The slice's release run gives **SIGNOFF PASS** (19:27 to 20:16). The top's
-gives **SIGNOFF FAIL** (20:19 to 23:42): 31 checks pass, setup, hold, slew, clocks, drc,
-lvs, routing and faults among them, and only the static IR drop fails. That check hands
-each slice's whole current to the top's grid at the slice's centre and reads 6.18% on VDD
-and 6.13% on VSS there, against 1.5%, while every other pin of the top is within 1.26% and
-1.35%. The row in `signoff/pending` gives that as a fault of the check ('tool:'), and a
-release run allows nothing open. The own check that stands in for it, `make check-ir`,
-spreads each slice's current over the vias into its supply pins and reads 0.71% on VDD and
-0.78% on VSS at the worst slice pin; it is not a sign-off. The RTL is frozen at commit
-`88616b7` (see the plan's RTL freeze section).
+**This commit (the ninth pass) is signed off at the slice and not at the top.** It takes
+the AXI4-Lite slave's answer to a transfer that meets a core reset, the scan enable timed in
+shift mode at both levels, and the R capture registers placed at their pins
+(runs/ninth_pass.rst). The slice's layout did not change, and its whole sign-off run on
+this commit gives **SIGNOFF PASS** (2026-12-26 10:47, with the new shift constraints). The
+top was laid out again, and the new placement misses setup by 46.9 ps at SS in the flow's
+own extraction (201 endpoints, the `pbc:slack` row of `signoff/pending`), so no whole run
+of the top was made on it. Its sign-off timing, power and drop checks were run on their
+own (runs/ninth_pass.rst).
 
-The eighth pass is the first whose whole run passes slew and hold at the top. Sign-off's
-extraction reads long M7 runs across the slices slower than the flow's, so the top's ECO
-widens each wire across a slice row that the flow reads over 200 ps and pads hold to 10 ps
-(runs/top_references.rst); these are margins over the flow's own reading, not a reading of
-sign-off's parasitics.
+Release 1.0 (commit `7258c1f`, [Khatanga-PBC release 1.0](doc/release.rst), record in
+runs/release.rst) is the last whole run of both levels: the slice gives SIGNOFF PASS, and
+the top SIGNOFF FAIL on the static IR drop alone. That check hands each slice's whole
+current to the top's grid at the slice's centre and reads 6.18% on VDD and 6.13% on VSS
+there, against 1.5%, while every other pin of the top is within 1.26% and 1.35%. The row in
+`signoff/pending` gives that as a fault of the check ('tool:'). The own check that stands
+in for it, `make check-ir`, spreads each slice's current over the vias into its supply pins
+and is not a sign-off. The RTL is frozen at commit `88616b7` (see the plan's RTL freeze
+section), and the AXI4-Lite mend is the one change since.
+
+Sign-off's extraction reads long M7 runs across the slices slower than the flow's, so the
+top's ECO widens each wire across a slice row that the flow reads over 200 ps and pads hold
+to 10 ps (runs/top_references.rst); these are margins over the flow's own reading, not a
+reading of sign-off's parasitics.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF; SIGNOFF PASS | slice's release run, 2026-12-25 19:27 (runs/release.rst) |
-| core clock at SS, top | 740.7 ps | setup +7.1 ps at SS, hold +4.0 ps at FF, met in both modes at every corner; SIGNOFF FAIL on the drop check alone | top's release run, 2026-12-25 20:19 (runs/release.rst) |
-| slew at SS, top | at most 320 ps | worst 303.2 ps, no pin over (seventh pass: 4 pins over, worst 379.1 ps) | top's release run (runs/release.rst); runs/top_references.rst |
-| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps, top 23.8 ps | both release runs |
-| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps, top 14.3 ps (worst corner) | both release runs |
-| register clock arrival at SS, top | about 450 ps after the port | 496.6 to 529.9 ps, mean 511.9; port registers 501.0 to 521.5 ps (the flow's timing, no derates; sign-off's mean with derates 524.3 ps) | `make check-level` in the release build's `make flow-ci`, 2026-12-25 19:05; top's release run |
-| slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view) | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | -7.0 ps and -0.2 ps after routing (fifth pass +14.6 and +11.3 ps, missed) | `make check-level` in the release build's `make flow-ci` |
-| flat timing, both modes at SS and FF | no negative slack | func: setup +11.9 ps and hold +7.9 ps at SS, +135.2 and +9.4 ps at FF; shift: hold +7.2 ps at SS and +9.4 ps at FF | `make flat-timing` on the release build, 2026-12-25 23:48 to 00:22 (runs/release.rst) |
-| static IR drop at the top, sign-off | 1.5% | 6.18% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); 1.26% VDD, 1.35% VSS at every other pin | top's release run (runs/release.rst) |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.78% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.96% and 1.94% at the analyzer's default activity, not judged | `make check-ir` in the release target, 2026-12-25 20:16 |
-| static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's release run |
-| line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the top's release run |
-| read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency` in the top's release run |
+| core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF in both modes; SIGNOFF PASS | slice's whole run, 2026-12-26 10:47 (runs/ninth_pass.rst) |
+| core clock at SS, top | 740.7 ps | missed: setup -46.9 ps at SS in the flow after its ECO, 201 endpoints (`pbc:slack` in `signoff/pending`); hold +8.0 ps at FF; sign-off's timing checks: setup -63.5 ps at SS on 6 of 82,135 endpoints, hold met in both modes at every corner | `make flow-ci`, 2026-12-26 (runs/ninth_pass.rst) |
+| slew at SS, top | at most 320 ps | missed at one pin: 323.1 ps at `remap94281/B2`, the far end of a R wire across the north row (`pbc:electrical` in `signoff/pending`) | sign-off's timing checks on the ninth pass, 2026-12-26 11:56 (runs/ninth_pass.rst) |
+| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read on the ninth pass (release 23.8 ps) | slice's whole run, 2026-12-26 10:47; the top's clocks check was still running when this table was written |
+| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read on the ninth pass (release 14.3 ps) | the same |
+| register clock arrival at SS, top | about 450 ps after the port | 490.1 to 532.3 ps, mean 510.5; port registers 499.9 to 532.3 ps, mean 520.1 (the flow's timing, no derates) | `make check-level` in `make flow-ci`, 2026-12-26 |
+| slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view); the slice's layout is the release's | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | +10.1 ps and +6.0 ps after routing, missed at SS by 0.1 ps (release -7.0 and -0.2 ps) | `make check-level` in `make flow-ci`, 2026-12-26 |
+| flat timing, both modes at SS and FF | no negative slack | func at SS: setup -46.9 ps (the top's miss), hold +12.9 ps; shift at SS: register paths setup +2880.7 ps, hold +16.1 ps; func at FF and shift at FF not timed flat | `make flat-timing` sessions, 2026-12-26 11:14 and 12:44 (runs/ninth_pass.rst) |
+| scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | 2.62 ns before the capture edge at the pins, 3.0 ns of tree to the latest SE pin; about 70 ps left | flat timing in shift mode, 2026-12-26 12:44; `make check-shift` |
+| static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1287.6 mW | sign-off's power and drop checks on the ninth pass, 2026-12-26 12:44 |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.76% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.63% and 1.76% at the analyzer's default activity, not judged | `make check-ir` on the ninth pass, 2026-12-26 14:09 |
+| static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's whole run, 2026-12-26 10:47 |
+| line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the slice's whole run, 2026-12-26 |
+| read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency`, the same run |
 | descriptor latency | at most 13 cycles | 13 in every column | the same |
-| back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench `+test=atomic` in the top's release run |
-| miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst |
-| slice utilization at the start | 62% | 62.0% at the floorplan, 63.8% placed | `make check-floorplan-slice` in the release build |
-| slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | slice's release run (wire by layer); runs/slice_route.rst |
-| SLVT share | at most 35% of cells | slice 8.5%, top 16.5% of the final netlists | `make check-level` in the release build |
-| slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | slice's release run |
-| top cells | planned 30,000 (corrected to 88,000) | 87,216 synthesized; 137,171 routed, 3,421 of them the kit's delay cells (fifth pass 145,322 and 9,830); target a few thousand hold cells | top's release run; runs/top_references.rst |
-| outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um | top's release run (goal met); runs/top_clock.rst |
-| withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` in the release build |
+| back-to-back atomics to one word, column 3 | one per cycle | 1.0 cycles between responses | bench `+test=atomic`, the same run |
+| miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst (before the AXI4-Lite mend, which the miss path does not reach) |
+| slice utilization at the start | 62% | 62.0% at the floorplan, 63.8% placed | `make check-floorplan-slice` in `make flow-ci`, 2026-12-26 |
+| slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | slice's whole run (wire by layer); runs/slice_route.rst |
+| SLVT share | at most 35% of cells | slice 8.5%, top 12.6% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-26 |
+| slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | slice's whole run, 2026-12-26 |
+| top cells | planned 30,000 (corrected to 88,000) | 87,229 synthesized; 138,421 routed, 3,378 of them the kit's delay cells | `make flow-ci`, 2026-12-26 |
+| outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um; floorplan unchanged since the release | top's release run (goal met); runs/top_clock.rst |
+| withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` in `make flow-ci`, 2026-12-26 |
 
 Figures from the SRAM paths rest on the macros' typical-only Liberty and are estimates.
 
@@ -101,11 +107,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow of both
-levels at full size (both through detailed routing to GDS), the hand-off views, the
-early sign-off of each placed level, equivalence of the last netlists with the RTL, scan
-shift through every chain and the four-state reset check. CI also fails on negative slack
-that `signoff/pending` does not list (`make check-slack`) and on an SLVT share over 35%
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL
+of both levels, the flow of both levels at full size (both through detailed routing to
+GDS), the hand-off views, the early sign-off of each placed level, equivalence of the last
+netlists with the RTL, scan shift through every chain and the four-state reset check. CI
+also fails on negative slack that `signoff/pending` does not list (`make check-slack`),
+functional from each level's ECO stage and shift-mode at SS and FF from `make check-shift`,
+which times each routed level with its shift constraints and gives the scan enable's
+settle time, and on an SLVT share over 35%
 (`make check-level`, which also gives each level's utilization and its clock insertion and
 skew at every register and at the port registers), and on a pin of either routed level
 that stands apart from its pin-order file (`make check-floorplan-slice`,
