@@ -31,8 +31,8 @@ Testbench
        (order within an ID kept), extra latency for single lines, a short read queue that
        holds ARREADY low until R drains, random ready stalls, SLVERR on chosen lines
    * - ``tb/pbc_tb_lite.sv``
-     - AXI4-Lite master on ``lite_clk`` with strobes, AW and W skew and B and R ready
-       delays, and its protocol monitor
+     - AXI4-Lite master on ``lite_clk`` with strobes, AW and W skew, a hold on either half
+       of a write, and B and R ready delays, and its protocol monitor
    * - ``tb/pbc_tb_requests.sv``
      - west drivers (a queue and an offer probability per bus) and the acceptance monitor,
        which applies each taken request to the model in the order write, descriptor, read
@@ -115,6 +115,14 @@ twelve runs one after another on two builds of the same copy of the RTL, the ben
 and after the test, with the mutant switched off: 28.0 s before and 28.7 s after, and
 ``ordering`` 5.5 s and 6.0 s. The build of the bench as committed passed all twelve runs
 at 09:06 in 34.3 s, on a machine more loaded by then.
+
+The register writes across a core reset (below) add 4,347 cycles to ``reset_core``, so the
+twelve runs now add up to 283,388 cycles, 1.6% more than before. The table's figures before
+the test add up to 279,041 cycles, not the 280,041 given above. The time of
+``reset_core`` in the table is scaled from its earlier time by its cycles (estimate). This
+round's machine is slower. ``tb/run_bench.sh`` timed the twelve runs there at 58.3 s
+before the test, and at 63.2 s with it and the corrected AXI4-Lite slave, under more load
+from other jobs. Both are over the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +227,13 @@ at 09:06 in 34.3 s, on a machine more loaded by then.
        descriptor stream to another slice (2,000-cycle limit)
      - rows 12, 13, 17, 22
    * - ``reset_core``
-     - 12,083
-     - 1.1
+     - 16,430
+     - 1.5
      - three core resets in mid-traffic with requests held valid; a reset in each of 10
        cycles after AWVALID of a clean and of 12 cycles after ARVALID of a miss; register
-       transfers during and around a core reset
+       transfers during and around a core reset; 36 writes to ``CONFIG`` with one half
+       before the fall or in the reset and the other after the release, each answered
+       SLVERR and without effect
      - rows 5, 6, 14
    * - ``reset_lite``
      - 4,230
@@ -285,6 +295,42 @@ passed, "lowest 0.194, mean 0.206"). With no bench binary the script printed "no
 each seed and failed. The lowest is 0.194 (seeds 5, 7 and 20) and the mean 0.206. Seven seeds are below 0.2,
 which the specification stated before, so its figure is now 0.19. The bench's own
 ``miss`` run keeps seed 1, because the twelve runs must stay within 40 seconds.
+
+Register writes across a core reset
+-----------------------------------
+
+The AXI4-Lite master can hold back either half of a write until the test lets it go.
+``reset_core`` uses this for 36 writes to ``CONFIG`` (reset value 4) whose halves lie on
+both sides of a core reset, with ``lite_rst_n`` high throughout. The data is 1, 2 and 3 in
+turn, with every strobe set. Lite edges are counted from the first rising edge of
+``lite_clk`` after the fall or the release of ``rst_n``. A half taken one lite cycle before
+the fall is taken at the last rising edge before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - first half
+     - core reset
+     - second half
+   * - AW at lite edge 3 of the reset
+     - released 20 lite cycles after AW
+     - W at lite edge 4, 5, and so on to 11
+   * - AW 1 or 2 lite cycles before the fall
+     - 15 lite cycles
+     - W at lite edge 8 to 12
+   * - W 2, 3 or 4 lite cycles before the fall
+     - 15 lite cycles
+     - AW at lite edge 13 to 18
+
+Every combination is run, and ``rst_n`` falls and rises at a random point of its lite
+cycle. Each write is in progress when the reset falls, or its address arrives in the reset.
+Its B comes long after the windows in which the interface specification (Resets, Core
+reset) allows either answer, so B must be SLVERR, and ``CONFIG`` must still read 4 once
+``STATUS.ready`` is set. A half that is not taken at its planned edge also fails the run,
+so that every offset is reached. The write whose two halves both arrive in the reset stays
+in the section before. ``+write_halves=1`` (or 2 or 3) with ``+test=reset_core`` runs one
+kind alone, right after the first reset.
+
 
 New tests for the surviving mutants
 -----------------------------------
@@ -550,7 +596,14 @@ Not tested
 - Tag parity errors (``ERROR[2]``, ``PARITY_ERROR``): the tags are always written with good
   parity and the bench may not reach inside the block. Only "counter stays 0" is checked.
 - Scan and ``test_mode`` (held low). The chains are the flow's.
-- ``NUM_SLICES`` other than 8.
+- ``NUM_SLICES`` other than 8 in the sign-off bench, which may not override the parameter.
+  ``tb/run_bench.sh --slices 5`` defines ``BENCH_SLICES``, which sets the parameter of
+  ``dut`` and the model's slice count, and builds into a folder of its own. We run only
+  ``reset_core`` there, which passes with the corrected AXI4-Lite slave (19,570 cycles).
+  Of the other runs, nine pass at five slices, and ``workload`` (0.885 writes and 0.885
+  reads a cycle) and ``miss`` (0.149 lines a cycle) fail on their rate checks, which hold
+  the figures for eight slices. Six and seven slices were not run, and the hash check
+  at start-up has examples for eight and five slices only.
 - Victim order after a lost pseudo-LRU update: the victim test keeps a whole round of
   512 accesses between two accesses to a set.
 - Lock-range bit 29 of base and limit at its other value, because the ranges lie in
@@ -578,6 +631,24 @@ valids failed until it was moved to lite edge 4. Every new test above was seen t
 its mutant with the message shown. While writing them, the counter checks also failed on
 the bench itself when a counter was read right after ``wait_idle`` with writes still in
 the slices, which led to the read-back barrier described under Testbench.
+
+The AXI4-Lite slave of release 1.0 answers all 36 register writes across a core reset
+with OKAY, and every one of them changes ``CONFIG``, so ``reset_core`` fails on that RTL.
+Runs of each kind alone, with the error limit raised for the purpose, showed all 8, 10 and
+18 writes of the three kinds wrong. The first lines of each kind, with the limit as
+committed:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: B answered 00, expected SLVERR (at 110000)
+   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: register 004 reads 00000001, expected 00000004 (at 169000)
+   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: B answered 00, expected SLVERR (at 104000)
+   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: register 004 reads 00000001, expected 00000004 (at 156000)
+   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: B answered 00, expected SLVERR (at 113000)
+   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: register 004 reads 00000001, expected 00000004 (at 157000)
+
+The slave that marks a write from its first half until its B, when the core reset meets
+it, answers all 36 with SLVERR, and the twelve runs pass with it.
 
 Before the top's mutation run, the sequences for way bit 2 also ran against a copy of the
 RTL in which the compare of entry 1 in column 6 sees only way bits 1 and 0 in every slice,

@@ -19,7 +19,11 @@ package pbc_ref_model_pkg;
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
 
+`ifdef BENCH_SLICES
+  localparam int NUM_SLICES = `BENCH_SLICES;
+`else
   localparam int NUM_SLICES = 8;
+`endif
 
   typedef bit [33:0]  line_t;
   typedef bit [511:0] data_t;

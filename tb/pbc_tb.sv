@@ -17,6 +17,7 @@ module pbc_tb;
   logic         rst_n;
   logic         lite_rst_n;
   logic [63:0]  cycle;
+  longint       lite_edges;    // rising edges of lite_clk so far
   bit           reset_seen;
   logic         armed;
 
@@ -97,7 +98,12 @@ module pbc_tb;
 
   logic [SCAN_PORTS-1:0] scan_out;
 
-  pbc dut (
+  // The runner builds the bench for another slice count by defining BENCH_SLICES.
+  pbc
+`ifdef BENCH_SLICES
+    #(.NUM_SLICES(`BENCH_SLICES))
+`endif
+  dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .lite_clk        (lite_clk),
@@ -270,15 +276,18 @@ module pbc_tb;
 
   // CLOCK GENERATION
   // Both clocks change in one time step, so every second rising edge of clk is a rising
-  // edge of lite_clk.
+  // edge of lite_clk. The lite edge count moves before the edge, so a process woken by the
+  // edge sees its number.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7407;
     period_ps = int'(period_ns * 1000.0 + 0.5);
     clk = 1'b0;
     lite_clk = 1'b0;
+    lite_edges = 0;
     forever begin
       #((period_ps - period_ps / 2) / 1000.0);
       clk = 1'b1;
+      if (!lite_clk) lite_edges++;
       lite_clk = !lite_clk;
       #((period_ps / 2) / 1000.0);
       clk = 1'b0;
@@ -348,6 +357,15 @@ module pbc_tb;
 
   always @(posedge clk) begin
     if (rst_n && m_axi_rvalid && !m_axi_rready) r_beats_held++;
+  end
+
+  // Lite edges at which the slave last took AW and W
+  longint address_taken_edge = 0;
+  longint data_taken_edge = 0;
+
+  always @(posedge lite_clk) begin
+    if (s_axil_awvalid && s_axil_awready) address_taken_edge = lite_edges;
+    if (s_axil_wvalid && s_axil_wready) data_taken_edge = lite_edges;
   end
 
   function automatic void section(string name);
@@ -2555,6 +2573,124 @@ module pbc_tb;
     reg_expect(REG_ERROR, 32'd0, what);
   endtask
 
+  // WRITE HALVES ACROSS A CORE RESET
+  // Drives rst_n at a random point of the lite cycle after lite edge number. The caller must
+  // run no later than that edge.
+  task automatic core_pin_after(longint number, bit value);
+    while (lite_edges < number) @(posedge lite_clk);
+    #(($urandom_range(2 * period_ps - 2) + 1) / 1000.0);
+    rst_n = value;
+    if (value) begin
+      reset_seen = 1'b1;
+      model.core_reset();
+    end
+  endtask
+
+  // The master offers the held half from lite edge number - 1, so a ready slave takes it at
+  // lite edge number.
+  task automatic release_half(bit address, longint number);
+    while (lite_edges < number - 2) @(posedge lite_clk);
+    @(negedge clk);
+    if (address) u_lite.hold_address = 1'b0;
+    else u_lite.hold_data = 1'b0;
+  endtask
+
+  task automatic wait_half(bit address, longint since, output longint number);
+    wait ((address ? address_taken_edge : data_taken_edge) > since || lite_edges > since + 64);
+    number = address ? address_taken_edge : data_taken_edge;
+    if (number <= since) bench_stop($sformatf("AXI4-Lite %s for CONFIG not taken in 64 lite cycles", address ? "AW" : "W"));
+  endtask
+
+  task automatic wait_status_ready(string what);
+    bit [31:0] status;
+    int        reads;
+    reads = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (reads > 100) bench_stop($sformatf("%s: STATUS.ready not set", what));
+    end while (!status[1]);
+  endtask
+
+  // Kind 1 takes AW at lite edge lead of the reset, kind 2 takes AW and kind 3 takes W
+  // lead lite cycles before the fall. The other half is held back and taken at lite edge
+  // late after the release.
+  int write_halves;
+
+  task automatic write_across_reset(int kind, int lead, int late);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        done;
+    longint    fall;
+    longint    rise;
+    longint    first;
+    longint    second;
+    string     ahead;
+    string     what;
+    data = 32'(1 + write_halves % 3);
+    write_halves++;
+    if (lead == 1) ahead = "1 lite cycle";
+    else ahead = $sformatf("%0d lite cycles", lead);
+    case (kind)
+      1: what = $sformatf("AW in a core reset, W at lite edge %0d after it, data %0d", late, data);
+      2: what = $sformatf("AW %s before a core reset, W at lite edge %0d after it, data %0d", ahead, late, data);
+      default: what = $sformatf("W %s before a core reset, AW at lite edge %0d after it, data %0d", ahead, late, data);
+    endcase
+    u_lite.hold_address = kind != 2;
+    u_lite.hold_data = kind != 3;
+    fall = lite_edges;
+    fork
+      u_lite.write(REG_CONFIG, data, resp, done);
+      begin
+        if (kind == 1) begin
+          wait (u_lite.write_active);
+          core_pin_after(lite_edges + 1, 1'b0);
+          fall = lite_edges;
+          release_half(1'b1, fall + lead);
+          wait_half(1'b1, fall, first);
+          if (first != fall + lead) bench_fail($sformatf("%s: AW taken at lite edge %0d of the reset", what, first - fall));
+          core_pin_after(first + 20, 1'b1);
+        end else begin
+          wait_half(kind == 2, fall, first);
+          core_pin_after(first + lead - 1, 1'b0);
+          fall = lite_edges;
+          core_pin_after(fall + 15, 1'b1);
+        end
+        rise = lite_edges;
+        release_half(kind == 3, rise + late);
+        wait_half(kind == 3, rise, second);
+        if (second != rise + late) begin
+          bench_fail($sformatf("%s: %s taken at lite edge %0d after the release", what, kind == 3 ? "AW" : "W", second - rise));
+        end
+      end
+    join
+    u_lite.hold_address = 1'b0;
+    u_lite.hold_data = 1'b0;
+    if (!done) bench_fail($sformatf("%s: write abandoned", what));
+    else if (resp != RESP_SLVERR) bench_fail($sformatf("%s: B answered %b, expected SLVERR", what, resp));
+    wait_status_ready(what);
+    reg_expect(REG_CONFIG, 32'd4, what);
+    wait_ready();
+  endtask
+
+  // Kind 0 runs all three.
+  task automatic test_write_halves(int kind);
+    write_halves = 0;
+    if (kind == 0 || kind == 1) begin
+      for (int late = 4; late <= 11; late++) write_across_reset(1, 3, late);
+    end
+    if (kind == 0 || kind == 2) begin
+      for (int lead = 1; lead <= 2; lead++) begin
+        for (int late = 8; late <= 12; late++) write_across_reset(2, lead, late);
+      end
+    end
+    if (kind == 0 || kind == 3) begin
+      for (int lead = 2; lead <= 4; lead++) begin
+        for (int late = 13; late <= 18; late++) write_across_reset(3, lead, late);
+      end
+    end
+  endtask
+
   // CORE RESET
   task automatic test_reset_core();
     line_t     line;
@@ -2562,6 +2698,15 @@ module pbc_tb;
     bit [1:0]  resp;
     bit        done;
     int        accepts;
+    int        kind;
+
+    // One kind of the write halves alone, with +write_halves=KIND
+    if ($value$plusargs("write_halves=%d", kind)) begin
+      section("register write halves across a core reset");
+      test_write_halves(kind);
+      return;
+    end
+
     u_dram.read_latency = 40;
     u_dram.write_latency = 40;
     u_dram.read_jitter = 10;
@@ -2662,6 +2807,13 @@ module pbc_tb;
       join
       wait_ready();
     end
+
+    // REGISTER WRITE HALVES ACROSS A CORE RESET
+    // One half of a write to CONFIG is taken before the fall of rst_n or during the reset,
+    // the other only after the release. Either the write was in progress at the fall or its
+    // address came in the reset, so it is answered SLVERR and has no effect.
+    section("register write halves across a core reset");
+    test_write_halves(0);
 
     // TRAFFIC AFTER THE LAST RESET
     section("traffic after the last reset");
@@ -2874,6 +3026,10 @@ module pbc_tb;
 
 
   // MAIN SEQUENCE
+  bit [39:0] example_addresses[6] = '{40'h00_0000_0040, 40'h00_0020_0000, 40'h00_003F_8000,
+                                      40'h1F_4000_0000, 40'h12_347E_7880, 40'h7F_FFFF_FFC0};
+  int        example_slices[6] = '{0, 4, 7, 3, 5, 0};
+
   initial begin
     model = new();
     cycle = 0;
@@ -2900,10 +3056,11 @@ module pbc_tb;
     void'($urandom(seed));
 
     // The bench's hash against the examples of the specification.
-    if (slice_of(line_of(40'h00_0000_0040)) != 0 || slice_of(line_of(40'h00_0020_0000)) != 4 ||
-        slice_of(line_of(40'h00_003F_8000)) != 7 || slice_of(line_of(40'h1F_4000_0000)) != 3 ||
-        slice_of(line_of(40'h12_347E_7880)) != 5 || slice_of(line_of(40'h7F_FFFF_FFC0)) != 0) begin
-      bench_fail("the bench's hash does not match the specification's examples");
+    if (NUM_SLICES == 5) example_slices = '{0, 2, 4, 2, 3, 0};
+    foreach (example_addresses[i]) begin
+      if ((NUM_SLICES == 8 || NUM_SLICES == 5) && slice_of(line_of(example_addresses[i])) != example_slices[i]) begin
+        bench_fail("the bench's hash does not match the specification's examples");
+      end
     end
     case (test)
       "workload", "latency", "atomic", "reset_lite": watchdog_cycles = 30000;

@@ -28,6 +28,8 @@ module pbc_tb_lite (
   int  response_delay;    // most lite cycles before BREADY or RREADY rises
   int  timeout;
   bit [3:0] strobe;       // write strobes of the next writes
+  bit  hold_address;      // AWVALID of a write stays low while set
+  bit  hold_data;         // WVALID of a write stays low while set
 
   // COMMAND HANDOVER
   // Callers post a command between clock edges. The state machine below runs it and
@@ -47,6 +49,8 @@ module pbc_tb_lite (
   int          taken_serial;
   bit          address_sent;
   bit          data_sent;
+  bit          address_held;
+  bit          data_held;
   int          count;
   int          delay;
   bit          write_active;
@@ -63,6 +67,8 @@ module pbc_tb_lite (
     response_delay = 0;
     timeout = 4000;
     strobe = 4'hF;
+    hold_address = 1'b0;
+    hold_data = 1'b0;
     request_serial = 0;
     finished_serial = 0;
     taken_serial = 0;
@@ -145,8 +151,10 @@ module pbc_tb_lite (
               awaddr <= request_address;
               wdata <= request_data;
               wstrb <= strobe;
-              awvalid <= data_skew >= 0;
-              wvalid <= data_skew <= 0;
+              awvalid <= data_skew >= 0 && !hold_address;
+              wvalid <= data_skew <= 0 && !hold_data;
+              address_held <= hold_address;
+              data_held <= hold_data;
               bready <= response_delay == 0;
             end else begin
               read_active <= 1'b1;
@@ -168,8 +176,16 @@ module pbc_tb_lite (
               wvalid <= 1'b0;
               data_sent <= 1'b1;
             end
-            if (data_skew > 0 && count + 1 == data_skew && !data_sent && !(wvalid && wready)) wvalid <= 1'b1;
-            if (data_skew < 0 && count + 1 == -data_skew && !address_sent && !(awvalid && awready)) awvalid <= 1'b1;
+            if (data_skew > 0 && count + 1 == data_skew && !data_sent && !data_held && !(wvalid && wready)) wvalid <= 1'b1;
+            if (data_skew < 0 && count + 1 == -data_skew && !address_sent && !address_held && !(awvalid && awready)) awvalid <= 1'b1;
+            if (address_held && !hold_address) begin
+              address_held <= 1'b0;
+              awvalid <= 1'b1;
+            end
+            if (data_held && !hold_data) begin
+              data_held <= 1'b0;
+              wvalid <= 1'b1;
+            end
             if (bvalid && bready) begin
               if (!address_sent || !data_sent) bench_fail($sformatf("AXI4-Lite B for %h before its AW and W", request_address));
               bready <= 1'b0;

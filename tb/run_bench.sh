@@ -3,15 +3,22 @@ set -u
 rtl_dir=rtl
 only=""
 build_only=0
+slices=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
     --build-only) build_only=1; shift ;;
-    *) echo "usage: tb/run_bench.sh [--rtl DIR] [--only RUN] [--build-only], from the project root"; exit 2 ;;
+    --slices) slices=$2; shift 2 ;;
+    *) echo "usage: tb/run_bench.sh [--rtl DIR] [--only RUN] [--slices N] [--build-only], from the project root"; exit 2 ;;
   esac
 done
 build=build/bench
+defines=""
+if [ -n "$slices" ]; then
+  build=build/bench-$slices-slices
+  defines="+define+BENCH_SLICES=$slices"
+fi
 mkdir -p "$build"
 
 # BUILD
@@ -19,7 +26,7 @@ rtl_files="$rtl_dir/pbc_pkg.sv $(ls "$rtl_dir"/*.sv | grep -v '/pbc_pkg.sv$')"
 tb_files="tb/pbc_ref_model.sv $(ls tb/pbc_tb_*.sv) tb/pbc_tb.sv"
 verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  --top-module pbc_tb --prefix Vbench -o bench --Mdir "$build/obj" -j 2 --output-groups 2 --output-split-cfuncs 1000 \
+  $defines --top-module pbc_tb --prefix Vbench -o bench --Mdir "$build/obj" -j 2 --output-groups 2 --output-split-cfuncs 1000 \
   $rtl_files models/sim/*.v $tb_files > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 make -s -C "$build/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
