@@ -120,9 +120,10 @@ The register writes across a core reset (below) add 4,347 cycles to ``reset_core
 twelve runs now add up to 283,388 cycles, 1.6% more than before. The table's figures before
 the test add up to 279,041 cycles, not the 280,041 given above. The time of
 ``reset_core`` in the table is scaled from its earlier time by its cycles (estimate). This
-round's machine is slower. ``tb/run_bench.sh`` timed the twelve runs there at 58.3 s
-before the test, and at 63.2 s with it and the corrected AXI4-Lite slave, under more load
-from other jobs. Both are over the 40 s allowed.
+round's machine is slower. There ``tb/run_bench.sh`` timed the twelve runs with the test
+and the corrected AXI4-Lite slave at 59.1 s and 59.0 s, one after the other, and the same
+runs of the release 1.0 bench and RTL took 69.4 s between those two (58.3 s earlier in the
+day). The times vary by more than the test adds, and all of them are over the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +605,13 @@ Not tested
   reads a cycle) and ``miss`` (0.149 lines a cycle) fail on their rate checks, which hold
   the figures for eight slices. Six and seven slices were not run, and the hash check
   at start-up has examples for eight and five slices only.
+- A register write whose data alone arrives in the first lite cycles of a core reset and
+  whose address comes after the release, inside the bench. The interface specification
+  (Resets, Core reset) lets such a write be answered either way when its data is taken at
+  one of the first 3 rising edges of ``lite_clk`` after the fall. In a run outside the
+  bench, with AW at lite edge 13 after the release, the corrected slave answered SLVERR
+  without effect for W taken at lite edges 1 and 2 of the reset (6 writes each), at edge 3
+  in 3 of 6, and OKAY with effect from edge 4 on, which agrees with that window.
 - Victim order after a lost pseudo-LRU update: the victim test keeps a whole round of
   512 accesses between two accesses to a set.
 - Lock-range bit 29 of base and limit at its other value, because the ranges lie in
@@ -631,24 +639,6 @@ valids failed until it was moved to lite edge 4. Every new test above was seen t
 its mutant with the message shown. While writing them, the counter checks also failed on
 the bench itself when a counter was read right after ``wait_idle`` with writes still in
 the slices, which led to the read-back barrier described under Testbench.
-
-The AXI4-Lite slave of release 1.0 answers all 36 register writes across a core reset
-with OKAY, and every one of them changes ``CONFIG``, so ``reset_core`` fails on that RTL.
-Runs of each kind alone, with the error limit raised for the purpose, showed all 8, 10 and
-18 writes of the three kinds wrong. The first lines of each kind, with the limit as
-committed:
-
-.. code-block:: text
-
-   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: B answered 00, expected SLVERR (at 110000)
-   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: register 004 reads 00000001, expected 00000004 (at 169000)
-   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: B answered 00, expected SLVERR (at 104000)
-   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: register 004 reads 00000001, expected 00000004 (at 156000)
-   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: B answered 00, expected SLVERR (at 113000)
-   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: register 004 reads 00000001, expected 00000004 (at 157000)
-
-The slave that marks a write from its first half until its B, when the core reset meets
-it, answers all 36 with SLVERR, and the twelve runs pass with it.
 
 Before the top's mutation run, the sequences for way bit 2 also ran against a copy of the
 RTL in which the compare of entry 1 in column 6 sees only way bits 1 and 0 in every slice,
@@ -678,3 +668,21 @@ writes are taken. The test is back as first written (``fills with a bus error in
 slice at once`` in ``ordering``) and passes, with 806 cycles in which an R beat waited at
 the miss port while another was taken, which the test requires to be more than 0. The
 test with the slices 12 cycles apart stays in, because it catches two mutants.
+
+The AXI4-Lite slave of release 1.0 answers all 36 register writes across a core reset
+with OKAY, and every one of them changes ``CONFIG``, so ``reset_core`` fails on that RTL.
+Runs of each kind alone, with the error limit raised for the purpose, showed all 8, 10 and
+18 writes of the three kinds wrong. The first lines of each kind, with the limit as
+committed:
+
+.. code-block:: text
+
+   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: B answered 00, expected SLVERR (at 110000)
+   BENCH FAIL reset_core: AW in a core reset, W at lite edge 4 after it, data 1: register 004 reads 00000001, expected 00000004 (at 169000)
+   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: B answered 00, expected SLVERR (at 104000)
+   BENCH FAIL reset_core: AW 1 lite cycle before a core reset, W at lite edge 8 after it, data 1: register 004 reads 00000001, expected 00000004 (at 156000)
+   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: B answered 00, expected SLVERR (at 113000)
+   BENCH FAIL reset_core: W 2 lite cycles before a core reset, AW at lite edge 13 after it, data 1: register 004 reads 00000001, expected 00000004 (at 157000)
+
+The slave that marks a write from its first half until its B, when the core reset meets
+it, answers all 36 with SLVERR, and the twelve runs pass with it.
