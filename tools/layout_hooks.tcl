@@ -25,6 +25,12 @@ proc disable_noise_repair {} {
     set_signoff_parts -noise_cures 0
 }
 
+# Percent of cell area that the repairs give for 1 % of the clock period, kept in the
+# database for every later stage.
+proc price_area_per_period {percent} {
+    set_opt_config -area_per_period $percent
+}
+
 proc write_failing_paths {file count} {
     report_failing_paths -format tsv -max_count $count -file $file
 }
