@@ -107,9 +107,12 @@ finish-top: route-top
 # does: a scan hop from a column 1 register to one under column 2's deeper tree read hold
 # +5.5 ps at FF in the flow and -3.8 ps in sign-off (seventh pass). The top's ECO pads to 10 ps,
 # and widens the wires across a slice row whose far end the flow reads over CROSSING_SLEW.
+# Sign-off reads such a far end up to 1.7 times the flow's slew (settings.tcl), so the
+# threshold stands under 320 / 1.7 ps: at 200 ps, the ninth pass left an R wire across the
+# north row that sign-off read at 323.1 ps.
 eco-top: private export ECO_HOLD_MARGIN := 10
 eco-top: private export CROSSING_SCRIPT := $(TOP_FLOW)/crossing.tcl
-eco-top: private export CROSSING_SLEW := 200
+eco-top: private export CROSSING_SLEW := 185
 eco-top: finish-top
 	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -k hold_margin=$(ECO_HOLD_MARGIN) \
 		-k crossing_slew=$(CROSSING_SLEW) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \

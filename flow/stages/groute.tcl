@@ -16,14 +16,17 @@ file delete $reports.congestion.rpt
 global_route -congestion_report_file $reports.congestion.rpt
 
 # Overflow shows as entries of the congestion report, which the router writes only where it
-# finds some.
+# finds some. A level may leave a few edges to the detailed router (OVERFLOW_LIMIT), whose
+# markers the next stage counts: on the top, a net down a north channel, where only M7 is
+# open, can be given a one-track jog inside the channel.
 proc overflow_edges {report} {
     if {![file exists $report]} { return 0 }
     markers $report
 }
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 0}]
 set overflow [overflow_edges $reports.congestion.rpt]
 puts "groute: $overflow gcell edges over capacity"
-if {$overflow > 0} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
+if {$overflow > $overflow_limit} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
 
 # REPAIR ON ROUTED WIRES
 # Hold buffers from the tree stage stay, so setup repair removes no buffers.
@@ -41,7 +44,6 @@ global_route -end_incremental
 # A few edges one track over, after the repair's buffers, are left to the detailed router,
 # whose markers the next stage counts.
 set overflow [overflow_edges $reports.congestion.rpt]
-set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 0}]
 puts "groute: $overflow gcell edges over capacity after repair"
 if {$overflow > $overflow_limit} { error "groute: $overflow gcell edges over capacity, see $reports.congestion.rpt" }
 

@@ -6,6 +6,14 @@ source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/2_place.odb
 read_sdc $::env(SDC_FILE)
 source flow/common/settings.tcl
+# PRICE OF AREA
+# The repairs weigh the cell area that a step adds against the period that it gains. The
+# top's rows hold cells on about a fifth of their area (91,611 um2 left free, four times the
+# cells' own), so area counts for little here. At the default price, the ninth pass's ECO
+# found 246 ends failing setup and changed no cell, since each step cost more than it
+# gained; at 20 % of area for 1 % of the period, the stages from the tree on left one of
+# them failing after routing. The price is kept in the database for every later stage.
+price_area_per_period 20
 use_extraction_rules $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
@@ -23,6 +31,155 @@ foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
     if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
+
+# READ RESULT OF THE REGISTER FILE
+# The register file's read result (u_registers.core_rdata and core_error) is computed from
+# the AXI4-Lite slave's address register and read back by the slave; its paths from
+# lite_address take most of a clk period. The ninth pass's placement put one of these
+# registers far from both: core_rdata[9] stood 230 um east of the gate that computes its D
+# and of the slave, behind ten repair inverters, and its path from lite_address missed setup
+# by 47 ps at SS. A register of the word that stands over 50 um from the gate that computes
+# its D, past the repeaters between them, goes to that gate. The repair buffers and
+# inverters between the gate and the register, and those on the register's output, are
+# taken out (an inverter stays where a load needs the inverted value; a port buffer at the
+# end of a scan chain keeps a repeater of its own), and the tree stage's repairs buffer the
+# nets again.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc repeater {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
+proc inverting {inst} { string match INV* [[$inst getMaster] getName] }
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { return $iterm }
+    }
+    return ""
+}
+proc output_iterm_of_net {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc take_out {cells} {
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $cell
+    }
+}
+proc new_repeater {name register inverting} {
+    set master [expr {$inverting ? "INVx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    lassign [$register getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set word {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_registers\.core_(rdata|error)} [$inst getName]] && [[$inst getMaster] isSequential]} { lappend word $inst }
+}
+set returned 0
+foreach inst $word {
+    lassign [centre_of $inst] x y
+    # D: back through repeaters that drive one load each, to the gate that computes it
+    set d [$inst findITerm D]
+    set net [$d getNet]
+    set chain {}
+    set inversions 0
+    while {1} {
+        set driver [output_iterm_of_net $net]
+        if {$driver eq "" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} break
+        set cell [$driver getInst]
+        if {![repeater $cell]} break
+        lappend chain $cell
+        if {[inverting $cell]} { incr inversions }
+        set net [[input_iterm $cell] getNet]
+    }
+    set source [output_iterm_of_net $net]
+    if {$source eq ""} { error "cts: [$inst getName] has no gate ahead of D" }
+    lassign [centre_of [$source getInst]] sx sy
+    if {abs($x - $sx) + abs($y - $sy) <= 50} continue
+    set old_nets [list [$d getNet]]
+    foreach cell [lrange $chain 1 end] { lappend old_nets [[output_iterm $cell] getNet] }
+    $d disconnect
+    take_out $chain
+    foreach old $old_nets { if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old } }
+    if {$inversions % 2} {
+        set inverter [new_repeater "[$inst getName]_d_inverter" $inst 1]
+        [$inverter findITerm A] connect $net
+        set net [odb::dbNet_create $block "[$inst getName]_d"]
+        [$inverter findITerm Y] connect $net
+    }
+    $d connect $net
+    # QN: every load behind the repeater tree, with the parity of its path
+    set qn [$inst findITerm QN]
+    set qn_net [$qn getNet]
+    set tree {}
+    set loads {}
+    set frontier [list [list $qn_net 0]]
+    while {[llength $frontier]} {
+        lassign [lindex $frontier end] net parity
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set cell [$iterm getInst]
+            if {[repeater $cell] && ![$cell isDoNotTouch]} {
+                lappend tree $cell
+                lappend frontier [list [[output_iterm $cell] getNet] [expr {($parity + [inverting $cell]) % 2}]]
+            } else {
+                lappend loads [list $iterm $parity]
+            }
+        }
+    }
+    set old_nets {}
+    foreach cell $tree { lappend old_nets [[output_iterm $cell] getNet] }
+    take_out $tree
+    set inverted_net ""
+    set kept_loads 0
+    foreach load $loads {
+        lassign $load iterm parity
+        set cell [$iterm getInst]
+        if {[$cell isDoNotTouch]} {
+            # A port buffer (the end of a scan chain) is kept from edits: it gets a repeater of
+            # its own, as the scan order expects, and is freed for the reconnection alone.
+            set repeater [new_repeater "[$inst getName]_port_[incr kept_loads]" $inst $parity]
+            [$repeater findITerm A] connect $qn_net
+            set net [odb::dbNet_create $block "[$inst getName]_port_$kept_loads"]
+            [$repeater findITerm Y] connect $net
+            $cell setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $cell setDoNotTouch 1
+            continue
+        }
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        if {$parity} {
+            if {$inverted_net eq ""} {
+                set inverter [new_repeater "[$inst getName]_q_inverter" $inst 1]
+                [$inverter findITerm A] connect $qn_net
+                set inverted_net [odb::dbNet_create $block "[$inst getName]_q"]
+                [$inverter findITerm Y] connect $inverted_net
+            }
+            $iterm connect $inverted_net
+        } else {
+            $iterm connect $qn_net
+        }
+    }
+    foreach net $old_nets { if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net } }
+    lassign [[$source getInst] getLocation] sx sy
+    $inst setLocation $sx $sy
+    puts [format "cts: %s back from %.1f, %.1f to its D gate at %.1f, %.1f; %d repeaters on D and %d on QN taken out" \
+        [$inst getName] $x $y [expr {$sx / $dbu}] [expr {$sy / $dbu}] [llength $chain] [llength $tree]]
+    incr returned
+}
+if {$returned} { detailed_placement }
 
 # CLOCK GATES
 # The clock gates drive up to 637 registers each through the trees below them; ICGx5 keeps
