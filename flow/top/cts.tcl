@@ -149,7 +149,7 @@ foreach inst $word {
         if {[$cell isDoNotTouch]} {
             # A port buffer (the end of a scan chain) is kept from edits: it gets a repeater of
             # its own, as the scan order expects, and is freed for the reconnection alone.
-            set repeater [new_repeater "[$inst getName]_port_[incr kept_loads]" $inst $parity]
+            set repeater [new_repeater "[$inst getName]_port_repeater_[incr kept_loads]" $inst $parity]
             [$repeater findITerm A] connect $qn_net
             set net [odb::dbNet_create $block "[$inst getName]_port_$kept_loads"]
             [$repeater findITerm Y] connect $net
