@@ -1,0 +1,142 @@
+Tenth pass: the top's setup closed by the repairs' price of area and one register moved
+=====================================================================================
+
+The ninth pass left the top 46.9 ps short of setup at SS after its ECO (runs/ninth_pass.rst).
+This pass changes only the top's layout scripts from the tree stage on; the RTL, the
+constraints, the netlists, the slice's layout and the top's placement are the ninth pass's.
+The slice's layout stages ran again on the new scripts and wrote the same routed DEF, ODB and
+SPEF, byte for byte (its GDS differs only in the structures' time stamps).
+
+Why the ECO repaired nothing
+----------------------------
+
+The ninth pass's ECO found 246 ends failing setup on its extraction and changed no cell: the
+router's repair prices each step's added cell area against the share of the period that it
+gains, and at its default price no step paid. The top's rows hold cells on about a fifth of
+their area (91,611 um2 left free, four times the cells' own), so area counts for little
+there. The tree stage (``flow/top/cts.tcl``) now sets the price at 20 % of area for 1 % of
+the period, which the database keeps for every later stage. In a scratch build of the ninth
+pass's placement with that change alone, the stages from the tree on left one end failing
+after detailed routing: ``u_registers.core_rdata[9]`` at -45.2 ps. The SLVT share of the
+routed top went from 12.6 % to 16.2 % of its cells (the cap is 35 %).
+
+The register that stood apart
+-----------------------------
+
+``report_failing_paths`` on the ninth pass's ECO split that path as 275.7 ps of logic, 209.0
+ps of repeaters, 110.9 ps of wire and 81.5 ps of skew against it, over 769 um of wire between
+ends 367 um apart. The register stood at x 701 um, under the east column's tree, while the
+gate that computes its D (an AO21 at x 467.7, y 27.4 um, beside the AXI4-Lite slave), the
+slave that reads it and the other 32 registers of the read result stood at x 465 to 502 um;
+ten repair inverters carried D out along the spine, and thirteen repeaters carried QN back.
+
+The tree stage now returns such a register: a register of the read result
+(``u_registers.core_rdata``, ``core_error``) that stands over 50 um from the gate that
+computes its D goes to that gate, the repeaters between them and those on its output are
+taken out (a port buffer at the end of a scan chain keeps one of its own, as the scan order
+expects), and the stage's repairs buffer the nets again. On this pass it moved
+``core_rdata[9]`` from (701.1, 171.0) to (467.0, 27.0) um and took out 10 repeaters on D and
+13 on QN; no other register of the word was over 50 um from its gate.
+
+Global route
+------------
+
+The new tree stage's repair left two long nets down the central north channel, where only
+M7 is open, and the global route gave each a one-track jog inside the channel: two gcell
+edges over a horizontal capacity of 0, before and after the repair. The check before the
+repair now allows the level's ``OVERFLOW_LIMIT`` (10 at the top, 0 at the slice), as the
+check after it already did; the detailed router routed both with 0 markers.
+
+Slew across the slice rows
+--------------------------
+
+Sign-off read the far end of a R wire across the north row at 323.1 ps on the ninth pass,
+where the flow read it under the ECO's 200 ps threshold. Sign-off's extraction reads such
+ends up to 1.7 times the flow's slew, so the threshold now stands under 320 / 1.7 ps, at 185
+ps: the ECO widened 77 nets (45 at 200 ps).
+
+Flow results
+------------
+
+``make flow-ci`` on commit ``6305d9f`` (2026-12-26 17:57 to 18:24; the same figures came
+from the scratch build of the same scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold (ps)
+   * - tree (``5_cts``)
+     - -94.0
+     - +6.1
+   * - global route and repair
+     - -40.8
+     - +6.1
+   * - detailed route
+     - +4.3
+     - +4.4
+   * - ECO (``make check-slack``)
+     - +6.0
+     - +8.0
+
+After the ECO the worst setup paths end in the east response bank (+6.0 ps), at
+``m_axi_arvalid`` (+9.7 ps) and in the ingress credit counters (+11.7 ps); the register read
+path no longer stands among the twenty worst. The routed top has 138,592 cells (check-level),
+16.2 % SLVT, and 2,915 of the kit's delay cells. Detailed routing and the ECO end with 0
+markers, 0 wiring faults and 0 antenna violations.
+
+Clock figures from ``make check-level``: clk's registers at SS 491.8 to 531.4 ps, mean 513.4
+ps; port registers mean 515.6 ps; ``lite_clk`` mean 519.4 ps at SS (+6.0 ps on clk's) and
+345.1 ps at FF (+6.2 ps on clk's 338.9), within the plan's 10 ps at both corners.
+
+Scan enable in shift mode (``make check-shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - shift setup, hold (ps)
+     - ``scan_en`` hold (ps)
+     - tree to the latest pin (ps)
+     - settle before capture (ps)
+   * - top, SS
+     - +900.3, +13.3
+     - +342.6
+     - 1991.4
+     - 1716.4
+   * - top, FF
+     - +1802.5, +8.2
+     - +205.5
+     - 1209.7
+     - 1022.1
+
+The slice's figures are the ninth pass's (its layout is the same).
+
+Flat timing
+-----------
+
+``make flat-timing`` on the routed top with the eight routed slices (four threads,
+2026-12-26 18:25 to 19:36, on the layout of ``6305d9f``):
+
+- func at SS: setup +6.29 ps, hold +2.56 ps (registers alone +15.36 ps);
+- func at FF: setup +151.69 ps, hold +9.36 ps;
+- shift at SS: register paths setup +2897.58 ps, hold +15.36 ps; the scan enable reaches all
+  176,821 SE pins, through 3170.3 ps of tree to the latest one in slice 4
+  (``u_pending.g_entry[12].set[5]``), and must be at its pin 2773.9 ps before the capture
+  edge; the flat port paths read -176.87 ps on ``scan_en`` against a reference register
+  nearest the mean of all the flat design's registers;
+- shift at FF: setup +1230.88 ps, hold +9.36 ps; the enable's tree 1841.2 ps, settle
+  1574.3 ps.
+
+The target fails on the shift mode at SS. Against the shift constraints' own budget, the
+enable comes 800 ps after the top's mean register clock (513.4 ps at SS), which leaves
+2686.6 ps of the 4 ns period before the next capture edge; the flat design needs 2773.9 ps,
+so the scan enable misses the tester's budget by about 87 ps at SS (the ninth pass had
+about 70 ps in hand). The top's own part of the tree grew from 1899.7 to 1991.4 ps to its
+latest pin with this pass's repairs, and the tree to slice 4's pin by more. The sign-off's
+shift mode at the top reads each slice through its functional timing view, in which
+``scan_en`` is held at 0, so neither the top's shift check nor sign-off sees the slices'
+own 1.25 ns of enable tree; only flat timing does. A tree built for delay from the port to
+the eight slices' ``scan_en`` pins, which today hang on the top's repair tree with 11 to 65
+other loads each, is the cure; it changes the top's layout and is left to the next pass.
