@@ -361,6 +361,27 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 138,421 cells
      - `ninth_pass.rst`_
 
+   * - slice, tenth pass: the ninth pass's layout, stages run again on the new scripts (2026-12-26 17:26)
+     - ``pbc_slice``
+     - SIGNOFF PASS
+     - +30.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - -
+     - 0
+     - 58,632 cells
+     - `tenth_pass.rst`_
+   * - top, tenth pass: repairs price area at 20 %, read-result register returned, crossings from 185 ps
+     - ``pbc``
+     - detailed route, GDS, ECO; flow meets timing
+     - +6.0 (flow)
+     - 0
+     - +8.0 (flow, FF)
+     - 2 (one-track jogs, routed clean)
+     - 0
+     - 138,592 cells
+     - `tenth_pass.rst`_
+
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
@@ -376,3 +397,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _top_references.rst: top_references.rst
 .. _release.rst: release.rst
 .. _ninth_pass.rst: ninth_pass.rst
+.. _tenth_pass.rst: tenth_pass.rst

@@ -140,3 +140,22 @@ shift mode at the top reads each slice through its functional timing view, in wh
 own 1.25 ns of enable tree; only flat timing does. A tree built for delay from the port to
 the eight slices' ``scan_en`` pins, which today hang on the top's repair tree with 11 to 65
 other loads each, is the cure; it changes the top's layout and is left to the next pass.
+
+Sign-off of the slice
+---------------------
+
+The slice's whole run (``signoff run signoff/pbc_slice.toml -j 4 --record`` in a clean clone
+of ``9f087ce`` under /work, with a copy of the flow's build, 2026-12-26 17:26 to 18:51)::
+
+   PASS  slack        36 of 36 items passed, 1164 s
+   PASS  electrical   13 of 13 items passed, 1161 s
+   PASS  gatesim      24 of 24 items passed, 3987 s
+   PASS  clocks       10 of 10 items passed, 4437 s
+   PASS  drc          3 of 3 items passed, 4614 s
+   PASS  mutants      2 of 2 items passed, 5053 s
+   SIGNOFF PASS pbc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that it wrote to ``runs/signoff.csv`` are those of the ninth pass's run, to the
+last digit (setup +30.3 ps, hold +9.3 ps, power 151.94 mW, drop 0.31 %, mutants 96.7 %), as
+the layout is the same. The slice's GDS that the top's runs below read is the one of this
+run.
