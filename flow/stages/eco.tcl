@@ -125,6 +125,19 @@ puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets 
 global_route -end_incremental
 detailed_route -output_drc $eco.drc.rpt -verbose 1
 
+# LAST REPAIR ON THE ECO'S OWN ROUTING
+# A level may ask for the router's repair on extracted wires once more (ECO_ROUTED_REPAIR),
+# which routes each of its rounds and takes back those that lose, and then for its limits to
+# be met. On the top's tenth pass the routing of the widened crossing nets above left two
+# far ends over the slew limit (409.2 and 331.6 ps at SS) that no later step read.
+if {[info exists ::env(ECO_ROUTED_REPAIR)]} {
+    repair_extracted_timing $setup_margin $hold_margin $rules [list -output_drc $eco.drc.rpt] $hold_missed_only
+    extract_for_timing {*}$rules
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {[regexp {VIOLATED} $limits]} { error "eco: limits broken after the last repair:\n$limits" }
+    puts "eco: limits met after the last repair"
+}
+
 # FILL AND CHECKS
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
