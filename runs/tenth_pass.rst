@@ -159,3 +159,66 @@ The figures that it wrote to ``runs/signoff.csv`` are those of the ninth pass's 
 last digit (setup +30.3 ps, hold +9.3 ps, power 151.94 mW, drop 0.31 %, mutants 96.7 %), as
 the layout is the same. The slice's GDS that the top's runs below read is the one of this
 run.
+
+Sign-off of the top: the whole run, stopped
+-------------------------------------------
+
+The top's whole run (``signoff run signoff/pbc.toml -j 4 --record`` in the slice's clone,
+moved to ``6305d9f`` with the flow's top build, 2026-12-26 19:07) was stopped at 21:26,
+after 263 of the 875 windows of its DRC deck, which at that rate would have ended about
+01:30, past the session. What it had found by then::
+
+   ERROR rtl, structure, crossings, equiv, gatesim (final/build), power, ir
+           yosys exited with 1: ... Cannot add cell `\u_registers.core_rdata[9]$_DFFE_PP__port_1'
+           because a signal with the same name was already created
+   PASS  size, design, bench (16 of 16), coverage, placement, lvs (7 of 7), mutants, corners
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 1 of 148058 loaded nets have no or partial parasitics: u_registers.core_rdata\[9\]$_DFFE_PP__port_1
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst u_axi_master.pack_data[65]$_DFF_P_/SI 0.4131 ns (at most 0.32), remap96121/A2 0.3892 ns
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.000448 ns (at least 0), m_axi_rdata[231] to u_axi_master.capture_data[231]$_DFF_P_/D; 3 of 82133 endpoints miss
+
+Setup is met in both modes at every corner: +5.8 ps at SS in func (from its timing
+reports, ``g_fill_bank[1].u_bank.out_fill_data[130]`` from ``u_axi_master.capture_data[386]``),
+where the ninth pass read -63.5 ps.
+
+Three faults of this layout's scripts, each mended since:
+
+- **A cell and a net of one name.** The tree stage gave the repeater that a scan chain's port
+  buffer keeps the name of its own output net. The netlist reader of seven checks refused the
+  routed netlist, and the extraction left that net without parasitics. The cell is now
+  ``..._port_repeater_1`` (commit ``9365d57``); a build of that commit gives the routed DEF and
+  SPEF of ``6305d9f`` byte for byte once the name is put back. The seven checks run alone on
+  ``9365d57`` (``--only rtl,structure,crossings,equiv,gatesim,power,ir,levels -j 2``, in a third
+  clone with the flow's build and the slice's signed-off GDS and report, from 20:12)::
+
+     PASS  structure    7 of 7 items passed, 185 s
+     PASS  equiv        6 of 6 items passed, 302 s
+     PASS  rtl          6 of 6 items passed, 601 s
+     PASS  crossings    7 of 7 items passed, 2252 s
+     PASS  power        4 of 4 items passed, 2917 s
+     PASS  gatesim      24 of 24 items passed, 3442 s
+
+- **Two far ends over the slew limit.** ``remap96121/A2`` (net59521, from the north margin
+  down the central north channel into the spine, one of the nets that the ECO widened) and
+  ``u_axi_master.pack_data[65]/SI`` (a scan hop of 177 um down the same channel). The flow's
+  own report after the ECO reads them at 409.2 and 331.6 ps, over the limit too: the ECO's
+  routing of the widened nets changed them after its repair, and no later step read them;
+  ``make check-slack`` reads slack only. The ECO now repairs once more on its own routing for
+  the top and stops when a limit is still broken.
+- **R data inputs' hold at FF.** Sign-off counts their budget from another reference register
+  than the flow and read three of them under zero (-0.45 ps worst, 14 under 2 ps), where the
+  flow padded them to 10 ps; their setup at SS has 35 ps to spare in sign-off's reading. The
+  ECO now pads hold to 14 ps at the top.
+
+The ECO on those findings
+-------------------------
+
+``make eco-top`` and the rest of ``make flow-ci`` on ``6b89be9`` (2026-12-26 21:27 to 21:48):
+the ECO added or resized 1,989 cells and routed 4,075 nets again; its last repair on its own
+routing left every limit met; 0 markers, 0 wiring faults, 0 antenna violations. After it
+the flow reads setup +5.90 ps at SS and hold +14.04 ps (``make check-slack``); shift mode
+at SS setup +900.56 ps, hold +15.42 ps, at FF hold +14.04 ps (``make check-shift``). The
+routed top has 139,970 cells, 16.0 % SLVT, 4,337 of them the kit's delay cells (2,915
+before). The clock figures of ``make check-level`` are unchanged.
