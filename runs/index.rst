@@ -381,6 +381,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 138,592 cells
      - `tenth_pass.rst`_
+   * - top, tenth pass: whole run stopped at DRC (21:26); duplicate name, 2 slew pins, R hold -0.45
+     - ``pbc``
+     - sign-off, partial
+     - +5.8 (sign-off)
+     - 0
+     - -0.45 (sign-off, FF)
+     - -
+     - -
+     - 138,592 cells
+     - `tenth_pass.rst`_
+   * - top, tenth pass ECO: hold to 14 ps, last repair on the ECO's routing (``6b89be9``)
+     - ``pbc``
+     - ECO; sign-off's timing checks
+     - +5.9 (flow)
+     - 0
+     - +14.0 (flow, FF)
+     - -
+     - 0
+     - 139,970 cells
+     - `tenth_pass.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst

@@ -199,6 +199,16 @@ Three faults of this layout's scripts, each mended since:
      PASS  crossings    7 of 7 items passed, 2252 s
      PASS  power        4 of 4 items passed, 2917 s
      PASS  gatesim      24 of 24 items passed, 3442 s
+     OPEN  ir           0 of 2 items passed, 5878 s
+             fail drop/VDD: 6.1741 % (at most 1.5), 43.2 mV at g_slice[2].u_slice (580.905, 373.767) [open: tool: ...]
+             fail drop/VSS: 6.1326 % (at most 1.5), 42.9 mV at g_slice[3].u_slice (812.889, 373.383) [open: tool: ...]
+     PASS  levels       1 of 1 items passed, 0 s
+     SIGNOFF PARTIAL pbc (not signed off): 7 passed; open: ir
+
+  Power is 1288 mW. The drop check still feeds each slice's current at its centre, and its
+  'tool:' row stays open; ``make check-ir`` on ``6305d9f`` (19:06) reads 0.71 % on VDD and
+  0.74 % on VSS at the worst slice pin and passes. The levels check passes with the slice's
+  run of this session and its GDS.
 
 - **Two far ends over the slew limit.** ``remap96121/A2`` (net59521, from the north margin
   down the central north channel into the spine, one of the nets that the ECO widened) and
@@ -222,3 +232,23 @@ the flow reads setup +5.90 ps at SS and hold +14.04 ps (``make check-slack``); s
 at SS setup +900.56 ps, hold +15.42 ps, at FF hold +14.04 ps (``make check-shift``). The
 routed top has 139,970 cells, 16.0 % SLVT, 4,337 of them the kit's delay cells (2,915
 before). The clock figures of ``make check-level`` are unchanged.
+
+Sign-off's timing checks on the repaired top
+--------------------------------------------
+
+``signoff run signoff/pbc.toml --only parasitics,slack,electrical,corners -j 4`` in a clean
+clone of ``6b89be9`` with the flow's build (2026-12-26 21:37 to 23:02)::
+
+   PASS  electrical   13 of 13 items passed, 5043 s
+   PASS  parasitics   3 of 3 items passed, 5052 s
+   PASS  slack        42 of 42 items passed, 5062 s
+   PASS  corners      11 of 11 items passed, 5062 s
+   figures: period_ns=0.7407 setup_slack_ns=0.002946 hold_slack_ns=0.004155
+   SIGNOFF PARTIAL pbc (not signed off): 4 passed
+
+Setup +2.9 ps at SS, hold +4.2 ps at FF (R data inputs); shift mode at SS setup +2915.5 ps;
+slew at most 311.8 ps (``remap73878/B2``, SS). The other checks of the top were not run on
+this commit; the ECO changed only cells and wires, so the checks run alone on ``9365d57``
+above stand for the netlist before it, not after. A whole run of the top on this commit,
+slice first in the same build, is the next step; it takes longer than this session had
+left. Flat timing was not run again on this commit.

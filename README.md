@@ -21,15 +21,22 @@ the AXI4 port registers in a band of the north margin with their wires crossing 
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**This commit (the tenth pass) is signed off at the slice; the top's sign-off is not
-complete.** The tenth pass keeps the ninth pass's RTL, constraints and placement (the
-AXI4-Lite slave's answer to a transfer that meets a core reset, the scan enable timed in
-shift mode, runs/ninth_pass.rst) and changes the top's stages from the tree on: the
-repairs price area at 20 % for 1 % of the period, one register of the register file's read
-result goes back to the gate that computes it, and the ECO widens crossing wires from 185
-ps (runs/tenth_pass.rst). The flow then meets timing at the top (setup +6.0 ps at SS, hold
-+8.0 ps). The slice's whole sign-off run gives **SIGNOFF PASS** again (2026-12-26 17:26). Flat
-timing misses in shift mode: the scan enable needs about 87 ps more than the tester's
+**This commit (the tenth pass) is signed off at the slice; the top passes sign-off's
+timing and electrical checks but has had no whole run.** The tenth pass keeps the ninth
+pass's RTL, constraints and placement (the AXI4-Lite slave's answer to a transfer that
+meets a core reset, the scan enable timed in shift mode, runs/ninth_pass.rst) and changes
+the top's stages from the tree on: the repairs price area at 20 % for 1 % of the period,
+one register of the register file's read result goes back to the gate that computes it,
+and the ECO widens crossing wires from 185 ps, pads hold to 14 ps and repairs once more on
+its own routing (runs/tenth_pass.rst). The slice's whole sign-off run gives **SIGNOFF PASS**
+again (2026-12-26 17:26). The top's whole run on the layout before the last ECO was stopped
+at its DRC, past the session; its findings (a duplicate name in the netlist, two slew pins,
+three R inputs 0.45 ps short of hold at FF) are mended, and on this commit sign-off's slack,
+electrical, parasitics and corners checks pass (setup +2.9 ps at SS, hold +4.2 ps at FF),
+while rtl, structure, crossings, equiv, gatesim, power and levels pass on the layout before
+the last ECO, and ir stays open on its 'tool:' row. Not run on this commit: the top's DRC,
+clocks, sdc, constrained, exceptions, grid, routing, macros, goals, faults and record.
+Flat timing misses in shift mode: the scan enable needs about 87 ps more than the tester's
 budget leaves, through the slices' own enable trees, which the top's checks do not see.
 
 Release 1.0 (commit `7258c1f`, [Khatanga-PBC release 1.0](doc/release.rst), record in
@@ -52,17 +59,17 @@ reading of sign-off's parasitics.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF in both modes; SIGNOFF PASS | slice's whole run, 2026-12-26 17:26 (runs/tenth_pass.rst) |
-| core clock at SS, top | 740.7 ps | flow after its ECO: setup +6.0 ps at SS, hold +8.0 ps; sign-off's reading below | `make flow-ci`, 2026-12-26 18:24 (runs/tenth_pass.rst) |
-| slew at SS, top | at most 320 ps | not read yet on the tenth pass (ninth pass: one pin at 323.1 ps) | the top's whole run on the tenth pass had not ended when this was written |
-| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read on the ninth pass (release 23.8 ps) | slice's whole run, 2026-12-26 10:47; the top's clocks check was still running when this table was written |
-| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read on the ninth pass (release 14.3 ps) | the same |
+| core clock at SS, top | 740.7 ps | met in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items); shift mode setup +2915.5 ps, hold +66.4 ps at SS; flow after its ECO: setup +5.9 ps at SS, hold +14.0 ps | sign-off `--only parasitics,slack,electrical,corners` on `6b89be9`, 2026-12-26 21:37 (runs/tenth_pass.rst) |
+| slew at SS, top | at most 320 ps | met: worst 311.8 ps at `remap73878/B2` at SS (13 of 13 electrical items) | the same |
+| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read on the tenth pass (release 23.8 ps) | slice's whole run, 2026-12-26 17:26; the top's clocks check was not run |
+| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read on the tenth pass (release 14.3 ps) | the same |
 | register clock arrival at SS, top | about 450 ps after the port | 491.8 to 531.4 ps, mean 513.4; port registers 501.0 to 529.5 ps, mean 515.6 (the flow's timing, no derates) | `make check-level` in `make flow-ci`, 2026-12-26 18:24 (runs/tenth_pass.rst) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view); the slice's layout is the release's | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
 | `lite_clk` against `clk`, SS and FF | within 10 ps | +6.0 ps and +6.2 ps after routing | `make check-level` in `make flow-ci`, 2026-12-26 18:24 |
 | flat timing, both modes at SS and FF | no negative slack | missed in shift mode at SS on the scan enable's port paths (-176.87 ps against the flat reference register; see the next row); func at SS setup +6.29 ps, hold +2.56 ps; func at FF setup +151.69 ps, hold +9.36 ps; shift register paths at SS setup +2897.58 ps, hold +15.36 ps; shift at FF setup +1230.88 ps, hold +9.36 ps | `make flat-timing`, 2026-12-26 18:25 to 19:36 (runs/tenth_pass.rst) |
 | scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | missed by about 87 ps: 2.77 ns before the capture edge at the pins, 3.17 ns of tree to the latest SE pin (slice 4), against 2.69 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 | flat timing in shift mode, 2026-12-26 19:18; `make check-shift` |
-| static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1287.6 mW | sign-off's power and drop checks on the ninth pass, 2026-12-26 12:44 |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.76% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.63% and 1.76% at the analyzer's default activity, not judged | `make check-ir` on the ninth pass, 2026-12-26 14:09 |
+| static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1288 mW | sign-off's ir and power checks on `9365d57`, 2026-12-26 20:12 (runs/tenth_pass.rst) |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.69% at the analyzer's default activity, not judged | `make check-ir` on `6305d9f`, 2026-12-26 19:06 |
 | static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's whole run, 2026-12-26 10:47 |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the slice's whole run, 2026-12-26 |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency`, the same run |
@@ -71,9 +78,9 @@ reading of sign-off's parasitics.
 | miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst (before the AXI4-Lite mend, which the miss path does not reach) |
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.8% placed | `make check-floorplan-slice` in `make flow-ci`, 2026-12-26 |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | slice's whole run (wire by layer); runs/slice_route.rst |
-| SLVT share | at most 35% of cells | slice 8.5%, top 16.2% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-26 18:24 |
+| SLVT share | at most 35% of cells | slice 8.5%, top 16.0% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-26 21:48 |
 | slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | slice's whole run, 2026-12-26 |
-| top cells | planned 30,000 (corrected to 88,000) | 87,229 synthesized; 138,592 routed, 2,915 of them the kit's delay cells | `make flow-ci`, 2026-12-26 18:24 |
+| top cells | planned 30,000 (corrected to 88,000) | 87,229 synthesized; 139,970 routed, 4,337 of them the kit's delay cells | `make flow-ci`, 2026-12-26 21:48 |
 | outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um; floorplan unchanged since the release | top's release run (goal met); runs/top_clock.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` in `make flow-ci`, 2026-12-26 |
 
