@@ -252,3 +252,7 @@ this commit; the ECO changed only cells and wires, so the checks run alone on ``
 above stand for the netlist before it, not after. A whole run of the top on this commit,
 slice first in the same build, is the next step; it takes longer than this session had
 left. Flat timing was not run again on this commit.
+
+The project's own equivalence (``make equiv-ci``), scan shift through all 210 chains of the
+routed top (``make scan-top-sim``, four states) and four-state reset checks (``make
+reset-sim``) pass on the netlists of ``6b89be9`` (2026-12-26 23:03 to 23:07).
