@@ -847,9 +847,9 @@ seen there. They stay low until the reset has left the block.
   a write so answered has no effect. A write is in progress from the first of its address
   and data until its response. A transfer answered within 2 ``lite_clk`` cycles of the
   fall of ``rst_n``, a write whose data alone is taken at one of the first 3 rising edges
-  of ``lite_clk`` after the fall, and a transfer whose address arrives in the 4
-  ``lite_clk`` cycles after the rise may be answered either way. After the reset every
-  register holds its reset value.
+  of ``lite_clk`` after the fall and whose address arrives after the reset, and a transfer
+  whose address arrives in the 4 ``lite_clk`` cycles after the rise may be answered either
+  way. After the reset every register holds its reset value.
 
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~

@@ -672,9 +672,9 @@ Throughput
    * - accesses to one slice, the pipeline's issue limit
      - one access a cycle
    * - writes and descriptor operations to resident lines of one slice
-     - 0.93 accesses a cycle
+     - 0.91 to 0.96 accesses a cycle, with the lines drawn
    * - descriptor operations to random words of one slice
-     - 0.76 a cycle
+     - 0.71 to 0.81 a cycle, with the lines drawn
    * - writes, descriptor operations and reads to resident lines of one slice
      - 0.64 accesses a cycle (0.21 each), held by the line response credits
    * - writes and reads to resident lines of one slice
@@ -695,14 +695,13 @@ Throughput
      - at least 0.19 lines a cycle
 
 A slice reaches the pipeline's rate of one access a cycle only when its load has no line
-reads and comes on several buses. The mixed rows offer a request on every west bus in every
-cycle, to one slice in any column, with eight or five slices. A slice's line reads are held
-to 2 in 7 cycles by its two line response credits, and a read that waits for a credit holds
-every younger request of its slice. A single stream to one slice is held below the issue
-limit by the credits that the queues were sized for, which cover the block rate and the
-atomic rate. A request that waits on another unit (a partial write or descriptor
-miss waiting for its fill, a miss waiting for a B) holds every younger request of its
-slice, because issue is in order.
+reads. On one bus it reaches it with writes into column 0 and with atomics to one word. The
+mixed rows offer a request on every west bus in every cycle, to one slice in any column,
+with eight or five slices. A slice's line reads are held to 2 in 7 cycles by its two line
+response credits, and a read that waits for a credit holds every younger request of its
+slice. A request that waits on another unit (a partial write or descriptor miss waiting for
+its fill, a miss waiting for a B) holds every younger request of its slice, because issue
+is in order.
 
 The block rate rests on the spine. One write and one read enter each cycle on their own
 buses, and the east port sends one response a cycle, so 0.9 reads a cycle leave a tenth of
