@@ -256,3 +256,22 @@ left. Flat timing was not run again on this commit.
 The project's own equivalence (``make equiv-ci``), scan shift through all 210 chains of the
 routed top (``make scan-top-sim``, four states) and four-state reset checks (``make
 reset-sim``) pass on the netlists of ``6b89be9`` (2026-12-26 23:03 to 23:07).
+
+Flat timing on the repaired top
+-------------------------------
+
+``make flat-timing`` on the routed top of ``6b89be9`` with the eight routed slices (four
+threads, 2026-12-27 01:27 to 02:51, the flow's netlists and parasitics):
+
+- func at SS: setup +6.19 ps, hold +15.36 ps;
+- func at FF: setup +151.21 ps, hold +9.36 ps;
+- shift at SS: register paths setup +2897.30 ps, hold +15.36 ps; the scan enable reaches all
+  176,821 SE pins, through 3170.3 ps of tree to the latest one in slice 4
+  (``u_pending.g_entry[12].set[5]``), and must be at its pin 2773.9 ps before the capture
+  edge; the flat port paths read -176.88 ps on ``scan_en``;
+- shift at FF: setup +1230.90 ps, hold +9.36 ps; the enable's tree 1841.2 ps, settle
+  1574.2 ps.
+
+The ECO of ``6b89be9`` left the enable's tree as it was: the figures of the scan enable are
+those of ``6305d9f`` to the tenth of a ps, and it still misses the tester's budget by about
+87 ps at SS (``flat-timing:shift`` in ``signoff/pending``). The target fails on that alone.
