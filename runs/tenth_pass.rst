@@ -261,7 +261,7 @@ Flat timing on the repaired top
 -------------------------------
 
 ``make flat-timing`` on the routed top of ``6b89be9`` with the eight routed slices (four
-threads, 2026-12-27 01:27 to 02:51, the flow's netlists and parasitics):
+threads, 2026-12-27 01:23 to 02:51, the flow's netlists and parasitics):
 
 - func at SS: setup +6.19 ps, hold +15.36 ps;
 - func at FF: setup +151.21 ps, hold +9.36 ps;
@@ -275,3 +275,31 @@ threads, 2026-12-27 01:27 to 02:51, the flow's netlists and parasitics):
 The ECO of ``6b89be9`` left the enable's tree as it was: the figures of the scan enable are
 those of ``6305d9f`` to the tenth of a ps, and it still misses the tester's budget by about
 87 ps at SS (``flat-timing:shift`` in ``signoff/pending``). The target fails on that alone.
+
+Trial: a branch of its own for the slices' scan enable
+------------------------------------------------------
+
+The cure named above was tried in a scratch build of the tenth pass
+(``flow/trials/scan_enable_branch.tcl``, sourced at the start of the shift-hold stage; not
+part of the flow). The slices' eight ``scan_en`` pins leave the repair tree and hang on a
+chain of nine BUFx12f repeaters from the port: the port lies under slice 6 (x 553.7 um,
+y 0), where only the 10 um gaps between slice columns hold rows, so the chain runs to the
+gap at x 464.4 um, up that gap with a repeater half way, to a hub on the centre line of the
+middle channel (y 231 um), and from there west and east along that line, with a repeater
+half way between taps and a tap at each column's pin x; every wire is under about 120 um,
+and the cells and nets are kept from later repairs. ``make eco-top`` from the tree stage on
+(THREADS=6, 2026-12-27 01:24 to 02:07):
+
+- the shift-hold stage placed the branch and padded 6 hold misses, as on the flow's own run;
+- the finished layout read setup +18.3 ps at SS and hold +0.15 ps at FF in the flow's
+  extraction (the flow's own run: +9.8 and -4.6 ps), 0 markers;
+- the ECO's detailed route did not converge: from the 2nd iteration on it kept about 1,950
+  shorts on M7 between nine nets that cross the north row over slice 2 (among them
+  ``net91369`` into ``u_axi_master.capture_data[88]``), all at x 495 to 502 um, y 293.3 to
+  293.6 um, where those nets leave M7 at the slice's south edge. The flow's own ECO meets
+  about 4,000 shorts of the same kind on M7 and clears them in its 5th iteration. The run
+  was stopped after 27 minutes of detailed routing.
+
+The branch's own timing was not measured: flat timing of the finished netlist did not run
+(its session lacked the hooks variable that ``make flat-timing`` sets). The branch is not in
+the flow, and the scan enable's miss stands as listed.

@@ -66,7 +66,7 @@ reading of sign-off's parasitics.
 | register clock arrival at SS, top | about 450 ps after the port | 491.8 to 531.4 ps, mean 513.4; port registers 501.0 to 529.5 ps, mean 515.6 (the flow's timing, no derates) | `make check-level` in `make flow-ci`, 2026-12-26 18:24 (runs/tenth_pass.rst) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view); the slice's layout is the release's | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
 | `lite_clk` against `clk`, SS and FF | within 10 ps | +6.0 ps and +6.2 ps after routing | `make check-level` in `make flow-ci`, 2026-12-26 18:24 |
-| flat timing, both modes at SS and FF | no negative slack | missed in shift mode at SS on the scan enable's port paths (-176.88 ps against the flat reference register; see the next row); func at SS setup +6.19 ps, hold +15.36 ps; func at FF setup +151.21 ps, hold +9.36 ps; shift register paths at SS setup +2897.30 ps, hold +15.36 ps; shift at FF setup +1230.90 ps, hold +9.36 ps | `make flat-timing` on `6b89be9`, 2026-12-27 01:27 to 02:51 (runs/tenth_pass.rst) |
+| flat timing, both modes at SS and FF | no negative slack | missed in shift mode at SS on the scan enable's port paths (-176.88 ps against the flat reference register; see the next row); func at SS setup +6.19 ps, hold +15.36 ps; func at FF setup +151.21 ps, hold +9.36 ps; shift register paths at SS setup +2897.30 ps, hold +15.36 ps; shift at FF setup +1230.90 ps, hold +9.36 ps | `make flat-timing` on `6b89be9`, 2026-12-27 01:23 to 02:51 (runs/tenth_pass.rst) |
 | scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | missed by about 87 ps: 2.77 ns before the capture edge at the pins, 3.17 ns of tree to the latest SE pin (slice 4), against 2.69 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 | flat timing in shift mode on `6b89be9`, 2026-12-27 (same figures on `6305d9f`, 2026-12-26 19:18); `make check-shift` |
 | static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1288 mW | sign-off's ir and power checks on `9365d57`, 2026-12-26 20:12 (runs/tenth_pass.rst) |
 | static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.69% at the analyzer's default activity, not judged | `make check-ir` on `6305d9f`, 2026-12-26 19:06 |
