@@ -401,6 +401,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 139,970 cells
      - `tenth_pass.rst`_
+   * - top, tenth pass: flat timing with the eight slices on ``6b89be9`` (2026-12-27 01:23)
+     - ``pbc``
+     - flat timing; the scan enable misses the tester's budget
+     - +6.19 (func, SS); -176.88 on ``scan_en`` (shift, SS)
+     - -
+     - +9.36 (FF)
+     - -
+     - -
+     - 139,970 cells
+     - `tenth_pass.rst`_
+   * - top, trial: a branch of its own for the slices' scan enable (2026-12-27 01:24)
+     - ``pbc``
+     - finish; ECO's detailed route stopped, not converging
+     - +18.3 (flow, before the ECO)
+     - 0
+     - +0.15 (flow, FF, before the ECO)
+     - -
+     - about 1,950 (ECO, stopped)
+     - -
+     - `tenth_pass.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst

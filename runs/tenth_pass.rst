@@ -1,5 +1,5 @@
 Tenth pass: the top's setup closed by the repairs' price of area and one register moved
-=====================================================================================
+=======================================================================================
 
 The ninth pass left the top 46.9 ps short of setup at SS after its ECO (runs/ninth_pass.rst).
 This pass changes only the top's layout scripts from the tree stage on; the RTL, the
