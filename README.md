@@ -69,7 +69,7 @@ reading of sign-off's parasitics.
 | flat timing, both modes at SS and FF | no negative slack | missed in shift mode at SS on the scan enable's port paths (-176.88 ps against the flat reference register; see the next row); func at SS setup +6.19 ps, hold +15.36 ps; func at FF setup +151.21 ps, hold +9.36 ps; shift register paths at SS setup +2897.30 ps, hold +15.36 ps; shift at FF setup +1230.90 ps, hold +9.36 ps | `make flat-timing` on `6b89be9`, 2026-12-27 01:23 to 02:51 (runs/tenth_pass.rst) |
 | scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | missed by about 87 ps: 2.77 ns before the capture edge at the pins, 3.17 ns of tree to the latest SE pin (slice 4), against 2.69 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 | flat timing in shift mode on `6b89be9`, 2026-12-27 (same figures on `6305d9f`, 2026-12-26 19:18); `make check-shift` |
 | static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1288 mW | sign-off's ir and power checks on `9365d57`, 2026-12-26 20:12 (runs/tenth_pass.rst) |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.69% at the analyzer's default activity, not judged | `make check-ir` on `6305d9f`, 2026-12-26 19:06 |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.68% at the analyzer's default activity, not judged | `make check-ir` on `6b89be9`, 2026-12-27 04:10 |
 | static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's whole run, 2026-12-26 10:47 |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the slice's whole run, 2026-12-26 |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency`, the same run |
