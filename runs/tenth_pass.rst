@@ -300,6 +300,14 @@ and the cells and nets are kept from later repairs. ``make eco-top`` from the tr
   about 4,000 shorts of the same kind on M7 and clears them in its 5th iteration. The run
   was stopped after 27 minutes of detailed routing.
 
-The branch's own timing was not measured: flat timing of the finished netlist did not run
-(its session lacked the hooks variable that ``make flat-timing`` sets). The branch is not in
-the flow, and the scan enable's miss stands as listed.
+Flat timing of the trial's finished netlist and parasitics (before its ECO) in shift mode at
+SS (the session of ``make flat-timing``, run by hand on those files, four threads,
+2026-12-27 05:32 to 05:55): the scan enable's port paths met by +908.14 ps; its latest pin
+is now a clock gate of the top's own tree (``u_ingress.u_wr_queue.u_skid_gate.u_icg``, 1949.5
+ps of tree), and it must be at its pin 1671.1 ps before the capture edge, against 2773.9 ps
+on the flow's layout. The figure leaves out the branch's own wires: the trial gave each
+branch net its repeater's name, and the timer read none of those nets' parasitics from the
+SPEF (pins such as ``scan_en_slices_tap579:73`` not found). The kept script names the nets
+``..._out``. Hold in that session was -8.52 ps on port paths (registers +11.68 ps), on a
+layout that the ECO had not yet padded. The branch is not in the flow, and the scan enable's
+miss stands as listed.

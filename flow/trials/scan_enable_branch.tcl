@@ -36,7 +36,7 @@ proc se_repeater {name x y input_net} {
     $inst setLocation $x [[$row_found getBBox] yMin]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $::se_block $name]
+    set net [odb::dbNet_create $::se_block ${name}_out]
     $net setSigType SIGNAL
     [$inst findITerm Y] connect $net
     return $net
