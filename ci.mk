@@ -3,9 +3,12 @@
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
-# The whole runs stay at four cores, at which the recorded runs were made: the top's peaks
-# near 39 GB of the machine's 48.
-WHOLE_RUN_JOBS ?= 4
+# The whole runs take twelve cores. The top's DRC deck runs one window a core, 66 to 372 s
+# each on the tenth pass's layout, so that its 875 windows would take about eight hours at
+# four cores; at twelve they took about 1 h 35 min. At twelve the machine's memory in use
+# stayed at or under 31.5 GB of 48 through the DRC and the timing checks (2026-12-27); at
+# four, earlier runs peaked near 39 GB.
+WHOLE_RUN_JOBS ?= 12
 CHECK_DIR := $(BUILD)/ci
 
 bench:

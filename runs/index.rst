@@ -401,6 +401,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0
      - 139,970 cells
      - `tenth_pass.rst`_
+   * - top, tenth pass: whole run at twelve cores on ``6b89be9`` (2026-12-27 03:04), stopped before its end
+     - ``pbc``
+     - sign-off, no verdict; 18 checks pass, among them drc, lvs, slack
+     - +2.9 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - -
+     - 0 (drc)
+     - 139,970 cells
+     - `tenth_pass.rst`_
    * - top, tenth pass: flat timing with the eight slices on ``6b89be9`` (2026-12-27 01:23)
      - ``pbc``
      - flat timing; the scan enable misses the tester's budget

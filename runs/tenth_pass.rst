@@ -257,6 +257,58 @@ The project's own equivalence (``make equiv-ci``), scan shift through all 210 ch
 routed top (``make scan-top-sim``, four states) and four-state reset checks (``make
 reset-sim``) pass on the netlists of ``6b89be9`` (2026-12-26 23:03 to 23:07).
 
+Sign-off of the top: the whole run on the repaired layout
+---------------------------------------------------------
+
+The top's whole run on the layout of ``6b89be9`` ran in a clean clone of ``629a8ad`` under
+/work (whose flow inputs are those of ``6b89be9``), with a copy of the flow's build of that
+commit, and the slice's signed-off GDS and report of 2026-12-26 17:26 (the slice's layout
+stages, run again in the clone, wrote the same ODB and DEF byte for byte, and a GDS that
+differs only in its time stamps, so the signed file was put back).
+
+First at four cores (``signoff run signoff/pbc.toml -j 4 --record``, 2026-12-27 01:24): the
+DRC deck took 66 to 372 s a window, about 130 on average, with four windows at a time, so
+its 875 windows alone would have taken about eight hours. The run was stopped at 03:01, after
+64 windows and with these checks passed: size, structure, design, equiv, rtl, coverage,
+bench (16 of 16), placement, gatesim, lvs and crossings.
+
+Then at twelve cores (``-j 12 --record``, from 03:04). The machine's memory in use, read every
+20 s, stayed at or under 31.5 GB of 48 up to the end of timing (34.4 GB while an own flat
+timing session of 13.5 GB ran beside it); the DRC ran 8.5 to 8.9 windows a minute. By 06:30
+it had passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 193 s
+   PASS  design       14 of 14 items passed, 211 s
+   PASS  structure    7 of 7 items passed, 212 s
+   PASS  bench        16 of 16 items passed, 378 s
+   PASS  equiv        6 of 6 items passed, 503 s
+   PASS  coverage     3 of 3 items passed, 507 s
+   PASS  rtl          6 of 6 items passed, 650 s
+   PASS  gatesim      24 of 24 items passed, 1575 s
+   PASS  crossings    7 of 7 items passed, 1944 s
+   PASS  mutants      2 of 2 items passed, 2292 s
+   PASS  lvs          7 of 7 items passed, 3358 s
+   PASS  drc          3 of 3 items passed, 8419 s
+           note: the deck ran on 875 of the die's 4371 windows; --seed draws others
+           note: 722962 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  electrical   13 of 13 items passed, 8629 s
+   PASS  parasitics   3 of 3 items passed, 8634 s
+   PASS  slack        42 of 42 items passed, 8646 s
+   PASS  corners      11 of 11 items passed, 8646 s
+
+Its timing reports give the figures of the ``--only`` run on ``6b89be9`` above: setup +2.9 ps
+at SS and hold +4.2 ps at FF in func mode, worst slew 311.8 ps at ``remap73878/B2``; in shift
+mode at SS the worst setup path in the report has +938.3 ps and the worst hold +15.1 ps. The
+audit session that the clocks, sdc, constrained and exceptions checks read had run an hour
+at 06:30, and placement, power, ir, grid, routing, macros, levels, goals, faults and record
+had not reported. The run was stopped there, so that this session's work could land: the
+top's whole run has still not ended on this layout, and it gives no verdict. Of the checks
+that the release run passed, those that ran here pass; clocks, sdc, constrained,
+exceptions, power, grid, routing, macros, levels, goals, faults and placement were not
+judged in this run (placement passed in the four-core run above).
+
 Flat timing on the repaired top
 -------------------------------
 

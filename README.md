@@ -21,23 +21,25 @@ the AXI4 port registers in a band of the north margin with their wires crossing 
 row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**This commit (the tenth pass) is signed off at the slice; the top passes sign-off's
-timing and electrical checks but has had no whole run.** The tenth pass keeps the ninth
-pass's RTL, constraints and placement (the AXI4-Lite slave's answer to a transfer that
-meets a core reset, the scan enable timed in shift mode, runs/ninth_pass.rst) and changes
-the top's stages from the tree on: the repairs price area at 20 % for 1 % of the period,
-one register of the register file's read result goes back to the gate that computes it,
-and the ECO widens crossing wires from 185 ps, pads hold to 14 ps and repairs once more on
-its own routing (runs/tenth_pass.rst). The slice's whole sign-off run gives **SIGNOFF PASS**
-again (2026-12-26 17:26). The top's whole run on the layout before the last ECO was stopped
-at its DRC, past the session; its findings (a duplicate name in the netlist, two slew pins,
-three R inputs 0.45 ps short of hold at FF) are mended, and on this commit sign-off's slack,
-electrical, parasitics and corners checks pass (setup +2.9 ps at SS, hold +4.2 ps at FF),
-while rtl, structure, crossings, equiv, gatesim, power and levels pass on the layout before
-the last ECO, and ir stays open on its 'tool:' row. Not run on this commit: the top's DRC,
-clocks, sdc, constrained, exceptions, grid, routing, macros, goals, faults and record.
-Flat timing misses in shift mode: the scan enable needs about 87 ps more than the tester's
-budget leaves, through the slices' own enable trees, which the top's checks do not see.
+**The tenth pass's layout (commit `6b89be9`) is signed off at the slice; the top's whole
+sign-off run has not ended on it.** The tenth pass keeps the ninth pass's RTL, constraints
+and placement (the AXI4-Lite slave's answer to a transfer that meets a core reset, the scan
+enable timed in shift mode, runs/ninth_pass.rst) and changes the top's stages from the tree
+on: the repairs price area at 20 % for 1 % of the period, one register of the register
+file's read result goes back to the gate that computes it, and the ECO widens crossing wires
+from 185 ps, pads hold to 14 ps and repairs once more on its own routing
+(runs/tenth_pass.rst). The slice's whole run gives **SIGNOFF PASS** (2026-12-26 17:26). The
+top's whole run on this layout, at twelve cores since its DRC takes about eight hours at
+four (2026-12-27 03:04), passed lock, rebuilt, size, design, structure, bench, equiv,
+coverage, rtl, gatesim, crossings, mutants, lvs, drc, electrical, parasitics, slack
+(setup +2.9 ps at SS, hold +4.2 ps at FF) and corners, and was stopped at the session's end
+before clocks, sdc, constrained, exceptions, placement, power, ir, grid, routing, macros,
+levels, goals, faults and record had reported; placement passed in an earlier start of the
+same run. Flat timing misses in shift mode: the scan enable needs about 87 ps more than the
+tester's budget leaves, through the slices' own enable trees, which the top's checks do not
+see. A trial branch of its own for the slices' enable met it by +908 ps in flat timing
+before its ECO, whose detailed route did not converge; it is not in the flow
+(`flow/trials/scan_enable_branch.tcl`, runs/tenth_pass.rst).
 
 Release 1.0 (commit `7258c1f`, [Khatanga-PBC release 1.0](doc/release.rst), record in
 runs/release.rst) is the last whole run of both levels: the slice gives SIGNOFF PASS, and
@@ -59,7 +61,7 @@ reading of sign-off's parasitics.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF in both modes; SIGNOFF PASS | slice's whole run, 2026-12-26 17:26 (runs/tenth_pass.rst) |
-| core clock at SS, top | 740.7 ps | met in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items); shift mode setup +2915.5 ps, hold +66.4 ps at SS; flow after its ECO: setup +5.9 ps at SS, hold +14.0 ps | sign-off `--only parasitics,slack,electrical,corners` on `6b89be9`, 2026-12-26 21:37 (runs/tenth_pass.rst) |
+| core clock at SS, top | 740.7 ps | met in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items); flow after its ECO: setup +5.9 ps at SS, hold +14.0 ps | slack check of the top's whole run on `6b89be9`, 2026-12-27 03:04 (stopped before its end), the same figures as sign-off `--only parasitics,slack,electrical,corners`, 2026-12-26 21:37 (runs/tenth_pass.rst) |
 | slew at SS, top | at most 320 ps | met: worst 311.8 ps at `remap73878/B2` at SS (13 of 13 electrical items) | the same |
 | clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read on the tenth pass (release 23.8 ps) | slice's whole run, 2026-12-26 17:26; the top's clocks check was not run |
 | port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read on the tenth pass (release 14.3 ps) | the same |
@@ -133,6 +135,6 @@ integration notes list them. `make flat-timing` times the routed top
 with the eight routed slices flattened into it, at SS and FF in both modes; it is not in CI. `make signoff` rebuilds every
 level and runs the whole sign-off, slice first, and between the two `make check-ir`, the
 own drop check of the routed top that stands in for the sign-off's drop check at the slices'
-pins (the 'tool:' row of `signoff/pending`), each sign-off run at four cores.
+pins (the 'tool:' row of `signoff/pending`), each sign-off run at twelve cores.
 `make signoff SIGNOFF_FLAGS=--release` makes the same runs with the release bars (sign-off refuses `--record` in a release run). `make sram-slack` times the slice's SRAM stage at SS for the rebank note. `make model` runs the protocol models,
 outside CI.
