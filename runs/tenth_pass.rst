@@ -274,7 +274,7 @@ bench (16 of 16), placement, gatesim, lvs and crossings.
 
 Then at twelve cores (``-j 12 --record``, from 03:04). The machine's memory in use, read every
 20 s, stayed at or under 31.5 GB of 48 up to the end of timing (34.4 GB while an own flat
-timing session of 13.5 GB ran beside it); the DRC ran 8.5 to 8.9 windows a minute. By 06:30
+timing session of 13.5 GB ran beside it); the DRC ran 8.5 to 8.9 windows a minute. By 06:38
 it had passed::
 
    PASS  lock         2 of 2 items passed, 0 s
@@ -301,8 +301,8 @@ it had passed::
 Its timing reports give the figures of the ``--only`` run on ``6b89be9`` above: setup +2.9 ps
 at SS and hold +4.2 ps at FF in func mode, worst slew 311.8 ps at ``remap73878/B2``; in shift
 mode at SS the worst setup path in the report has +938.3 ps and the worst hold +15.1 ps. The
-audit session that the clocks, sdc, constrained and exceptions checks read had run an hour
-at 06:30, and placement, power, ir, grid, routing, macros, levels, goals, faults and record
+audit session that the clocks, sdc, constrained and exceptions checks read had run 68
+minutes at 06:38, and placement, power, ir, grid, routing, macros, levels, goals, faults and record
 had not reported. The run was stopped there, so that this session's work could land: the
 top's whole run has still not ended on this layout, and it gives no verdict. Of the checks
 that the release run passed, those that ran here pass; clocks, sdc, constrained,
