@@ -361,8 +361,12 @@ two protocol models run by ``make model``.
        against 320, and one scan hop between columns at -3.8 ps of hold at FF, where the
        flow read 278 ps and +5.5 ps.
      - high
-     - The top's ECO widens every wire across a slice row that the flow reads over 200 ps
-       at its far end (double width and spacing on M7) and pads hold to 10 ps.
+     - The top's ECO pads hold to 14 ps and repairs once more on its own routing. It also
+       gives each wire across a slice row that the flow reads over 185 ps at its far end a
+       rule of double width and spacing on M7, but the router draws none of it: in the
+       tenth pass's routed top every M7 segment of the 78 nets with the rule is at the
+       least width, without the rule's spacing (runs/tenth_pass.rst), so the slew at
+       sign-off is met by the repairs alone.
      - runs/top_references.rst (sign-off's parasitics, electrical and slack checks on the
        eighth pass); the top's release run (runs/release.rst): no pin over 320 ps, worst
        303.2 ps, and hold +4.0 ps at FF

@@ -145,8 +145,9 @@ Open items
   above; the top is not signed off while it stands.
 - The flow's extraction and sign-off's differ on long M7 runs across the slices and on
   deep clock branches. The top's ECO covers that by margins (wires across a slice row that
-  the flow reads over 200 ps are widened; hold is padded to 10 ps) rather than by reading
-  sign-off's parasitics, so the margins can run out on a new layout.
+  the flow reads over 200 ps are given a rule of double width and spacing on M7, which the
+  router did not draw on the tenth pass, runs/tenth_pass.rst; hold is padded to 10 ps) rather
+  than by reading sign-off's parasitics, so the margins can run out on a new layout.
 - The finish stage's own reports read the SDC before the parasitics; the ECO stage, the
   hand-off timing, flat timing, the level check and the path classes read the parasitics
   first, as sign-off does.

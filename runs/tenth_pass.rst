@@ -53,7 +53,8 @@ Slew across the slice rows
 Sign-off read the far end of a R wire across the north row at 323.1 ps on the ninth pass,
 where the flow read it under the ECO's 200 ps threshold. Sign-off's extraction reads such
 ends up to 1.7 times the flow's slew, so the threshold now stands under 320 / 1.7 ps, at 185
-ps: the ECO widened 77 nets (45 at 200 ps).
+ps: the ECO gave 77 nets the rule of double width and spacing on M7 (45 at 200 ps). The
+router drew none of them wide (The crossing wires' rule is not drawn, below).
 
 Flow results
 ------------
@@ -363,3 +364,20 @@ SPEF (pins such as ``scan_en_slices_tap579:73`` not found). The kept script name
 ``..._out``. Hold in that session was -8.52 ps on port paths (registers +11.68 ps), on a
 layout that the ECO had not yet padded. The branch is not in the flow, and the scan enable's
 miss stands as listed.
+
+The crossing wires' rule is not drawn
+-------------------------------------
+
+Read from the routed DEF of ``6b89be9`` (the build of the whole runs above, 2026-12-27 08:10):
+78 nets carry the rule ``slice_crossing`` (double width and spacing on M7). Every one of
+their M7 segments, 11,961.7 um of wire, is written as a taper, that is at the least width
+and without the rule's spacing; none is at the rule's width. Their other layers have no
+rule. So the rule changed no drawn wire, and the slew that sign-off reads on these wires
+(worst 311.8 ps in the whole run above) is met by the repairs alone. What the rule did
+change is the ECO's detailed route: it met 4,841 violations at its first iteration, 4,019
+of them shorts on M7 among the ruled nets, kept them through the 4th, and wrote the tapers
+at the 5th, when the count fell to 0. The scan enable branch trial above met the same
+shorts (about 1,950) and did not clear them. The same trial's ECO run again with no net
+given the rule (``CROSSING_SLEW`` raised to 100000 ps, three threads, 2026-12-27 08:07 to
+08:12) routed with 0 markers, 0 wiring faults and 0 antenna violations, and read setup
++18.38 ps at SS and hold +14.05 ps in the flow's extraction after its last repair.
