@@ -80,7 +80,8 @@ cts-top: place-top
 shift-top: private export SHIFT_SDC_FILE := $(abspath $(TOP_SHIFT_SDC))
 shift-top: cts-top
 	@$(STAMP) $(TOP_DIR)/5_shift.sha -k threads=$(THREADS) -o $(TOP_DIR)/5_shift.odb -l $(TOP_DIR)/5_shift.log \
-		$(TOP_DIR)/5_cts.odb $(TOP_SHIFT_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(TOP_FLOW)/shift_hold.tcl -- \
+		$(TOP_DIR)/5_cts.odb $(TOP_SHIFT_SDC) $(SLICE_VIEW_FILES) $(FLOW_COMMON) $(TOP_FLOW)/scan_enable_branch.tcl \
+		$(TOP_FLOW)/shift_hold.tcl -- \
 		$(call layout,$(TOP_FLOW)/shift_hold.tcl)
 
 # Global route and repair on its wires, detailed route, fill and GDS, last repairs: the
@@ -105,25 +106,23 @@ finish-top: route-top
 
 # Sign-off's extraction reads clock branches of different depth further apart than the flow's
 # does: a scan hop from a column 1 register to one under column 2's deeper tree read hold
-# +5.5 ps at FF in the flow and -3.8 ps in sign-off (seventh pass). The top's ECO pads hold to its margin,
-# and widens the wires across a slice row whose far end the flow reads over CROSSING_SLEW.
-# Sign-off reads such a far end up to 1.7 times the flow's slew (settings.tcl), so the
-# threshold stands under 320 / 1.7 ps: at 200 ps, the ninth pass left an R wire across the
-# north row that sign-off read at 323.1 ps.
-# Sign-off read the R data inputs' hold at FF 10.5 ps under the flow's reading on the tenth
-# pass (down to -0.45 ps where the flow padded to 10 ps), since its port budgets count from
-# another reference register; their setup at SS had 35 ps to spare. The ECO pads to 14 ps,
-# and repairs once more on its own routing.
+# +5.5 ps at FF in the flow and -3.8 ps in sign-off (seventh pass). Sign-off read the R data
+# inputs' hold at FF 10.5 ps under the flow's reading on the tenth pass (down to -0.45 ps where
+# the flow padded to 10 ps), since its port budgets count from another reference register;
+# their setup at SS had 35 ps to spare. The top's ECO pads hold to 14 ps, and repairs once more
+# on its own routing, where wires across a slice row are read as routed.
+# The ECO gives no wire a non-default rule: on the tenth pass the router wrote every M7
+# segment of the 78 nets that had one at the least width, without the rule's spacing, so the
+# rule slowed the route and changed no wire (flow/retired/crossing.tcl, with the commit that
+# last used it).
 eco-top: private export ECO_HOLD_MARGIN := 14
 eco-top: private export ECO_ROUTED_REPAIR := 1
-eco-top: private export CROSSING_SCRIPT := $(TOP_FLOW)/crossing.tcl
-eco-top: private export CROSSING_SLEW := 185
 eco-top: finish-top
 	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -k hold_margin=$(ECO_HOLD_MARGIN) \
-		-k crossing_slew=$(CROSSING_SLEW) -k routed_repair=$(ECO_ROUTED_REPAIR) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
+		-k routed_repair=$(ECO_ROUTED_REPAIR) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
 		-o $(TOP_DIR)/pbc.gds -l $(TOP_DIR)/9_eco.log \
 		$(PLATFORM_STAMP) $(TOP_DIR)/8_final.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(SLICE_DIR)/pbc_slice.gds \
-		$(FLOW_COMMON) $(STAGES)/eco.tcl $(TOP_FLOW)/crossing.tcl -- \
+		$(FLOW_COMMON) $(STAGES)/eco.tcl -- \
 		$(call layout,$(STAGES)/eco.tcl)
 
 picture-top-routed: eco-top

@@ -1,4 +1,5 @@
-# SHIFT-MODE HOLD
+# SCAN ENABLE BRANCH AND SHIFT-MODE HOLD
+# The slices' scan_en pins get a branch of their own from the port (scan_enable_branch.tcl).
 # The other stages time the functional constraints, in which test mode closes the reset
 # synchronizers' bypass and both reset pins are cut for hold. In shift mode the pins reach
 # the synchronizers' asynchronous clears and, through the bypass, the reset trees, with no
@@ -7,6 +8,7 @@
 # misses that it finds, ahead of global routing.
 source flow/common/corners.tcl
 read_db $::env(RESULTS_DIR)/5_cts.odb
+source flow/top/scan_enable_branch.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source flow/common/settings.tcl

@@ -1,3 +1,9 @@
+# RETIRED, NOT IN THE FLOW: no stage sources this script. The top's ECO sourced it through
+# CROSSING_SCRIPT, with CROSSING_SLEW = 185 (flow/top.mk), up to commit f9c27bc. In that
+# commit's routed top the router wrote every M7 segment of the 78 nets that took the rule at
+# the least width, without the rule's spacing (11,961.7 um of wire), so the rule changed no
+# wire, while the ECO's detailed route had to clear about 4,000 shorts among those nets.
+#
 # WIRES ACROSS A SLICE ROW
 # A net with pins on both sides of a row of slices crosses 162 um of slice on M7, the only
 # signal layer there. Sign-off's extraction keeps such a run as one resistor with its

@@ -1,16 +1,11 @@
-# TRIAL, NOT IN THE FLOW: no stage sources this script. Its one run (runs/tenth_pass.rst, Trial:
-# a branch of its own for the slices' scan enable) sourced it right after read_db in
-# flow/top/shift_hold.tcl, with this file among the shift-hold stage's inputs in flow/top.mk.
-#
 # SCAN ENABLE TO THE SLICES
 # Inside each slice the scan enable fans out to 17,391 SE pins and the clock gates' test
-# enables through about 1.25 ns of tree at SS. The repair tree that serves the top's own SE
-# pins hung each slice's scan_en pin on one of its leaves, about 1.9 ns from the port, so
-# that the enable reached the latest SE pin in slice 4 later than the shift constraints'
-# budget allows (flat timing of the tenth pass). The eight slice pins get a branch of their
-# own from the port, a chain of strong repeaters with every wire under about 120 um. The
-# branch's cells and nets are kept from later repairs, which would size or buffer it for
-# slew alone.
+# enables through about 1.25 ns of tree at SS. Hung on a leaf of the repair tree that serves
+# the top's own SE pins, about 1.9 ns from the port, a slice's scan_en pin would take the
+# enable to the latest SE pin in slice 4 later than the shift constraints' budget allows
+# (flat timing of the tenth pass). The eight slice pins get a branch of their own from the
+# port, a chain of strong repeaters with every wire under about 120 um. The branch's cells and
+# nets are kept from later repairs, which would size or buffer it for slew alone.
 set se_block [ord::get_db_block]
 set se_db [ord::get_db]
 set se_dbu [$se_block getDbUnitsPerMicron]
