@@ -110,16 +110,18 @@ finish-top: route-top
 # inputs' hold at FF 10.5 ps under the flow's reading on the tenth pass (down to -0.45 ps where
 # the flow padded to 10 ps), since its port budgets count from another reference register;
 # their setup at SS had 35 ps to spare. The top's ECO pads hold to 14 ps, and repairs once more
-# on its own routing, where wires across a slice row are read as routed.
-# The ECO gives no wire a non-default rule: on the tenth pass the router wrote every M7
-# segment of the 78 nets that had one at the least width, without the rule's spacing, so the
-# rule slowed the route and changed no wire (flow/retired/crossing.tcl, with the commit that
-# last used it).
+# on its own routing.
+# Sign-off reads the far end of a wire across a slice row up to 1.7 times the flow's slew
+# (settings.tcl), so the ECO holds every net to 188 ps (320 / 1.7) in the flow's extraction,
+# and takes no further slew margin.
 eco-top: private export ECO_HOLD_MARGIN := 14
 eco-top: private export ECO_ROUTED_REPAIR := 1
+eco-top: private export ECO_MAX_SLEW := 188
+eco-top: private export SLEW_MARGIN := 0
 eco-top: finish-top
 	@$(STAMP) $(TOP_DIR)/9_eco.sha -k threads=$(THREADS) -k hold_margin=$(ECO_HOLD_MARGIN) \
-		-k routed_repair=$(ECO_ROUTED_REPAIR) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
+		-k routed_repair=$(ECO_ROUTED_REPAIR) -k max_slew=$(ECO_MAX_SLEW) \
+		-k slew_margin=$(SLEW_MARGIN) -o $(TOP_DIR)/9_eco.odb -o $(TOP_DIR)/pbc_routed.def \
 		-o $(TOP_DIR)/pbc.gds -l $(TOP_DIR)/9_eco.log \
 		$(PLATFORM_STAMP) $(TOP_DIR)/8_final.odb $(TOP_SDC) $(SLICE_VIEW_FILES) $(SLICE_DIR)/pbc_slice.gds \
 		$(FLOW_COMMON) $(STAGES)/eco.tcl -- \

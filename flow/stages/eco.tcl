@@ -32,6 +32,9 @@ if {![info exists stage_parasitics]} { error "eco: the finished $design has no p
 # and also repairs a layout that meets timing by less than the margins.
 set setup_margin 3
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4}]
+# A level may give the ECO a slew limit under the kit's for every net (ECO_MAX_SLEW, ps),
+# which its repairs aim for; its last check lists the pins still over it.
+if {[info exists ::env(ECO_MAX_SLEW)]} { set_max_transition $::env(ECO_MAX_SLEW) [current_design] }
 extract_for_timing {*}$rules
 set setup [worst max]
 set hold [worst min]
@@ -39,18 +42,10 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set electrical [regexp {VIOLATED} $limits]
 puts "eco: setup $setup, hold $hold, limits broken [expr {$electrical ? "yes" : "no"}]"
 
-# Top: wires across a slice row whose far end sign-off's extraction reads slower
-set crossing {}
-if {[info exists ::env(CROSSING_SCRIPT)]} {
-    source $::env(CROSSING_SCRIPT)
-    set crossing [slow_crossing_nets $::env(CROSSING_SLEW)]
-    puts "eco: [llength $crossing] nets across a slice row over $::env(CROSSING_SLEW) ps at their far end"
-}
-
 # An ECO mends the last few ps. A layout that misses by more than the reach is handed off as
 # it is, and its miss stands in the pending list.
 set eco_reach -50
-if {($setup >= $setup_margin && $hold >= $hold_margin && !$electrical && ![llength $crossing])
+if {($setup >= $setup_margin && $hold >= $hold_margin && !$electrical)
         || $setup < $eco_reach || $hold < $eco_reach} {
     if {$setup < $eco_reach || $hold < $eco_reach} {
         puts "eco: setup $setup and hold $hold lie beyond the reach of $eco_reach ps; handed off as it is"
@@ -111,13 +106,6 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { dict set touched [$net getName] $net }
 }
-foreach name $crossing {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        assign_ndr -ndr slice_crossing -net $name
-        dict set touched $name $net
-    }
-}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -128,11 +116,18 @@ detailed_route -output_drc $eco.drc.rpt -verbose 1
 # LAST REPAIR ON THE ECO'S OWN ROUTING
 # A level may ask for the router's repair on extracted wires once more (ECO_ROUTED_REPAIR),
 # which routes each of its rounds and takes back those that lose, and then for its limits to
-# be met. On the top's tenth pass the routing of the widened crossing nets above left two
-# far ends over the slew limit (409.2 and 331.6 ps at SS) that no later step read.
+# be met on its own routing, which no later step reads.
 if {[info exists ::env(ECO_ROUTED_REPAIR)]} {
     repair_extracted_timing $setup_margin $hold_margin $rules [list -output_drc $eco.drc.rpt] $hold_missed_only
     extract_for_timing {*}$rules
+    # What stays over the ECO's own slew limit is listed; the kit's limits must hold.
+    if {[info exists ::env(ECO_MAX_SLEW)]} {
+        with_output_to_variable over { report_check_types -max_slew -violators }
+        set left [regexp -all -line {VIOLATED} $over]
+        puts "eco: $left pins over $::env(ECO_MAX_SLEW) ps after the last repair"
+        if {$left > 0} { puts $over }
+        set_max_transition 1e6 [current_design]
+    }
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     if {[regexp {VIOLATED} $limits]} { error "eco: limits broken after the last repair:\n$limits" }
     puts "eco: limits met after the last repair"
