@@ -361,15 +361,16 @@ two protocol models run by ``make model``.
        against 320, and one scan hop between columns at -3.8 ps of hold at FF, where the
        flow read 278 ps and +5.5 ps.
      - high
-     - The top's ECO pads hold to 14 ps and repairs once more on its own routing. It also
-       gives each wire across a slice row that the flow reads over 185 ps at its far end a
-       rule of double width and spacing on M7, but the router draws none of it: in the
-       tenth pass's routed top every M7 segment of the 78 nets with the rule is at the
-       least width, without the rule's spacing (runs/tenth_pass.rst), so the slew at
-       sign-off is met by the repairs alone.
+     - The top's ECO pads hold to 14 ps, repairs once more on its own routing, and holds
+       every net to 188 ps of slew (320 / 1.7) in the flow's extraction. Up to the tenth
+       pass it gave slow wires across a slice row a rule of double width and spacing on M7
+       instead, which the router never drew: in the tenth pass's routed top every M7
+       segment of the 78 nets with the rule is at the least width (runs/tenth_pass.rst).
      - runs/top_references.rst (sign-off's parasitics, electrical and slack checks on the
        eighth pass); the top's release run (runs/release.rst): no pin over 320 ps, worst
-       303.2 ps, and hold +4.0 ps at FF
+       303.2 ps, and hold +4.0 ps at FF; the tenth pass's whole runs (runs/tenth_pass.rst):
+       worst 311.8 ps, hold +4.2 ps at FF; the eleventh pass's ECO (runs/eleventh_pass.rst):
+       one net over 188 ps across a row, not yet read by sign-off
 
 The reviewers also checked these and found them sound: the macro areas (12,792 um2 a
 slice), the eight macro columns and their pin channels in the slice width, about 2,000

@@ -373,16 +373,17 @@ resets follow ``rst_n`` and ``lite_rst_n`` directly. The tester holds ``rst_n`` 
      - top placement, fifth to eighth pass
 
 Before each capture edge ``scan_en`` falls, and it must have reached every SE pin and
-clock-gate test enable by then. At SS it must be at its pin 2.77 ns before the capture
-edge of ``clk`` at the pin (the top's tree and then a slice's, 3.17 ns in all to the latest
-pin in slice 4). The shift constraints give the tester 800 ps after the top's mean register
-clock, which arrives about 513 ps after the edge at the pin, which leaves 2.69 ns: the
-enable misses that budget by about 87 ps at SS (``signoff/pending``). The settle time is
-from flat timing of the tenth pass in shift mode (2026-12-26 19:18, runs/tenth_pass.rst);
+clock-gate test enable by then. The slices' eight ``scan_en`` pins hang on a branch of their
+own from the port, nine BUFx12f repeaters, and at SS the latest pin is a clock gate of the
+top's own tree, 1.95 ns from the port: the enable must be at its pin 1.67 ns before the
+capture edge of ``clk`` at the pin. The shift constraints give the tester 800 ps after the
+top's mean register clock, which arrives about 515 ps after the edge at the pin, which
+leaves 2.68 ns: the enable settles about 1.0 ns inside that budget at SS. The settle time is
+from flat timing of the eleventh pass in shift mode (2026-12-27, runs/eleventh_pass.rst);
 the top's own checks read each slice through its functional view, where the enable is held
 at 0, and do not see the slices' part of the tree. After capture ``scan_en`` may rise once
 the capture edge has reached the top's registers, the constraints' minimum input delay of
-0, with 343 ps of hold to spare at SS and 206 ps at FF (``make check-shift`` on the top).
+0, with 343 ps of hold to spare at SS and 207 ps at FF (``make check-shift`` on the top).
 
 The longest chain takes 870 shift cycles (3.5 us at 250 MHz). All 210 chains shift through
 the routed top and slice netlists in four states (``make scan-top-sim`` in the release

@@ -4,8 +4,8 @@ Eleventh pass: a branch of its own for the slices' scan enable, and no wire rule
 The tenth pass met every functional and shift register path but left the scan enable about
 87 ps short of the tester's budget at SS in flat timing (runs/tenth_pass.rst, Flat timing on
 the repaired top). This pass changes only the top's layout from the shift-hold stage on
-(commit ``8f5a552``); the RTL, the constraints, the netlists, the slice's layout and the
-top's placement and tree are the tenth pass's (``6b89be9``).
+(commits ``8f5a552`` and ``dff6999``); the RTL, the constraints, the netlists, the slice's
+layout and the top's placement and tree are the tenth pass's (``6b89be9``).
 
 What changed
 ------------
@@ -24,16 +24,22 @@ What changed
   is not drawn), while the rule made the ECO's detailed route clear about 4,000 shorts, and
   the branch trial's about 1,950 that it did not clear. The script that chose those nets
   stays in the tree outside the flow (``flow/retired/crossing.tcl``; it runs at commit
-  ``f9c27bc``). The crossing wires' slew is left to the repairs, as it was in effect.
+  ``f9c27bc``).
+- The ECO holds every net to 188 ps of slew in the flow's extraction (``ECO_MAX_SLEW`` in
+  ``flow/top.mk``), with no further margin: sign-off's extraction reads the far end of a wire
+  across a slice row up to 1.7 times the flow's slew, and 320 / 1.7 is 188. Its last check
+  lists the pins still over 188 ps and fails on the kit's own limits, as before.
 
 Flow results
 ------------
 
-The layout stages from the shift-hold stage on, in the build of commit ``8f5a552``
-(``make eco-top picture-top-routed`` on four cores, 2026-12-27 08:19 to 08:32; the thread
-counts are the flow's own, four for the shift-hold stage and eight for the routing stages).
-Figures are the stages' own worst slack over both corners, in the flow's estimates or
-extraction:
+The layout stages from the shift-hold stage on, on the four cores left beside the tenth
+pass's sign-off run, at the flow's own thread counts (four for the shift-hold stage, eight for
+the routing stages): ``make eco-top picture-top-routed`` at ``8f5a552`` (2026-12-27 08:19 to
+08:32), then the ECO stage again at ``dff6999`` (11:11 to 11:24; the slice's ECO ran again
+too, since its script changed, and wrote the same routed DEF, ODB and SPEF as the signed
+ones, byte for byte). Figures are the stages' own worst slack over both corners, in the
+flow's estimates or extraction:
 
 .. list-table::
    :header-rows: 1
@@ -53,30 +59,77 @@ extraction:
    * - ECO, on entry
      - +18.29
      - +0.15
-   * - ECO, after its last repair on its own routing
+   * - ECO at ``8f5a552``, after its last repair
      - +18.38
+     - +14.05
+   * - ECO at ``dff6999``, after its own routing
+     - -101.56
+     - +2.35
+   * - ECO at ``dff6999``, after its last repair (two rounds kept)
+     - +13.51
      - +14.05
 
 The tenth pass's stages read -40.81 ps after global route, +4.30 ps after detailed route and
-+5.90 ps after the ECO (the same build's logs). The ECO added or resized 2,007 cells and
-routed 4,022 nets again; its detailed route ended with 0 markers, 0 wiring faults and 0
-antenna violations, and the stage took under four minutes.
++5.90 ps after the ECO (the same build's logs). At ``dff6999`` the ECO added or resized 2,826
+cells and routed 5,467 nets again; 273 pins stood at or over its limits after its own
+routing, 13 after the first round of its last repair, and 5 over 188 ps at its end. Both
+ECO runs ended with 0 markers, 0 wiring faults and 0 antenna violations, each in about five
+minutes of routing.
+
+Slew across the slice rows
+--------------------------
+
+Read in a session of the router's timer on each ECO's database and extraction (a script
+kept outside the project), over the 1,523 to 1,526 nets with pins on both sides of a slice
+row, at their far ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - over 185 ps
+     - over 224 ps
+     - worst (ps)
+   * - tenth pass (``6b89be9``, 78 nets with the rule)
+     - 25
+     - 4
+     - 231.5
+   * - ``8f5a552`` (no rule, the kit's limit)
+     - 60
+     - 3
+     - 238.1
+   * - ``dff6999`` (188 ps)
+     - 1
+     - 1
+     - 237.3
+
+Sign-off read the tenth pass's worst far end at 311.8 ps (``remap73878/B2``), where the flow
+read 210.6 ps, 1.48 times. The one net left at ``dff6999`` is driven by the port
+``scan_in[28]``, which stands on the south edge under slice 5: the port drives a buffer
+(``load_slew100906``, at x 242.2, y 170.4 um) over 179 um of wire across the south row, and
+no row lies between them for a repair to use. The flow reads 213.8 ps at the port and 237.3
+ps at the buffer; on the tenth pass the same port drove its input buffer over 190 um at
+169.9 ps. At the tenth pass's ratio that end would read about 350 ps in sign-off, over the
+320 ps limit; this stays a risk of this pass until its sign-off reads it. Of the ECO's five
+pins over 188 ps, two are this net's (the port and the buffer); the other three (188.2 to
+199.5 ps) are on nets that do not cross a row.
 
 The checks of CI's flow and netlist targets, ``make flow-ci`` and ``make checks-ci``, on the
-same build (2026-12-27 09:52 to 10:10; the slice's stages were up to date) all pass:
+build of ``dff6999`` (2026-12-27 11:24 to 11:45; the layout stages were up to date) all pass,
+as they did on ``8f5a552`` (09:52 to 10:10):
 
-- floorplan and pin checks of both levels, hand-off views (``pbc`` netlists of 3,338,845
+- floorplan and pin checks of both levels, hand-off views (``pbc`` netlists of 3,336,846
   cells with the slices flattened, abstract 929.880 by 464.940 um, 3,157 signal pins), the
   GDS check of both hand-off GDS files, the shapes and channel checks;
 - shift-mode timing of the top in the flow's extraction (``make check-shift``): setup
-  +907.86 ps and hold +13.94 ps at SS, +1812.34 ps and +13.96 ps at FF; the scan enable's
-  hold +341.01 ps at SS and +207.04 ps at FF; its tree to the latest top pin 1975.9 ps at SS
-  (the clock gate named below), settle 1697.4 ps before the capture edge; tenth pass 1716.4
+  +906.04 ps and hold +15.18 ps at SS, +1811.30 ps and +13.46 ps at FF; the scan enable's
+  hold +343.27 ps at SS and +207.21 ps at FF; its tree to the latest top pin 1977.4 ps at SS
+  (the clock gate named below), settle 1698.9 ps before the capture edge; tenth pass 1716.4
   ps through 1991.4 ps of tree;
-- the slack check (``make check-slack``): top func setup +18.38 ps, hold +14.05 ps; the
+- the slack check (``make check-slack``): top func setup +13.52 ps, hold +14.05 ps; the
   slice's figures are the tenth pass's (func +22.59 ps and +9.36 ps);
-- the level check: top 139,495 cells, 18.0 % SLVT, clk's registers at SS 492.0 to 535.6
-  ps (mean 515.4 ps, skew 43.6 ps), port registers mean 514.6 ps; ``lite_clk`` mean 520.8
+- the level check: top 140,319 cells, 18.0 % SLVT, clk's registers at SS 492.0 to 535.6
+  ps (mean 515.4 ps, skew 43.6 ps), port registers mean 514.5 ps; ``lite_clk`` mean 520.8
   ps at SS and 345.8 ps at FF, against clk's 515.4 and 340.5 ps;
 - the own equivalence of the top's synthesis and layout netlists and the slice's against
   the RTL (EQUIVALENT, with ``scan_en`` held at 0 for the layout netlists); scan shift of
@@ -84,52 +137,57 @@ same build (2026-12-27 09:52 to 10:10; the slice's stages were up to date) all p
   (175,583 scan flops at the top); the four-state reset checks, no control output unknown
   after reset in the 8 cases.
 
-
 Flat timing
 -----------
 
-``make flat-timing`` on the build above (four threads, 2026-12-27 08:33 to 09:52). Its shift
-FF session ended when the machine's memory ran out beside the top's sign-off run of the
-tenth pass (the kernel stopped the timer, whose memory priority was set lowest); that
-session alone ran again with the same command and settings, 10:16 to 10:39:
+``make flat-timing`` (four threads) on the build of ``8f5a552`` (2026-12-27 08:33 to 09:52;
+its shift FF session ended when the machine's memory ran out beside the tenth pass's
+sign-off run, the kernel stopping the timer, whose memory priority was set lowest, and that
+session alone ran again with the same command and settings, 10:16 to 10:39), and on the
+build of ``dff6999`` (11:45 to 13:21, exit status 0). Setup and hold in ps, with the
+register-to-register figure where the port paths set the worst:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup (ps)
-     - hold (ps)
-     - tenth pass (setup, hold)
+     - ``dff6999``
+     - ``8f5a552``
+     - tenth pass
    * - func SS
-     - +22.79
-     - +6.45 (registers +16.11)
+     - +13.55, +3.43 (registers +16.11)
+     - +22.79, +6.45 (registers +16.11)
      - +6.19, +15.36
    * - func FF
-     - +146.73
-     - +9.36
+     - +145.39, +9.36
+     - +146.73, +9.36
      - +151.21, +9.36
    * - shift SS
-     - +908.50 (registers +2900.89)
-     - +6.45 (registers +16.11)
+     - +906.71 (registers +2901.24), +3.43 (registers +16.11)
+     - +908.50 (registers +2900.89), +6.45
      - -176.88, +15.36
    * - shift FF
-     - +1813.12 (registers +3039.19)
-     - +9.36
+     - +1810.93 (registers +3039.13), +9.36
+     - +1813.12 (registers +3039.19), +9.36
      - +1230.90, +9.36
 
-In shift mode at SS the scan enable meets its port paths by +908.50 ps against the flat
-reference register. Its latest pin is now a clock gate of the top's own tree
-(``u_ingress.u_wr_queue.u_skid_gate.u_icg``, 1949.3 ps of tree), and it must be at its pin
-1670.9 ps before the capture edge (tenth pass: 2773.9 ps, through slice 4's tree). The
+In shift mode at SS on ``dff6999`` the scan enable meets its port paths by +906.71 ps
+against the flat reference register. Its latest pin is now a clock gate of the top's own
+tree (``u_ingress.u_wr_queue.u_skid_gate.u_icg``, 1950.8 ps of tree), and it must be at its
+pin 1672.3 ps before the capture edge (tenth pass: 2773.9 ps, through slice 4's tree). The
 shift constraints leave the tester 2684.6 ps (4 ns, less its 800 ps, less the top's mean
-register clock of 515.4 ps at SS), so the enable settles with about 1,014 ps to spare. All
-176,821 SE pins are reached. At FF the enable's tree is 1173.1 ps to the same clock gate, it
-settles 981.4 ps before the capture edge (tenth pass 1574.2 ps), and its hold is +166.24 ps
-(+269.87 ps at SS). Hold at SS, +6.45 ps in both modes, is set by an input port path
-(``req_dsc_operand[23]`` into the ingress descriptor queue).
+register clock of 515.4 ps at SS), so the enable settles with about 1,012 ps to spare. All
+176,821 SE pins are reached, and the enable's hold is +267.25 ps. At FF its tree is 1174.3
+ps to the same clock gate, it settles 982.6 ps before the capture edge (tenth pass 1574.2
+ps), and its hold is +165.13 ps. The worst hold at SS, +3.43 ps in both modes (``8f5a552``:
++6.45 ps), is on the same input port path, ``req_dsc_operand[23]`` into the ingress
+descriptor queue.
 
 Sign-off
 --------
 
 Not run on this pass. The slice's layout is the tenth pass's, whose whole run gave SIGNOFF
-PASS (2026-12-26 17:26); the top's whole run on this layout is the next step.
+PASS (2026-12-26 17:26). The top's whole run on this layout is the next step; the second
+whole run of the tenth pass (runs/tenth_pass.rst) passed drc at 7276 s and slack at 11486 s
+and then spent over three hours in its audit session, so the run needs a session of its own
+from its start, with nothing else running beside it.

@@ -432,6 +432,37 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - `tenth_pass.rst`_
 
+   * - top, tenth pass: second whole run at twelve cores on ``6b89be9`` (2026-12-27 08:03), stopped in its audit
+     - ``pbc``
+     - sign-off, no verdict; 21 checks pass, among them drc, lvs, grid, power, slack
+     - +2.9 (sign-off)
+     - 0
+     - +4.2 (sign-off, FF)
+     - -
+     - 0 (drc)
+     - 139,970 cells
+     - `tenth_pass.rst`_
+   * - top, eleventh pass: scan enable branch, ECO to 188 ps of slew (``dff6999``, 2026-12-27 11:24)
+     - ``pbc``
+     - ECO; CI's flow and netlist checks pass
+     - +13.5 (flow)
+     - 0
+     - +14.1 (flow)
+     - -
+     - 0
+     - 140,319 cells
+     - `eleventh_pass.rst`_
+   * - top, eleventh pass: flat timing with the eight slices (``dff6999``, 2026-12-27 11:45)
+     - ``pbc``
+     - flat timing; met in both modes at SS and FF
+     - +13.55 (func SS)
+     - 0
+     - +3.43 (func SS)
+     - -
+     - -
+     - -
+     - `eleventh_pass.rst`_
+
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
@@ -448,3 +479,4 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
 .. _release.rst: release.rst
 .. _ninth_pass.rst: ninth_pass.rst
 .. _tenth_pass.rst: tenth_pass.rst
+.. _eleventh_pass.rst: eleventh_pass.rst

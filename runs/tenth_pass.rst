@@ -310,6 +310,47 @@ that the release run passed, those that ran here pass; clocks, sdc, constrained,
 exceptions, power, grid, routing, macros, levels, goals, faults and placement were not
 judged in this run (placement passed in the four-core run above).
 
+The second whole run at twelve cores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pbc.toml -j 12 --record`` again, from 2026-12-27 08:03, in the same
+clone brought to ``f9c27bc`` (its flow inputs are still those of ``6b89be9``) with the same
+build and the slice's signed GDS. Four cores beside it carried the eleventh pass's layout,
+checks and flat timing (runs/eleventh_pass.rst); the crossings check took 4857 s here against
+1944 s in the run above, and timing ended about 47 minutes later than there. It passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 143 s
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  structure    7 of 7 items passed, 159 s
+   PASS  bench        16 of 16 items passed, 308 s
+   PASS  equiv        6 of 6 items passed, 452 s
+   PASS  coverage     3 of 3 items passed, 465 s
+   PASS  rtl          6 of 6 items passed, 617 s
+   PASS  placement    4 of 4 items passed, 789 s
+   PASS  gatesim      24 of 24 items passed, 1108 s
+   PASS  mutants      2 of 2 items passed, 1778 s
+   PASS  crossings    7 of 7 items passed, 4857 s
+   PASS  power        4 of 4 items passed, 5724 s
+   PASS  lvs          7 of 7 items passed, 6958 s
+   PASS  drc          3 of 3 items passed, 7276 s
+           note: the deck ran on 875 of the die's 4371 windows; --seed draws others
+   PASS  grid         7 of 7 items passed, 10417 s
+   PASS  electrical   13 of 13 items passed, 11443 s
+   PASS  parasitics   3 of 3 items passed, 11472 s
+   PASS  corners      11 of 11 items passed, 11482 s
+   PASS  slack        42 of 42 items passed, 11486 s
+
+The figures are those of the first run: setup +2.9 ps at SS and hold +4.2 ps at FF in func
+mode, worst slew 311.8 ps at ``remap73878/B2``. The audit session behind the clocks, sdc,
+constrained and exceptions checks ran in shift mode at SS from 11:19 on one thread. It went
+through the top's 3,030 timed ports once (about 40 a minute), then began a second pass over
+them at 20 to 48 a minute, which would have ended after 14:15, past the point where this
+session's work had to land. The run was stopped at 13:24, 1,586 ports into that second pass,
+with clocks, sdc, constrained, exceptions, ir, routing, macros, levels, goals, faults and
+record not reported: no verdict on this layout.
+
 Flat timing on the repaired top
 -------------------------------
 

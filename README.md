@@ -16,30 +16,36 @@ macro below them, and every pin on the bottom edge, which faces the spine.
 
 <img src="runs/pictures/pbc_routed.png" alt="Routed top" width="600">
 
-The routed top (tenth pass, runs/tenth_pass.rst): two rows of four slices around the spine,
-the AXI4 port registers in a band of the north margin with their wires crossing the north
-row on M7, and the clock trunk climbing the central south channel from the pins at the
+The routed top (eleventh pass, runs/eleventh_pass.rst): two rows of four slices around the
+spine, the AXI4 port registers in a band of the north margin with their wires crossing the
+north row on M7, and the clock trunk climbing the central south channel from the pins at the
 centre of the south edge.
 
-**The tenth pass's layout (commit `6b89be9`) is signed off at the slice; the top's whole
-sign-off run has not ended on it.** The tenth pass keeps the ninth pass's RTL, constraints
-and placement (the AXI4-Lite slave's answer to a transfer that meets a core reset, the scan
-enable timed in shift mode, runs/ninth_pass.rst) and changes the top's stages from the tree
-on: the repairs price area at 20 % for 1 % of the period, one register of the register
-file's read result goes back to the gate that computes it, and the ECO widens crossing wires
-from 185 ps, pads hold to 14 ps and repairs once more on its own routing
-(runs/tenth_pass.rst). The slice's whole run gives **SIGNOFF PASS** (2026-12-26 17:26). The
-top's whole run on this layout, at twelve cores since its DRC takes about eight hours at
-four (2026-12-27 03:04), passed lock, rebuilt, size, design, structure, bench, equiv,
-coverage, rtl, gatesim, crossings, mutants, lvs, drc, electrical, parasitics, slack
-(setup +2.9 ps at SS, hold +4.2 ps at FF) and corners, and was stopped at the session's end
-before clocks, sdc, constrained, exceptions, placement, power, ir, grid, routing, macros,
-levels, goals, faults and record had reported; placement passed in an earlier start of the
-same run. Flat timing misses in shift mode: the scan enable needs about 87 ps more than the
-tester's budget leaves, through the slices' own enable trees, which the top's checks do not
-see. A trial branch of its own for the slices' enable met it by +908 ps in flat timing
-before its ECO, whose detailed route did not converge; it is not in the flow
-(`flow/trials/scan_enable_branch.tcl`, runs/tenth_pass.rst).
+**The layout of this commit is the eleventh pass's (commits `8f5a552`, `dff6999`); its
+slice is signed off, and its top has not been through the whole sign-off.** The eleventh
+pass keeps the tenth pass's RTL, constraints, netlists, slice layout and top placement and
+tree, and changes the top's stages from the shift-hold stage on (runs/eleventh_pass.rst):
+the slices' scan enable gets a branch of its own from the port (nine BUFx12f repeaters), and
+the ECO holds every net to 188 ps of slew in the flow's extraction, in place of the tenth
+pass's rule of double width on slow wires across a slice row, which the router never drew
+(runs/tenth_pass.rst, The crossing wires' rule is not drawn). CI's flow and netlist checks
+pass on it (2026-12-27 11:24 to 11:45), and flat timing meets in both modes at SS and FF:
+the scan enable, which missed the tester's budget by about 87 ps on the tenth pass, now
+settles 1.67 ns before the capture edge, about 1.0 ns inside it. The slice's layout is
+unchanged, and its whole run gives **SIGNOFF PASS** (2026-12-26 17:26). One net across the
+south slice row, driven by the port `scan_in[28]`, reads 237.3 ps at its far end in the
+flow's extraction, where sign-off has read up to 1.48 times the flow's figure on such
+wires; the top's whole run has to read it.
+
+The tenth pass's layout (`6b89be9`) has not reached a verdict at the top either. Two whole
+runs at twelve cores (2026-12-27 03:04 and 08:03) passed every check that reported; the
+second passed lock, rebuilt, size, design, structure, bench, equiv, coverage, rtl,
+placement, gatesim, mutants, crossings, power, lvs, drc, grid, electrical, parasitics,
+corners and slack (setup +2.9 ps at SS, hold +4.2 ps at FF, worst slew 311.8 ps). Each was
+stopped before the end of its audit session (clocks, sdc, constrained, exceptions); in the
+second run that session had run 2 h 05 min in shift mode when it was stopped (13:24), once
+through the top's 3,030 timed ports and 1,586 into a second pass, so ir, routing, macros,
+levels, goals, faults and record have not reported on this layout.
 
 Release 1.0 (commit `7258c1f`, [Khatanga-PBC release 1.0](doc/release.rst), record in
 runs/release.rst) is the last whole run of both levels: the slice gives SIGNOFF PASS, and
@@ -52,26 +58,26 @@ and is not a sign-off. The RTL is frozen at commit `88616b7` (see the plan's RTL
 section), and the AXI4-Lite mend is the one change since.
 
 Sign-off's extraction reads long M7 runs across the slices slower than the flow's, so the
-top's ECO widens each wire across a slice row that the flow reads over 185 ps and pads hold
-to 14 ps (runs/top_references.rst); these are margins over the flow's own reading, not a
-reading of sign-off's parasitics.
+top's ECO holds every net to 188 ps of slew (320 ps over 1.7) and pads hold to 14 ps
+(runs/top_references.rst, runs/eleventh_pass.rst); these are margins over the flow's own
+reading, not a reading of sign-off's parasitics.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF in both modes; SIGNOFF PASS | slice's whole run, 2026-12-26 17:26 (runs/tenth_pass.rst) |
-| core clock at SS, top | 740.7 ps | met in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items); flow after its ECO: setup +5.9 ps at SS, hold +14.0 ps | slack check of the top's whole run on `6b89be9`, 2026-12-27 03:04 (stopped before its end), the same figures as sign-off `--only parasitics,slack,electrical,corners`, 2026-12-26 21:37 (runs/tenth_pass.rst) |
-| slew at SS, top | at most 320 ps | met: worst 311.8 ps at `remap73878/B2` at SS (13 of 13 electrical items) | the same |
-| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read on the tenth pass (release 23.8 ps) | slice's whole run, 2026-12-26 17:26; the top's clocks check was not run |
-| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read on the tenth pass (release 14.3 ps) | the same |
-| register clock arrival at SS, top | about 450 ps after the port | 491.8 to 531.4 ps, mean 513.4; port registers 501.0 to 529.5 ps, mean 515.6 (the flow's timing, no derates) | `make check-level` in `make flow-ci`, 2026-12-26 18:24 (runs/tenth_pass.rst) |
+| core clock at SS, top | 740.7 ps | eleventh pass (this layout): setup +13.5 ps, hold +14.1 ps in the flow after its ECO, not yet read by sign-off; tenth pass in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items) | `make check-slack` at `dff6999`, 2026-12-27 11:34 (runs/eleventh_pass.rst); slack check of the tenth pass's whole runs of 2026-12-27 03:04 and 08:03 (runs/tenth_pass.rst) |
+| slew at SS, top | at most 320 ps | eleventh pass: 237.3 ps in the flow's extraction at the far end of the `scan_in[28]` net across the south row, every other net within 199.5 ps, not yet read by sign-off; tenth pass in sign-off: worst 311.8 ps at `remap73878/B2` (13 of 13 electrical items) | the ECO of `dff6999` (runs/eleventh_pass.rst); electrical check of the tenth pass's whole runs |
+| clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read since the release (23.8 ps) | slice's whole run, 2026-12-26 17:26; the top's clocks check has not reported on the tenth or eleventh pass |
+| port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read since the release (14.3 ps) | the same |
+| register clock arrival at SS, top | about 450 ps after the port | 492.0 to 535.6 ps, mean 515.4; port registers 501.4 to 530.9 ps, mean 514.5 (the flow's timing, no derates) | `make check-level` in `make flow-ci` at `dff6999`, 2026-12-27 11:34 (runs/eleventh_pass.rst) |
 | slice insertion delay at SS | about 220 ps | 218.7 ps (longest clock tree path of the view); the slice's layout is the release's | `make path-classes` on the release build, 2026-12-25 20:32; runs/slice_clock.rst |
-| `lite_clk` against `clk`, SS and FF | within 10 ps | +6.0 ps and +6.2 ps after routing | `make check-level` in `make flow-ci`, 2026-12-26 18:24 |
-| flat timing, both modes at SS and FF | no negative slack | missed in shift mode at SS on the scan enable's port paths (-176.88 ps against the flat reference register; see the next row); func at SS setup +6.19 ps, hold +15.36 ps; func at FF setup +151.21 ps, hold +9.36 ps; shift register paths at SS setup +2897.30 ps, hold +15.36 ps; shift at FF setup +1230.90 ps, hold +9.36 ps | `make flat-timing` on `6b89be9`, 2026-12-27 01:23 to 02:51 (runs/tenth_pass.rst) |
-| scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | missed by about 87 ps: 2.77 ns before the capture edge at the pins, 3.17 ns of tree to the latest SE pin (slice 4), against 2.69 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 | flat timing in shift mode on `6b89be9`, 2026-12-27 (same figures on `6305d9f`, 2026-12-26 19:18); `make check-shift` |
+| `lite_clk` against `clk`, SS and FF | within 10 ps | +5.4 ps and +5.3 ps after routing | the same |
+| flat timing, both modes at SS and FF | no negative slack | met: func at SS setup +13.55 ps, hold +3.43 ps; func at FF setup +145.39 ps, hold +9.36 ps; shift at SS setup +906.71 ps (the scan enable's port paths; registers +2901.24 ps), hold +3.43 ps; shift at FF setup +1810.93 ps, hold +9.36 ps | `make flat-timing` at `dff6999`, 2026-12-27 11:45 to 13:21 (runs/eleventh_pass.rst) |
+| scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | met with about 1.0 ns to spare: at its pin 1.67 ns before the capture edge, 1.95 ns of tree to the latest pin (a clock gate of the top), against 2.68 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 (tenth pass: missed by about 87 ps) | flat timing in shift mode at `dff6999`, 2026-12-27 (runs/eleventh_pass.rst); `make check-shift` |
 | static IR drop at the top, sign-off | 1.5% | 6.17% VDD, 6.13% VSS at the eight points where the check feeds each slice's current (open, fault of the check); power 1288 mW | sign-off's ir and power checks on `9365d57`, 2026-12-26 20:12 (runs/tenth_pass.rst) |
-| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.68% at the analyzer's default activity, not judged | `make check-ir` on `6b89be9`, 2026-12-27 04:10 |
+| static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.74% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.49% and 1.68% at the analyzer's default activity, not judged | `make check-ir` on the tenth pass (`6b89be9`), 2026-12-27 04:10; not run on the eleventh |
 | static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's whole run, 2026-12-26 10:47 |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the slice's whole run, 2026-12-26 |
 | read hit latency, west to east port register | at most 13 cycles | 13 in every column | bench `+test=latency`, the same run |
@@ -80,9 +86,9 @@ reading of sign-off's parasitics.
 | miss lines per cycle, 100-cycle DRAM | the specification's figure, at least 0.19 over seeds 1 to 20 | lowest 0.194, mean 0.206 | `tb/miss_rate.sh`, doc/verification.rst (before the AXI4-Lite mend, which the miss path does not reach) |
 | slice utilization at the start | 62% | 62.0% at the floorplan, 63.8% placed | `make check-floorplan-slice` in `make flow-ci`, 2026-12-26 |
 | slice routing layers | M1 to M6 | M2 to M6 signal, supply on M6 | slice's whole run (wire by layer); runs/slice_route.rst |
-| SLVT share | at most 35% of cells | slice 8.5%, top 16.0% of the final netlists | `make check-level` in `make flow-ci`, 2026-12-26 21:48 |
+| SLVT share | at most 35% of cells | slice 8.5%, top 18.0% of the final netlists | `make check-level` in `make flow-ci` at `dff6999`, 2026-12-27 11:34 |
 | slice cells | planned 34,000 | 43,364 synthesized, 58,632 routed with tree and repair | slice's whole run, 2026-12-26 |
-| top cells | planned 30,000 (corrected to 88,000) | 87,229 synthesized; 139,970 routed, 4,337 of them the kit's delay cells | `make flow-ci`, 2026-12-26 21:48 |
+| top cells | planned 30,000 (corrected to 88,000) | 87,229 synthesized; 140,319 routed | `make check-level` in `make flow-ci` at `dff6999`, 2026-12-27 11:34 |
 | outline | 2:1, slices in two rows of four, channels at most 12 um, die at most 432,400 um2 | 929.88 x 464.94 um (432,338 um2), 10.2 um channels, north margin 9.45 um; floorplan unchanged since the release | top's release run (goal met); runs/top_clock.rst |
 | withdrawn 256x128 shape | in no netlist, LEF or GDS | none found | `make check-shapes` in `make flow-ci`, 2026-12-26 |
 
@@ -97,7 +103,7 @@ Figures from the SRAM paths rest on the macros' typical-only Liberty and are est
 | `models/protocol/` | Murphi models of the slice-DRAM messages and of the ingress and slice pipeline (`make model`) |
 | `models/sim/` | simulation models of the two SRAM macros and the clock-gate cell |
 | `constraints/` | SDC of both levels, `func` and `shift` modes |
-| `flow/` | kit set-up, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and view scripts of both levels, the floorplan and shape checks |
+| `flow/` | kit set-up, floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and view scripts of both levels, the floorplan and shape checks; `flow/retired/` holds scripts that the current layout no longer uses, outside the build and CI: `crossing.tcl`, the tenth pass's choice of wires for its rule, runs at commit `f9c27bc` |
 | `tests/` | scan shift and reset simulations; test inputs in `tests/cases/` |
 | `tools/` | everything that names the tools: commands, synthesis script, equivalence jobs, versions (`tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and `pending` |
