@@ -186,8 +186,92 @@ descriptor queue.
 Sign-off
 --------
 
-Not run on this pass. The slice's layout is the tenth pass's, whose whole run gave SIGNOFF
-PASS (2026-12-26 17:26). The top's whole run on this layout is the next step; the second
-whole run of the tenth pass (runs/tenth_pass.rst) passed drc at 7276 s and slack at 11486 s
-and then spent over three hours in its audit session, so the run needs a session of its own
-from its start, with nothing else running beside it.
+The slice's layout is the tenth pass's, whose whole run gave SIGNOFF PASS (2026-12-26
+17:26).
+
+The top's whole run on this layout (``signoff run signoff/pbc.toml -j 12 --record`` in a
+clean clone of ``9da808a``, whose layout inputs are those of ``dff6999``, on the build of
+``dff6999`` with the slice's signed GDS; 2026-12-27, started 15:13, nothing else heavy
+beside it) was stopped at 20:57, in its func-mode audit session, to land within the
+session, so it gave **no verdict** and wrote no record. Every check that it printed passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - lock, rebuilt
+     - 2 of 2, 1 of 1
+     - 0
+   * - size
+     - 2 of 2
+     - 169
+   * - design, structure
+     - 14 of 14, 7 of 7
+     - 184
+   * - bench
+     - 16 of 16
+     - 340
+   * - equiv, coverage, rtl
+     - 6 of 6, 3 of 3, 6 of 6
+     - 580
+   * - crossings
+     - 7 of 7
+     - 899
+   * - placement, gatesim
+     - 4 of 4, 24 of 24
+     - 1222
+   * - mutants
+     - 2 of 2; survivors 8, 15, 29 (all modules), 92 and 96 (control), the expressions
+       that the verification plan's mutation section already lists
+     - 1625
+   * - power
+     - 4 of 4
+     - 6481
+   * - lvs
+     - 7 of 7
+     - 7290
+   * - grid
+     - 7 of 7
+     - 9280
+   * - drc
+     - 3 of 3 (875 of 4,371 windows)
+     - 9446
+   * - parasitics, electrical
+     - 3 of 3, 13 of 13
+     - 10452
+   * - slack, corners, macros
+     - 42 of 42, 11 of 11, 7 of 7
+     - 10465
+   * - ir
+     - 2 of 2, fed at the 1,308 VDD and 1,302 VSS points of the bump plan; the command
+       notes that nothing fails under the pending row ``pbc:ir`` any more
+     - 11280
+
+Routing, levels, goals, faults, clocks, sdc, constrained and exceptions had not printed at
+the stop. Heavy sessions ran one at a time from 15:32: the timing sessions of both modes at
+SS, TT and FF (15:32 to 18:06), power, the ir sessions (VDD 17:01 to 17:27, VSS 18:07 to
+18:19), the audit session in shift mode at SS (18:22 to 20:08, once through the 3,030 timed
+ports in about 52 minutes and again in about 46) and the audit session in func mode from
+20:08, which had gone once through the ports and 228 into its second pass at the stop; a
+routing strip (tile 17, third try) was still waiting.
+
+Read from the sessions' own reports, beside the verdicts above: the worst slew is 283.5 ps
+at SS (``u_axi_master.m_axi_wdata[480]$_DFF_P_/D``), 271.4 ps at TT and 265.8 ps at FF, so
+the ``scan_in[28]`` net named above is not the worst; the ir sessions read a worst drop of
+5.17 mV (0.74 %) on VDD and 4.78 mV (0.68 %) on VSS, where every earlier run read over 6 %
+at the slices' centres. The ir row of ``signoff/pending`` is removed, since the check now
+passes on the drop it reads. The own drop check (``make check-ir``, 2026-12-27 15:14, on the
+build of ``dff6999``) reads 4.95 mV (0.71 %) on VDD and 5.26 mV (0.75 %) on VSS at the worst
+slice pin, and 11.85 mV (1.69 %) and 12.07 mV (1.72 %) at the top's cells at the analyzer's
+default activity, which it does not judge; it passes.
+
+At this pace the whole run needs about 6 h 45 min on this machine, longer than a session
+allows before landing: about three hours to the last timing session, and then the two audit
+sessions, one after the other on one core each, the shift-mode one taking 1 h 46 min (the
+func-mode one is estimated at about 1 h 30 min, since it did not end). A timer session kept
+outside the project, on the flat design at SS with one thread, took 10.5 s a port for a
+full path report from each of 30 input ports (2026-12-27 20:32 to 20:42); whether the reset exception to every
+register's data pin (118,497 pins in the written constraints) slows the audit was not
+measured, since the session was stopped with the run.

@@ -462,6 +462,16 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - -
      - `eleventh_pass.rst`_
+   * - top, eleventh pass: whole run at twelve cores on the build of ``dff6999`` (2026-12-27 15:13), stopped in its func-mode audit
+     - ``pbc``
+     - sign-off, no verdict; 23 checks printed, all pass, ir among them
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 140,319 cells
+     - `eleventh_pass.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
