@@ -275,3 +275,33 @@ outside the project, on the flat design at SS with one thread, took 10.5 s a por
 full path report from each of 30 input ports (2026-12-27 20:32 to 20:42); whether the reset exception to every
 register's data pin (118,497 pins in the written constraints) slows the audit was not
 measured, since the session was stopped with the run.
+
+Rebuilt on a new machine
+------------------------
+
+The machine was replaced after that run, and no build folder was left. On the new machine
+(2026-12-27, from 21:46), ``make flow-ci`` on an empty build folder at ``fbf46b0``, whose
+layout inputs are those of ``dff6999``, took both levels from synthesis to GDS and through
+CI's flow checks in 14 minutes (21:47 to 22:01, exit status 0), and gave every figure of
+this pass again:
+
+- slack check: slice func setup +22.59 ps and hold +9.36 ps, shift +1833.02 ps and +11.38
+  ps at SS, +2401.02 ps and +9.36 ps at FF; top func +13.52 ps and +14.05 ps, shift +906.04
+  ps and +15.18 ps at SS, +1811.30 ps and +13.46 ps at FF;
+- the scan enable at the top: tree 1977.4 ps to the latest pin at SS, settle 1698.9 ps
+  before the capture edge, 0 of 36,669 SE pins not reached;
+- level check: 58,632 and 140,319 cells, SLVT 8.5 % and 18.0 %, clk's registers at SS 492.0
+  to 535.6 ps (mean 515.4 ps), port registers mean 514.5 ps;
+- floorplan, pin, shape and channel checks pass.
+
+``make checks-ci`` on that build (22:04 to 22:09) passes: equivalence of both levels' last
+netlists with the RTL, scan shift through every chain in four states, the four-state reset
+checks. The top's early run (``signoff run signoff/pbc.toml --early build/top/2_place.def
+-j 4``, 23:14 to 23:22) passes lock, placement, exceptions, constrained and sdc.
+
+A run of sign-off's timing and audit sessions alone (``--only exceptions -j 8``, 22:05)
+showed their pace on the new machine with nothing else running: the parasitics and the six
+timing sessions, one after the other, took until 23:04; the func-mode audit at SS had then
+traced 1,506 of the 3,030 ports once in 18 minutes, where in the run above the same session
+went once through the ports and 228 into a second pass in 49 minutes. That run was stopped
+at 23:22 for the whole run below.
