@@ -305,3 +305,99 @@ timing sessions, one after the other, took until 23:04; the func-mode audit at S
 traced 1,506 of the 3,030 ports once in 18 minutes, where in the run above the same session
 went once through the ports and 228 into a second pass in 49 minutes. That run was stopped
 at 23:22 for the whole run below.
+
+Whole top run on the new machine
+--------------------------------
+
+``signoff run signoff/pbc.toml -j 12 --record`` in a clean clone of ``fbf46b0`` on a copy of
+that build (2026-12-27, started 23:23, nothing else heavy beside it until 01:38, when CI's
+test command started in another clone to measure its time) was stopped at 02:50 on
+2026-12-28, in its shift-mode audit session, so that the work could land within the
+session: it gave **no verdict** and wrote no record. Every check that it printed passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time (s)
+   * - lock, rebuilt, size
+     - 2 of 2, 1 of 1, 2 of 2
+     - 92
+   * - structure, design, bench
+     - 7 of 7, 14 of 14, 16 of 16 (the runs took 49 s)
+     - 216
+   * - equiv, coverage, rtl, crossings
+     - 6 of 6, 3 of 3, 6 of 6, 7 of 7
+     - 490
+   * - gatesim, grid, mutants
+     - 24 of 24, 7 of 7, 2 of 2
+     - 1320
+   * - placement
+     - 4 of 4
+     - 2938
+   * - drc
+     - 3 of 3 (875 of 4,371 windows; the 719,773 markers of the 16 rules that stock blocks
+       break too are not judged)
+     - 4485
+   * - lvs, power, macros
+     - 7 of 7, 4 of 4, 7 of 7
+     - 5570
+   * - electrical, parasitics, slack, corners
+     - 13 of 13, 3 of 3, 42 of 42, 11 of 11
+     - 6196
+   * - ir
+     - 2 of 2
+     - 7382
+
+Heavy sessions ran one at a time: extraction at SS (23:50 to 23:53), the clock power
+session (23:55 to 00:01), the timing sessions in func mode at SS, TT (00:02 to 00:21), shift
+mode at FF, SS (00:21 to 00:36), func mode at FF (00:36 to 00:43), power (00:48 to 00:55),
+shift mode at TT (00:57 to 01:06), the ir sessions for VDD (01:06 to 01:15) and VSS (01:16
+to 01:25), the audit session in func mode at SS (01:27 to 02:37, 71 minutes, once through
+the 3,030 timed ports without the exceptions and once with them, CI's test command beside it
+from 01:38), and the audit session in shift mode at SS from 02:40, which had traced 113 ports
+once by 02:50 at the stop, where the func-mode session had traced 266 in its first 11
+minutes; a routing strip of the router's checker (tile 17, sixth try) was waiting. At that
+pace the shift-mode audit would have ended after 04:00, past the session's landing time, and
+the whole run would take about 5 hours on this machine.
+
+CI's test command (``.ci/run`` with an empty HOME in a clean clone of ``b21965a``,
+2026-12-28 01:38 to 02:49, beside the run) passed in 70.5 minutes: the function checks of
+both levels (mutants 2 of 2 at each; survivors 8, 15, 29, 92 and 96 at the top and 19, 91
+and 105 in the slice, the expressions that the verification plan's mutation section lists),
+the flow of both levels with the figures above, the early runs, equivalence, scan shift and
+the reset checks.
+
+Read from the sessions' own reports, beside the verdicts above (setup and hold in ps, worst
+endpoint of each mode and corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func SS
+     - +17.18 (``u_axi_master.m_axi_wdata[306]$_DFF_P_/D``)
+     - +13.24 (``u_ingress.u_wr_queue.port_payload[98]$_DFF_P_/D``)
+   * - func TT
+     - +111.17
+     - +14.76
+   * - func FF
+     - +154.13
+     - +8.51 (``u_axi_master.capture_data[142]$_DFF_P_/D``)
+   * - shift SS
+     - +950.03 (the scan enable, at ``u_ingress.u_wr_queue.u_skid_gate.u_icg/SE``)
+     - +13.24
+   * - shift TT
+     - +1516.99
+     - +14.76
+   * - shift FF
+     - +1821.64
+     - +8.51
+
+Recovery in shift mode is at least +2889.3 ps and removal at least +19.6 ps (the lite
+synchronizer's first register at FF). The worst slew is 283.5 ps at SS
+(``u_axi_master.m_axi_wdata[480]$_DFF_P_/D``), and the ir sessions read 5.17 mV (0.74 %) on
+VDD and 4.78 mV (0.68 %) on VSS at worst, as in the run above.

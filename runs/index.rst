@@ -472,6 +472,26 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - -
      - 140,319 cells
      - `eleventh_pass.rst`_
+   * - both levels, eleventh pass: ``make flow-ci`` from an empty build folder on a new machine (``fbf46b0``, 2026-12-27 21:47)
+     - ``pbc_slice``, ``pbc``
+     - ECO; every figure of the pass again, checks-ci passes
+     - +22.59, +13.52 (flow)
+     - 0
+     - +9.36, +14.05 (flow)
+     - -
+     - 0
+     - 58,632 and 140,319 cells
+     - `eleventh_pass.rst`_
+   * - top, eleventh pass: whole run at twelve cores on that build (2026-12-27 23:23), stopped in its shift-mode audit
+     - ``pbc``
+     - sign-off, no verdict; 23 checks printed, all pass
+     - +17.18 (sign-off, SS)
+     - 0
+     - +8.51 (sign-off, FF)
+     - -
+     - 0 (drc)
+     - 140,319 cells
+     - `eleventh_pass.rst`_
 
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst

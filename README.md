@@ -22,7 +22,7 @@ north row on M7, and the clock trunk climbing the central south channel from the
 centre of the south edge.
 
 **The layout of this commit is the eleventh pass's (commits `8f5a552`, `dff6999`); its
-slice is signed off, and its top's whole sign-off run was stopped before its verdict.** The eleventh
+slice is signed off, and no whole sign-off run of its top has reached a verdict.** The eleventh
 pass keeps the tenth pass's RTL, constraints, netlists, slice layout and top placement and
 tree, and changes the top's stages from the shift-hold stage on (runs/eleventh_pass.rst):
 the slices' scan enable gets a branch of its own from the port (nine BUFx12f repeaters), and
@@ -34,29 +34,21 @@ the scan enable, which missed the tester's budget by about 87 ps on the tenth pa
 settles 1.67 ns before the capture edge, about 1.0 ns inside it. The slice's layout is
 unchanged, and its whole run gives **SIGNOFF PASS** (2026-12-26 17:26).
 
-The top's whole run on this layout (2026-12-27, started 15:13, runs/eleventh_pass.rst,
-Sign-off) was stopped at 20:57 in its func-mode audit session, to land within the session,
-so it gave no verdict. The 23 checks that it printed pass: lock, rebuilt, size, design,
-structure, bench, equiv, coverage, rtl, crossings, placement, gatesim, mutants, power, lvs,
-grid, drc, parasitics, electrical, slack, corners, macros and ir; routing, levels, goals,
-faults, clocks, sdc, constrained and exceptions had not printed. The ir check passes on this
-layout for the first time (worst drop 0.74 % on VDD and 0.68 % on VSS, limit 1.5 %, where
-every earlier run read over 6 % at the slices' centres), so its pending row is removed. The
-worst slew in the run's timing reports is 283.5 ps at SS (limit 320 ps; the `scan_in[28]`
-net, 237.3 ps in the flow, is not the worst). At this run's pace the top's whole run needs about 6 h 45 min on this
-machine (an estimate, since the func-mode audit did not end), longer than a session allows:
-about three hours to its last timing session, then two audit sessions, the shift-mode one
-1 h 46 min, one after the other.
-
-The tenth pass's layout (`6b89be9`) has not reached a verdict at the top either. Two whole
-runs at twelve cores (2026-12-27 03:04 and 08:03) passed every check that reported; the
-second passed lock, rebuilt, size, design, structure, bench, equiv, coverage, rtl,
-placement, gatesim, mutants, crossings, power, lvs, drc, grid, electrical, parasitics,
-corners and slack (setup +2.9 ps at SS, hold +4.2 ps at FF, worst slew 311.8 ps). Each was
-stopped before the end of its audit session (clocks, sdc, constrained, exceptions); in the
-second run that session had run 2 h 05 min in shift mode when it was stopped (13:24), once
-through the top's 3,030 timed ports and 1,586 into a second pass, so ir, routing, macros,
-levels, goals, faults and record have not reported on this layout.
+The top's whole run has not reached a verdict on this layout. Its heavy sessions run one at
+a time on one core each, and the last two, the audit sessions that trace each of the top's
+3,030 timed ports once without and once with the exceptions in each mode, take over an hour
+each, so a whole run needs about 5 hours on the machine of 2026-12-27 23:23 (an estimate,
+since no run has ended) and did not fit the sessions in which it was started. The
+latest (2026-12-27 23:23, runs/eleventh_pass.rst, Whole top run on the new machine) was
+stopped at 02:50 in its shift-mode audit session, after the func-mode one (71 minutes); the 23 checks that it printed pass, as
+in the run of 15:13: lock, rebuilt, size, structure, design, bench, equiv, coverage, rtl,
+crossings, gatesim, grid, mutants, placement, drc, lvs, power, macros, electrical,
+parasitics, slack, corners and ir. Routing, levels, goals, faults, clocks, sdc, constrained
+and exceptions have not printed on this layout. Sign-off's timing sessions read setup
++17.18 ps at SS and hold +8.51 ps at FF, the worst slew 283.5 ps (limit 320 ps), and the
+drop 0.74 % on VDD and 0.68 % on VSS (limit 1.5 %). On that machine `make flow-ci` rebuilds
+both levels from an empty build folder in 14 minutes and gives every figure of the pass
+again.
 
 Release 1.0 (commit `7258c1f`, [Khatanga-PBC release 1.0](doc/release.rst), record in
 runs/release.rst) is the last whole run of both levels: the slice gives SIGNOFF PASS, and
@@ -77,8 +69,8 @@ reading, not a reading of sign-off's parasitics.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 740.7 ps (1.35 GHz) | setup +30.3 ps at SS, hold +9.3 ps at FF in both modes; SIGNOFF PASS | slice's whole run, 2026-12-26 17:26 (runs/tenth_pass.rst) |
-| core clock at SS, top | 740.7 ps | eleventh pass (this layout): setup +13.5 ps, hold +14.1 ps in the flow after its ECO, not yet read by sign-off; tenth pass in sign-off's timing: setup +2.9 ps at SS, hold +4.2 ps at FF (42 of 42 items) | `make check-slack` at `dff6999`, 2026-12-27 11:34 (runs/eleventh_pass.rst); slack check of the tenth pass's whole runs of 2026-12-27 03:04 and 08:03 (runs/tenth_pass.rst) |
-| slew at SS, top | at most 320 ps | eleventh pass: 283.5 ps at `u_axi_master.m_axi_wdata[480]$_DFF_P_/D` in sign-off's timing report, electrical check PASS (13 of 13); in the flow's extraction 237.3 ps at the far end of the `scan_in[28]` net, every other net within 199.5 ps; tenth pass in sign-off: worst 311.8 ps at `remap73878/B2` (13 of 13 electrical items) | timing sessions of the top's whole run of 2026-12-27 15:13, and the ECO of `dff6999` (runs/eleventh_pass.rst); electrical check of the tenth pass's whole runs |
+| core clock at SS, top | 740.7 ps | sign-off's timing sessions: setup +17.18 ps at SS, hold +8.51 ps at FF, every mode and corner met, slack check PASS (42 of 42); the flow after its ECO: setup +13.52 ps, hold +14.05 ps | slack check of the top's whole run of 2026-12-27 23:23, stopped before its verdict (runs/eleventh_pass.rst, Whole top run on the new machine); `make check-slack` in `make flow-ci` at `fbf46b0`, 2026-12-27 22:01 |
+| slew at SS, top | at most 320 ps | 283.5 ps at `u_axi_master.m_axi_wdata[480]$_DFF_P_/D` in sign-off's timing report, electrical check PASS (13 of 13); in the flow's extraction 237.3 ps at the far end of the `scan_in[28]` net, every other net within 199.5 ps | timing sessions of the top's whole runs of 2026-12-27 15:13 and 23:23, and the ECO of `dff6999` (runs/eleventh_pass.rst) |
 | clock slew at register pins, TT | at most 60 ps | slice 43.6 ps; top not read since the release (23.8 ps) | slice's whole run, 2026-12-26 17:26; the top's clocks check has not reported on the tenth or eleventh pass |
 | port-register skew, all edges | well inside 37.0 ps | slice 12.1 ps; top not read since the release (14.3 ps) | the same |
 | register clock arrival at SS, top | about 450 ps after the port | 492.0 to 535.6 ps, mean 515.4; port registers 501.4 to 530.9 ps, mean 514.5 (the flow's timing, no derates) | `make check-level` in `make flow-ci` at `dff6999`, 2026-12-27 11:34 (runs/eleventh_pass.rst) |
@@ -86,7 +78,7 @@ reading, not a reading of sign-off's parasitics.
 | `lite_clk` against `clk`, SS and FF | within 10 ps | +5.4 ps and +5.3 ps after routing | the same |
 | flat timing, both modes at SS and FF | no negative slack | met: func at SS setup +13.55 ps, hold +3.43 ps; func at FF setup +145.39 ps, hold +9.36 ps; shift at SS setup +906.71 ps (the scan enable's port paths; registers +2901.24 ps), hold +3.43 ps; shift at FF setup +1810.93 ps, hold +9.36 ps | `make flat-timing` at `dff6999`, 2026-12-27 11:45 to 13:21 (runs/eleventh_pass.rst) |
 | scan enable settle before capture, SS | within the 4 ns shift period, after the tester's 800 ps | met with about 1.0 ns to spare: at its pin 1.67 ns before the capture edge, 1.95 ns of tree to the latest pin (a clock gate of the top), against 2.68 ns left after the tester's budget; seen only flat, since the slices' views hold the enable at 0 (tenth pass: missed by about 87 ps) | flat timing in shift mode at `dff6999`, 2026-12-27 (runs/eleventh_pass.rst); `make check-shift` |
-| static IR drop at the top, sign-off | 1.5% | 0.74% VDD, 0.68% VSS, ir check PASS (2 of 2); power check PASS (4 of 4) | ir and power checks of the top's whole run of 2026-12-27 15:13 (runs/eleventh_pass.rst), stopped before its verdict |
+| static IR drop at the top, sign-off | 1.5% | 0.74% VDD, 0.68% VSS, ir check PASS (2 of 2); power check PASS (4 of 4) | ir and power checks of the top's whole runs of 2026-12-27 15:13 and 23:23 (runs/eleventh_pass.rst), stopped before their verdicts |
 | static IR drop at the slices' pins, own check | 1.5% of the 2% per rail | 0.71% VDD, 0.75% VSS at the worst slice pin, each slice's current spread over its supply vias, fed at the bumps; the top's cells 1.69% and 1.72% at the analyzer's default activity, not judged | `make check-ir` on the eleventh pass (`dff6999`), 2026-12-27 15:14 |
 | static IR drop in a slice | 0.5% of the 2% per rail | 0.31% (2.14 mV) | slice's whole run, 2026-12-26 10:47 |
 | line writes and reads per cycle, 8 slices | at least 0.9 each | 0.996 and 0.997 | bench `+test=workload` in the slice's whole run, 2026-12-26 |
