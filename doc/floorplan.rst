@@ -296,8 +296,9 @@ until the tree is built. The slices' supply pins see about 5 mV.
 The same analysis runs on the routed top as ``make check-ir``, after the slice's sign-off,
 whose power each slice then draws. The router's grid solver spreads a slice's current over
 the vias that join the top's M7 straps to the slice's M6 supply pins (1,120 of them in each
-slice, 0.14 to 0.25 mA each); the sign-off's own drop check passes beside it, at a worst
-0.74% on VDD and 0.68% on VSS on the eleventh pass (runs/eleventh_pass.rst, Sign-off). The
+slice, 0.14 to 0.25 mA each), while the sign-off's drop check hands the same current to
+the grid at one point of each of the slice's 30 M6 straps, at the slice's centre, and reads
+6.17% on VDD and 6.13% on VSS there (``signoff/pending``, ``pbc:ir:drop/*``). The
 own check judges the slices' pins against 1.5% and reports the top's cells without judging them,
 because it has only the analyzer's default activity for them, which gives the top's logic
 about five times the power of the bench's workload.

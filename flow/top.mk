@@ -139,9 +139,9 @@ power-sources: floorplan-top
 	  echo '[power]'; cat $(TOP_DIR)/power_sources.toml; } > $(TOP_DIR)/pbc.power.toml
 
 # Static drop of the routed top with each slice drawing the power of its own sign-off, which
-# must have run in this build. The router's solver spreads each slice's current over the
-# vias into the slice's supply pins and reads the drop at those pins, beside sign-off's own
-# drop check.
+# must have run in this build. Sign-off's own drop check hands a slice's whole current to
+# the grid at one point of each supply strap; the router's solver spreads it over the vias
+# into the slice's pins, and stands in for the slices' pins (signoff/pending, pbc:ir:drop/*).
 check-ir: private export DESIGN_NAME := pbc
 check-ir: private export SDC_FILE := $(abspath $(TOP_SDC))
 check-ir: private export RESULTS_DIR := $(abspath $(TOP_DIR))
