@@ -245,8 +245,8 @@ session, so it gave **no verdict** and wrote no record. Every check that it prin
      - 42 of 42, 11 of 11, 7 of 7
      - 10465
    * - ir
-     - 2 of 2, fed at the 1,308 VDD and 1,302 VSS points of the bump plan; the command
-       notes that nothing fails under the pending row ``pbc:ir`` any more
+     - 2 of 2, fed at the 1,308 VDD and 1,302 VSS points of the bump plan, without the
+       slices' power (see below); not a reading of the design
      - 11280
 
 Routing, levels, goals, faults, clocks, sdc, constrained and exceptions had not printed at
@@ -259,10 +259,13 @@ routing strip (tile 17, third try) was still waiting.
 
 Read from the sessions' own reports, beside the verdicts above: the worst slew is 283.5 ps
 at SS (``u_axi_master.m_axi_wdata[480]$_DFF_P_/D``), 271.4 ps at TT and 265.8 ps at FF, so
-the ``scan_in[28]`` net named above is not the worst; the ir sessions read a worst drop of
-5.17 mV (0.74 %) on VDD and 4.78 mV (0.68 %) on VSS, where every earlier run read over 6 %
-at the slices' centres. The ir row of ``signoff/pending`` is removed, since the check now
-passes on the drop it reads. The own drop check (``make check-ir``, 2026-12-27 15:14, on the
+the ``scan_in[28]`` net named above is not the worst. The ir sessions read a worst drop of
+5.17 mV (0.74 %) on VDD and 4.78 mV (0.68 %) on VSS, where every run with the slice's
+sign-off report in its build reads over 6 % at the slices' centres. These are the figures of
+the run below, whose build held no slice sign-off report, to the hundredth: the slices'
+power did not reach the check in either run, so its figures are not a reading of the
+design (section Whole runs of both levels in one build gives the drop with the slices'
+power). The own drop check (``make check-ir``, 2026-12-27 15:14, on the
 build of ``dff6999``) reads 4.95 mV (0.71 %) on VDD and 5.26 mV (0.75 %) on VSS at the worst
 slice pin, and 11.85 mV (1.69 %) and 12.07 mV (1.72 %) at the top's cells at the analyzer's
 default activity, which it does not judge; it passes.
@@ -347,7 +350,8 @@ session: it gave **no verdict** and wrote no record. Every check that it printed
      - 13 of 13, 3 of 3, 42 of 42, 11 of 11
      - 6196
    * - ir
-     - 2 of 2
+     - 2 of 2, without the slices' power: the build held no slice sign-off report;
+       not a reading of the design
      - 7382
 
 Heavy sessions ran one at a time: extraction at SS (23:50 to 23:53), the clock power
@@ -400,4 +404,57 @@ endpoint of each mode and corner):
 Recovery in shift mode is at least +2889.3 ps and removal at least +19.6 ps (the lite
 synchronizer's first register at FF). The worst slew is 283.5 ps at SS
 (``u_axi_master.m_axi_wdata[480]$_DFF_P_/D``), and the ir sessions read 5.17 mV (0.74 %) on
-VDD and 4.78 mV (0.68 %) on VSS at worst, as in the run above.
+VDD and 4.78 mV (0.68 %) on VSS at worst, as in the run above, without the slices' power.
+
+Whole runs of both levels in one build
+--------------------------------------
+
+On 2026-12-28 the machine was again new and its build folder empty. ``make flow-ci`` at
+``2372b42`` (18:34 to 19:05, exit status 0) gave every figure of this pass again: slice func
+setup +22.59 ps and hold +9.36 ps; top func +13.52 ps and +14.05 ps, shift at SS +906.04 ps
+and +15.18 ps, at FF +1811.30 ps and +13.46 ps; 58,632 and 140,319 cells, SLVT 8.5 % and
+18.0 %; channel, floorplan and shape checks pass.
+
+In a clean clone of ``dd581d7`` (whose layout inputs are those of ``dff6999``) on a copy of
+that build, the slice's whole run came first, as ``make signoff`` runs it:
+
+``signoff run signoff/pbc_slice.toml -j 12`` (19:06:55 to 20:07:51) gives **SIGNOFF PASS**:
+29 checks pass and frozen, antenna, rebuilt, levels and faults have nothing to judge, as on
+2026-12-26. Its figures are those of its record: setup +30.30 ps at SS, hold +9.31 ps at FF,
+power 151.9 mW, drop 0.31 % (2.14 mV), clock slew 43.6 ps at TT, port-register skew 12.1 ps
+at SS, 92,189 timed endpoints and one exception; record 24 of 24. Its mutant survivors are
+19, 91 and 105, as the verification plan lists.
+
+With the slice's report in the build, two runs of the top's checks followed in the same
+clone, each in its own output folder:
+
+- ``signoff run signoff/pbc.toml --only power,ir -j 4`` (20:08 to 21:21): power passes
+  (4 of 4, 1288.7 mW; the command notes that each slice counts with the 151.9 mW of its own
+  run), and ir is **open** on its 'tool:' row: 43.22 mV (6.17 %) on VDD at
+  ``g_slice[2].u_slice`` (580.905, 373.767) and 42.93 mV (6.13 %) on VSS at
+  ``g_slice[3].u_slice`` (812.889, 373.383), the figures of ``make signoff`` on a clean
+  checkout of ``2372b42``. The check's voltage tables (``ir/VDD.voltage.csv``,
+  ``ir/VSS.voltage.csv``) hold one row for each slice, at the point where it hands the
+  slice's power to the grid: 28.2 to 43.2 mV on VDD and 30.5 to 42.9 mV on VSS over the eight
+  slices, while the worst of the top's 3,336,838 other pins on each net is 7.42 mV (1.06 %,
+  ``clkbuf_leaf_1_margin_tap_out``) on VDD and 8.11 mV (1.16 %, ``input44080``) on VSS.
+- ``make check-ir`` in the flow's build with the slice's report of 20:07 (20:17) reads
+  4.95 mV (0.71 %) on VDD and 5.26 mV (0.75 %) on VSS at the worst slice pin, 11.85 mV
+  (1.69 %) and 12.07 mV (1.72 %) at the top's cells at the analyzer's default activity
+  (not judged), with the top's logic at 345.8 mW and each slice at 151.9 mW; it passes.
+
+The ir check is therefore listed in ``signoff/pending`` as ``pbc:ir:drop/*`` ('tool:'), with
+these figures, and ``make check-ir`` stands in for it at the slices' pins.
+
+The top's record in ``runs/signoff.csv`` predates the shift constraints that time the scan
+enable as an input (``f55ec6a``), so two of its figures no longer match: 8 exceptions against
+the recorded 9 (the case analysis that held the enable at 1 counted as one) and about 203,700
+timed endpoints against 167,016, the figures of ``make signoff`` on a clean checkout of
+``2372b42``. ``signoff run signoff/pbc.toml --only exceptions -j 4 --record`` in the same
+clone, from 19:55, renews them when it ends. Its six timing sessions ran from 20:01 to 21:20
+beside the runs above, the func-mode audit from 21:21 to 22:39 (78 minutes), and the
+shift-mode audit from 22:39 had traced 1,594 of the 3,030 ports once by 23:28, about half the
+func-mode pace, with its second pass to go: it would end after 01:00, past the session's
+landing time, so it ends with the session without a record, and the two figures stand in
+``signoff/pending`` as ``pbc:record:exceptions`` and ``pbc:record:timed_endpoints`` with their
+figures.

@@ -464,7 +464,7 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - `eleventh_pass.rst`_
    * - top, eleventh pass: whole run at twelve cores on the build of ``dff6999`` (2026-12-27 15:13), stopped in its func-mode audit
      - ``pbc``
-     - sign-off, no verdict; 23 checks printed, all pass, ir among them
+     - sign-off, no verdict; 23 checks printed and passed, ir without the slices' power
      - -
      - -
      - -
@@ -484,7 +484,7 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - `eleventh_pass.rst`_
    * - top, eleventh pass: whole run at twelve cores on that build (2026-12-27 23:23), stopped in its shift-mode audit
      - ``pbc``
-     - sign-off, no verdict; 23 checks printed, all pass
+     - sign-off, no verdict; 23 checks printed and passed, ir without the slices' power (no slice report in the build)
      - +17.18 (sign-off, SS)
      - 0
      - +8.51 (sign-off, FF)
@@ -492,7 +492,46 @@ standard-cell area with macros. A dash is a figure that the stage does not give.
      - 0 (drc)
      - 140,319 cells
      - `eleventh_pass.rst`_
-
+   * - both levels, eleventh pass: ``make flow-ci`` from an empty build folder (``2372b42``, 2026-12-28 18:34)
+     - ``pbc_slice``, ``pbc``
+     - ECO; every figure of the pass again
+     - +22.59, +13.52 (flow)
+     - 0
+     - +9.36, +14.05 (flow)
+     - -
+     - 0
+     - 58,632 and 140,319 cells
+     - `eleventh_pass.rst`_
+   * - slice, eleventh pass: whole run at twelve cores on that build (``dd581d7``, 2026-12-28 19:06)
+     - ``pbc_slice``
+     - SIGNOFF PASS (29 checks)
+     - +30.30 (sign-off, SS)
+     - 0
+     - +9.31 (sign-off, FF)
+     - -
+     - 0 (drc)
+     - 58,632 cells
+     - `eleventh_pass.rst`_
+   * - top, eleventh pass: power and ir alone after the slice's run, same build (2026-12-28 20:08)
+     - ``pbc``
+     - ir open on its 'tool:' row: 6.17 % VDD, 6.13 % VSS at the slices' centres, every other pin within 1.06 % and 1.16 %; power 1288.7 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 140,319 cells
+     - `eleventh_pass.rst`_
+   * - top, eleventh pass: exceptions check alone with ``--record``, same build (2026-12-28 19:55)
+     - ``pbc``
+     - timing sessions and func-mode audit done (22:39); stopped with the session in its shift-mode audit, no record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 140,319 cells
+     - `eleventh_pass.rst`_
 .. _top_placement.rst: top_placement.rst
 .. _handoff.rst: handoff.rst
 .. _first_synthesis.rst: first_synthesis.rst
