@@ -1059,7 +1059,12 @@ the budget is split as 0.5% inside the slice and 1.5% at the top. At the power c
   the power sources. The eight slices' macros alone draw 560 mW (about 800 mA at 0.70 V),
   and the top's static drop at its whole sign-off (third pass, runs/top_route.rst) is 0.95%
   on VDD and 0.92% on VSS, against the 1.5% that the top may take (its ir check, fed over
-  the 116 M9 pin shapes of each rail). The rows of the north margin's band and of
+  the 116 M9 pin shapes of each rail). With each slice's 151.9 mW from the slice's own
+  run, which that check hands to the grid at the slice's centre, it reads 6.17% on VDD and
+  6.13% on VSS there on the eleventh pass (runs/eleventh_pass.rst, Whole runs of both levels
+  in one build), an open 'tool:' row of ``signoff/pending``; ``make check-ir``, which
+  spreads that current over the vias into the slices' pins, reads 0.71% and 0.75% at the
+  worst slice pin. The rows of the north margin's band and of
   the central south channel get the same rails, M5 straps every 5.4 um and the M6 and M7
   straps above them, stacked to the mesh, so the AXI4 port registers and the trunk's
   buffers are fed from above and not from the ends of their rails.
